@@ -1,0 +1,120 @@
+# ============================================================================
+# flow.mk   Block flow targets around the ORFS makefile
+# ============================================================================
+# make synth-B floorplan-B place-B cts-B route-B final-B, and report-B and
+# gate-B on the placed database, for B in vtx_tile and vtx_top.
+#
+# Each stage keeps a content hash of its inputs in <stage>.sum under
+# build/flow/B/. The hash file is rewritten only when the hash changes, so
+# make reruns a stage when an input's content changes, or when the stage
+# before it was run again, and never for a newer date alone. A stage's
+# inputs are its scripts and the config.mk lines up to the end of its own
+# section, without comments. The kit, the tools and ORFS are not hashed.
+
+FLOW_BLOCKS := vtx_tile vtx_top
+FLOW_BUILD  ?= build/flow
+FLOW_HOME   ?= /opt/orfs/flow
+
+NUM_CORES_vtx_tile := 4
+NUM_CORES_vtx_top  := 4
+
+RTL_vtx_tile ?= rtl/vtx_clock_gate.sv rtl/vtx_reset.sv $(sort $(wildcard rtl/vtx_tile*.sv))
+RTL_vtx_top  ?= $(sort $(wildcard rtl/*.sv))
+
+# ============================================================================
+# Stage inputs
+# ============================================================================
+# Section title in config.mk that ends each stage's share of the file, which
+# is the whole file when empty
+CONFIG_END_synth     := Floorplan
+CONFIG_END_floorplan := Placement
+CONFIG_END_place     := Clock tree
+CONFIG_END_cts       := Routing
+CONFIG_END_route     :=
+CONFIG_END_final     :=
+
+INPUTS_synth     = $(RTL_$1) constraints/$1_flow.sdc $(wildcard constraints/$1_common.sdc)
+INPUTS_floorplan = flow/$1/floorplan.tcl flow/$1/pdn.tcl flow/common/scan_replace.tcl \
+                   flow/common/tracks.tcl flow/common/fastroute.tcl
+INPUTS_place     = flow/common/scan_stitch.tcl
+INPUTS_cts       = flow/$1/clock.tcl
+INPUTS_route     = $(wildcard flow/$1/eco.tcl)
+INPUTS_final     =
+
+PREVIOUS_floorplan := synth
+PREVIOUS_place     := floorplan
+PREVIOUS_cts       := place
+PREVIOUS_route     := cts
+PREVIOUS_final     := route
+
+# ORFS targets run without its own date checks
+ORFS_synth     := do-yosys-canonicalize do-yosys do-1_synth
+ORFS_floorplan := do-floorplan
+ORFS_place     := do-place
+ORFS_cts       := do-cts
+ORFS_route     := do-route
+ORFS_final     := do-finish do-gds
+
+FLOW_STAGES := synth floorplan place cts route final
+comma       := ,
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=flow/$1/config.mk \
+       WORK_HOME=$(FLOW_BUILD)/$1 \
+       FLOW_VARIANT=base \
+       NUM_CORES=$(NUM_CORES_$1) \
+       VERILOG_FILES="$(RTL_$1)"
+
+.PHONY: flow-always
+flow-always:
+
+# ============================================================================
+# Stage rules
+# ============================================================================
+define flow_stage
+$(FLOW_BUILD)/$1/$2.sum: flow-always
+	@mkdir -p $$(@D)
+	@{ $(if $(strip $(INPUTS_$2)),sha256sum $(INPUTS_$2) ;) \
+	   $(if $(CONFIG_END_$2),sed '/^# $(CONFIG_END_$2)$$$$/$(comma)$$$$d',cat) flow/$1/config.mk \
+	   | grep -v '^ *#' | sha256sum ; } > $$@.new
+	@cmp -s $$@.new $$@ || { mv $$@.new $$@ ; echo "$1 $2: inputs changed" ; }
+	@rm -f $$@.new
+
+$(FLOW_BUILD)/$1/$2.done: $(FLOW_BUILD)/$1/$2.sum $(if $(PREVIOUS_$2),$(FLOW_BUILD)/$1/$(PREVIOUS_$2).done)
+	$$(call orfs,$1) $(ORFS_$2) > $(FLOW_BUILD)/$1/$2.log 2>&1 \
+	  || { tail -30 $(FLOW_BUILD)/$1/$2.log ; exit 1 ; }
+	@touch $$@
+
+.PHONY: $2-$1
+$2-$1: $(FLOW_BUILD)/$1/$2.done
+endef
+
+$(foreach block,$(FLOW_BLOCKS),$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(block),$(stage)))))
+
+# ============================================================================
+# Reports and gate
+# ============================================================================
+REPORT_STAGE ?= 3_place
+GATE_STAGE   ?= 3_3_place_gp
+GATE_MODES   := func shift
+
+flow_results = $(FLOW_BUILD)/$1/results/ihp-sg13g2/$1/base
+
+define flow_checks
+.PHONY: report-$1 gate-$1
+report-$1:
+	REPORT_BLOCK=$1 REPORT_ODB=$(call flow_results,$1)/$(REPORT_STAGE).odb \
+	  openroad -exit -no_splash -threads 2 flow/common/report.tcl \
+	  | tee $(FLOW_BUILD)/$1/report_$(REPORT_STAGE).log
+
+gate-$1:
+	@status=0 ; for mode in $(GATE_MODES) ; do \
+	  GATE_BLOCK=$1 GATE_MODE=$$$$mode GATE_ODB=$(call flow_results,$1)/$(GATE_STAGE).odb \
+	    openroad -exit -no_splash -threads 2 flow/common/check_gate.tcl \
+	    > $(FLOW_BUILD)/$1/gate_$$$$mode.log 2>&1 ; \
+	  grep -E "^GATE|^gate:" $(FLOW_BUILD)/$1/gate_$$$$mode.log ; \
+	  grep -q "^GATE PASS" $(FLOW_BUILD)/$1/gate_$$$$mode.log || status=1 ; \
+	done ; exit $$$$status
+endef
+
+$(foreach block,$(FLOW_BLOCKS),$(eval $(call flow_checks,$(block))))

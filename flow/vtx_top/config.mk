@@ -1,0 +1,106 @@
+# ============================================================================
+# config.mk   Top-level settings for the ORFS flow
+# ============================================================================
+
+# ============================================================================
+# Design
+# ============================================================================
+export DESIGN_NAME        = vtx_top
+export DESIGN_NICKNAME    = vtx_top
+export PLATFORM           = ihp-sg13g2
+export BLOCK_DIR          = flow/vtx_top
+export VERILOG_FILES     ?= $(sort $(wildcard rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES   = vtx_tile
+export VERILOG_TOP_PARAMS = N_TILES 6
+
+# The flow times one mode with the scan inputs free; sign-off splits it into
+# func and shift. SDC_FILE is unset after the tree, so the hook reads its own.
+export SDC_FILE           = constraints/vtx_top_flow.sdc
+export BLOCK_SDC          = $(SDC_FILE)
+export CORNERS            = slow fast
+export SCAN_CHAINS        = 8
+
+# ============================================================================
+# Macros
+# ============================================================================
+# The tile is read as an abstract from its own flow: a LEF and one Liberty
+# view per corner. A stand-in of the planned size serves until it exists.
+SRAM_DIR   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_NAMES = RM_IHPSG13_2P_256x32_c2_bm_bist \
+             RM_IHPSG13_1P_256x48_c2_bm_bist \
+             RM_IHPSG13_1P_256x16_c2_bm_bist
+export TILE_DIR ?= build/flow/vtx_tile/results/ihp-sg13g2/vtx_tile/base
+
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(m).lef) \
+                              $(TILE_DIR)/vtx_tile.lef
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
+                              $(TILE_DIR)/vtx_tile_slow.lib
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) \
+                              $(TILE_DIR)/vtx_tile_fast.lib
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib) \
+                              $(TILE_DIR)/vtx_tile_typ.lib
+export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(m).gds) \
+                              $(wildcard $(TILE_DIR)/6_final.gds)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+# Mapped against the slow corner, where the top's timing binds. ABC's area
+# script maps for delay on this kit, and its buffers are removed at the
+# floorplan, so cell counts leave them out.
+export LIB_FILES              = $(SLOW_LIB_FILES)
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7300
+export REMOVE_ABC_BUFFERS     = 1
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# Outline, macros, tiles, keep-outs and pins come from the block's
+# floorplan.tcl, sourced as the footprint script so that the pins stay where
+# it puts them. The pad files that the platform adds for a footprint are not
+# wanted.
+export DIE_AREA              = 0 0 3767.04 2511.36
+export CORE_AREA             = 20.16 22.68 3746.88 2502.36
+export FOOTPRINT_TCL         = $(BLOCK_DIR)/floorplan.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export MAKE_TRACKS           = flow/common/tracks.tcl
+export FASTROUTE_TCL         = flow/common/fastroute.tcl
+export PDN_TCL               = $(BLOCK_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER     = Metal2
+export MAX_ROUTING_LAYER     = Metal5
+
+# Every macro is fixed by floorplan.tcl, so the macro placer finds nothing
+# to do. The halo is the keep-out that floorplan.tcl cuts out of the rows.
+export MACRO_PLACE_HALO      = 10 10
+
+# ============================================================================
+# Placement
+# ============================================================================
+export PLACE_DENSITY         = 0.60
+export GPL_TIMING_DRIVEN     = 1
+export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# The kit's fanout limit of 8 binds the tree, so leaves take at most eight
+# sinks and the root is buffered every 100 um.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
+export HOLD_SLACK_MARGIN      = 0.05
+export TNS_END_PERCENT        = 100
+
+# ============================================================================
+# Routing
+# ============================================================================
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ============================================================================
+# Finishing
+# ============================================================================
+export SKIP_REPORT_METRICS = 0

@@ -1,0 +1,590 @@
+// ============================================================================
+// vtx_road_builder.sv   Seed pairing, road matching and candidates
+// ============================================================================
+
+module vtx_road_builder (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+
+  input  logic [1:0]    region_full,
+  input  logic [15:0]   rec_number,
+  input  logic [39:0]   rec_energy_e,
+  input  logic [39:0]   rec_energy_p,
+  input  logic [31:0]   rec_seed_count,
+  input  logic [1023:0] rec_seed_pos,
+  input  logic [639:0]  rec_seed_energy,
+  input  logic [127:0]  rec_hit_count,
+  output logic          release_valid,
+  output logic          release_region,
+
+  output logic [7:0]    rd_req,
+  output logic [63:0]   rd_addr,
+  input  logic [7:0]    rd_grant,
+  input  logic [7:0]    rd_valid,
+  input  logic [255:0]  rd_data,
+
+  input  logic [15:0]   cfg_conv_x,
+  input  logic [15:0]   cfg_conv_y,
+  input  logic [15:0]   cfg_road_window,
+
+  output logic          ev_valid,
+  input  logic          ev_ready,
+  output logic [2:0]    ev_road,
+  output logic [7:0]    ev_number,
+  output logic [19:0]   ev_energy_e,
+  output logic [19:0]   ev_energy_p,
+  output logic [7:0]    ev_e_valid,
+  output logic [127:0]  ev_e_pos,
+  output logic [7:0]    ev_p_valid,
+  output logic [127:0]  ev_p_pos,
+  output logic          busy
+);
+
+  // ==========================================================================
+  // Sequencer
+  // ==========================================================================
+
+  typedef enum logic [2:0] {
+    IDLE,
+    PAIR,
+    READ,
+    DRAIN,
+    FORM
+  } state_t;
+
+  state_t     state;
+  logic [2:0] step;
+  logic       region;
+  logic       start;
+  logic       clear;
+  logic       reads_open;
+  logic       reads_done;
+  logic       reads_quiet;
+  logic       handing;
+  logic [2:0] beat;
+  logic [7:0] hit_count [8];
+  logic [7:0] read_count [8];
+  logic [2:0] in_flight [8];
+
+  always_comb begin
+    for (int lp = 0; lp < 8; lp++) begin
+      hit_count[lp] = region ? rec_hit_count[8 * (8 + lp) +: 8] : rec_hit_count[8 * lp +: 8];
+    end
+  end
+
+  // The next event pairs its seeds while the previous one is handed off.
+  // Its last pairing step waits for the hand-off to end, because that step
+  // clears the match registers and opens the reads.
+  assign start       = (state == IDLE) && region_full[region];
+  assign reads_open  = (state == PAIR) && (step == 3'd7) && !handing;
+  assign clear       = reads_open;
+  assign reads_done  = (state == READ) && (rd_req == 8'd0);
+  assign reads_quiet = (state == DRAIN) && (in_flight[0] == 3'd0) && (in_flight[1] == 3'd0)
+                    && (in_flight[2] == 3'd0) && (in_flight[3] == 3'd0)
+                    && (in_flight[4] == 3'd0) && (in_flight[5] == 3'd0)
+                    && (in_flight[6] == 3'd0) && (in_flight[7] == 3'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state          <= IDLE;
+      step           <= 3'd0;
+      region         <= 1'b0;
+      release_valid  <= 1'b0;
+      release_region <= 1'b0;
+    end else begin
+      release_valid <= 1'b0;
+      case (state)
+        IDLE: begin
+          step <= 3'd0;
+          if (start) begin
+            state <= PAIR;
+          end
+        end
+        PAIR: begin
+          if (step != 3'd7) begin
+            step <= step + 3'd1;
+          end else if (reads_open) begin
+            state <= READ;
+          end
+        end
+        READ: begin
+          if (reads_done) begin
+            state          <= DRAIN;
+            release_valid  <= 1'b1;
+            release_region <= region;
+          end
+        end
+        DRAIN: begin
+          if (reads_quiet) begin
+            state <= FORM;
+          end
+        end
+        FORM: begin
+          state  <= IDLE;
+          region <= ~region;
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Hand-off, one road of each arm a cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      handing <= 1'b0;
+      beat    <= 3'd0;
+    end else if (state == FORM) begin
+      handing <= 1'b1;
+      beat    <= 3'd0;
+    end else if (handing && ev_ready) begin
+      beat <= beat + 3'd1;
+      if (beat == 3'd7) begin
+        handing <= 1'b0;
+      end
+    end
+  end
+
+  assign ev_valid = handing;
+  assign ev_road  = beat;
+  assign busy     = (state != IDLE) || handing || region_full[region];
+
+  // ==========================================================================
+  // Event information
+  // ==========================================================================
+
+  logic        info_clk;
+  logic        out_clk;
+  logic [7:0]  info_number;
+  logic [19:0] info_energy_e;
+  logic [19:0] info_energy_p;
+
+  vtx_clock_gate u_info_gate (
+    .clk       (clk),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gated_clk (info_clk)
+  );
+
+  always_ff @(posedge info_clk) begin
+    info_number   <= region ? rec_number[15:8] : rec_number[7:0];
+    info_energy_e <= region ? rec_energy_e[39:20] : rec_energy_e[19:0];
+    info_energy_p <= region ? rec_energy_p[39:20] : rec_energy_p[19:0];
+  end
+
+  vtx_clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (state == FORM),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    ev_number   <= info_number;
+    ev_energy_e <= info_energy_e;
+    ev_energy_p <= info_energy_p;
+  end
+
+  // ==========================================================================
+  // Hit buffer reads
+  // ==========================================================================
+
+  for (genvar lp = 0; lp < 8; lp++) begin : g_read
+    logic [7:0] next_count;
+
+    assign next_count = read_count[lp] + 8'd1;
+    assign rd_addr[8 * lp +: 8] = {region, read_count[lp][6:0]};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rd_req[lp] <= 1'b0;
+        read_count[lp] <= 8'd0;
+      end else if (reads_open) begin
+        rd_req[lp] <= (hit_count[lp] != 8'd0);
+        read_count[lp] <= 8'd0;
+      end else if (rd_req[lp] && rd_grant[lp]) begin
+        rd_req[lp] <= (next_count < hit_count[lp]);
+        read_count[lp] <= next_count;
+      end
+    end
+
+    // Reads granted but not yet returned
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        in_flight[lp] <= 3'd0;
+      end else if ((rd_req[lp] && rd_grant[lp]) && !rd_valid[lp]) begin
+        in_flight[lp] <= in_flight[lp] + 3'd1;
+      end else if (!(rd_req[lp] && rd_grant[lp]) && rd_valid[lp]) begin
+        in_flight[lp] <= in_flight[lp] - 3'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Seed pairing
+  // ==========================================================================
+
+  // Seeds of the current region
+  logic [3:0]  seed_count [2][2];
+  logic [15:0] seed_pos [2][2][8];
+  logic [9:0]  seed_energy [2][2][8];
+
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      for (int q = 0; q < 2; q++) begin
+        seed_count[a][q] = region ? rec_seed_count[4 * (4 + 2 * a + q) +: 4]
+                                  : rec_seed_count[4 * (2 * a + q) +: 4];
+        for (int i = 0; i < 8; i++) begin
+          seed_pos[a][q][i]    = region ? rec_seed_pos[16 * (32 + 16 * a + 8 * q + i) +: 16]
+                                        : rec_seed_pos[16 * (16 * a + 8 * q + i) +: 16];
+          seed_energy[a][q][i] = region ? rec_seed_energy[10 * (32 + 16 * a + 8 * q + i) +: 10]
+                                        : rec_seed_energy[10 * (16 * a + 8 * q + i) +: 10];
+        end
+      end
+    end
+  end
+
+  // Stage A: energy gap from x seed number step to every y seed
+  logic        pair_a_valid;
+  logic        pair_a_clk;
+  logic [2:0]  pair_a_index;
+  logic [1:0]  pair_a_exists;
+  logic [15:0] pair_a_x [2];
+  logic [10:0] pair_a_dist [2][8];
+
+  vtx_clock_gate u_pair_a_gate (
+    .clk       (clk),
+    .enable    (state == PAIR),
+    .scan_en   (scan_en),
+    .gated_clk (pair_a_clk)
+  );
+
+  logic [1:0]  exists;
+  logic [10:0] seed_gap [2][8];
+
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      logic [9:0]  energy_x;
+      logic [10:0] gap;
+      energy_x  = seed_energy[a][0][step];
+      exists[a] = ({1'b0, step} < seed_count[a][0]) && (seed_count[a][1] != 4'd0);
+      for (int j = 0; j < 8; j++) begin
+        gap = {1'b0, energy_x} - {1'b0, seed_energy[a][1][j]};
+        if (j >= seed_count[a][1]) begin
+          seed_gap[a][j] = 11'h400;
+        end else if (gap[10]) begin
+          seed_gap[a][j] = -gap;
+        end else begin
+          seed_gap[a][j] = gap;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge pair_a_clk) begin
+    pair_a_index  <= step;
+    pair_a_exists <= exists;
+    for (int a = 0; a < 2; a++) begin
+      pair_a_x[a] <= seed_pos[a][0][step];
+      for (int j = 0; j < 8; j++) begin
+        pair_a_dist[a][j] <= seed_gap[a][j];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_a_valid <= 1'b0;
+    end else begin
+      pair_a_valid <= (state == PAIR);
+    end
+  end
+
+  // Stage B: nearest y seed, lower index kept on a tie
+  logic        pair_b_valid;
+  logic        pair_b_clk;
+  logic [2:0]  pair_b_index;
+  logic [1:0]  pair_b_exists;
+  logic [15:0] pair_b_x [2];
+  logic [15:0] pair_b_y [2];
+  logic [10:0] tree_dist [2][15];
+  logic [15:0] tree_pos [2][15];
+
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      for (int j = 0; j < 8; j++) begin
+        tree_dist[a][j] = pair_a_dist[a][j];
+        tree_pos[a][j]  = seed_pos[a][1][j];
+      end
+      for (int n = 0; n < 7; n++) begin
+        if (tree_dist[a][2 * n + 1] < tree_dist[a][2 * n]) begin
+          tree_dist[a][8 + n] = tree_dist[a][2 * n + 1];
+          tree_pos[a][8 + n]  = tree_pos[a][2 * n + 1];
+        end else begin
+          tree_dist[a][8 + n] = tree_dist[a][2 * n];
+          tree_pos[a][8 + n]  = tree_pos[a][2 * n];
+        end
+      end
+    end
+  end
+
+  vtx_clock_gate u_pair_b_gate (
+    .clk       (clk),
+    .enable    (pair_a_valid),
+    .scan_en   (scan_en),
+    .gated_clk (pair_b_clk)
+  );
+
+  always_ff @(posedge pair_b_clk) begin
+    pair_b_index  <= pair_a_index;
+    pair_b_exists <= pair_a_exists;
+    for (int a = 0; a < 2; a++) begin
+      pair_b_x[a] <= pair_a_x[a];
+      pair_b_y[a] <= tree_pos[a][14];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_b_valid <= 1'b0;
+    end else begin
+      pair_b_valid <= pair_a_valid;
+    end
+  end
+
+  // ==========================================================================
+  // Road centres
+  // ==========================================================================
+
+  // Centres are clamped to 18 bits. A clamped centre lies more than 65535
+  // from every aligned position, so it can never match.
+  logic signed [17:0] new_centre [2][8];
+  logic signed [17:0] centre [16][8];
+  logic [15:0]        road_exists;
+
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      for (int q = 0; q < 2; q++) begin
+        logic signed [19:0] seed;
+        logic signed [19:0] conv;
+        logic signed [19:0] value;
+        seed = (q != 0) ? 20'(signed'(pair_b_y[a])) : 20'(signed'(pair_b_x[a]));
+        conv = (q != 0) ? 20'(signed'(cfg_conv_y)) : 20'(signed'(cfg_conv_x));
+        for (int k = 0; k < 4; k++) begin
+          case (k)
+            0:       value = seed;
+            1:       value = (seed <<< 1) - conv;
+            2:       value = (seed <<< 1) + seed - (conv <<< 1);
+            default: value = (seed <<< 2) - (conv <<< 1) - conv;
+          endcase
+          if (value > 20'sd131071) begin
+            new_centre[a][2 * k + q] = 18'sd131071;
+          end else if (value < -20'sd131072) begin
+            new_centre[a][2 * k + q] = -18'sd131072;
+          end else begin
+            new_centre[a][2 * k + q] = value[17:0];
+          end
+        end
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_centre
+    logic               centre_clk;
+    logic [1:0]         exists_q;
+    logic signed [17:0] centre_q [2][8];
+
+    vtx_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (pair_b_valid && (pair_b_index == i)),
+      .scan_en   (scan_en),
+      .gated_clk (centre_clk)
+    );
+
+    always_ff @(posedge centre_clk) begin
+      exists_q <= pair_b_exists;
+      for (int a = 0; a < 2; a++) begin
+        for (int lp = 0; lp < 8; lp++) begin
+          centre_q[a][lp] <= new_centre[a][lp];
+        end
+      end
+    end
+
+    always_comb begin
+      for (int a = 0; a < 2; a++) begin
+        road_exists[8 * a + i] = exists_q[a];
+        for (int lp = 0; lp < 8; lp++) begin
+          centre[8 * a + i][lp] = centre_q[a][lp];
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Compare stage 1: distance to the eight roads of the hit's arm
+  // ==========================================================================
+
+  // Bit 16 flags a distance above 65535, which never lies inside the window.
+  logic [7:0]  hit_valid;
+  logic        hit_arm [8];
+  logic [15:0] hit_pos [8];
+  logic [16:0] hit_dist [8][8];
+
+  for (genvar lp = 0; lp < 8; lp++) begin : g_stage_1
+    logic        stage_clk;
+    logic        arm;
+    logic [15:0] position;
+    logic [16:0] distance [8];
+    logic        arm_q;
+    logic [15:0] pos_q;
+    logic [16:0] dist_q [8];
+
+    assign arm      = rd_data[32 * lp + 16];
+    assign position = rd_data[32 * lp +: 16];
+
+    always_comb begin
+      for (int i = 0; i < 8; i++) begin
+        logic signed [18:0] offset;
+        logic        [18:0] span;
+        offset = 19'(signed'(position)) - 19'(arm ? centre[8 + i][lp] : centre[i][lp]);
+        span   = offset[18] ? 19'(-offset) : offset;
+        if (span[18:16] != 3'd0) begin
+          distance[i] = 17'h10000;
+        end else begin
+          distance[i] = {1'b0, span[15:0]};
+        end
+      end
+    end
+
+    vtx_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (rd_valid[lp]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      arm_q <= arm;
+      pos_q <= position;
+      for (int i = 0; i < 8; i++) begin
+        dist_q[i] <= distance[i];
+      end
+    end
+
+    assign hit_arm[lp] = arm_q;
+    assign hit_pos[lp] = pos_q;
+
+    always_comb begin
+      for (int i = 0; i < 8; i++) begin
+        hit_dist[lp][i] = dist_q[i];
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        hit_valid[lp] <= 1'b0;
+      end else begin
+        hit_valid[lp] <= rd_valid[lp];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Compare stage 2: match registers
+  // ==========================================================================
+
+  // A hit only meets the eight roads of its own arm, so each slot compares
+  // against the stored distance of that arm's road.
+  logic [15:0] match_dist [16][8];
+  logic [15:0] match_pos [16][8];
+  logic [7:0]  match_found [16];
+  logic [7:0]  hit_wins [8];
+
+  always_comb begin
+    for (int lp = 0; lp < 8; lp++) begin
+      for (int i = 0; i < 8; i++) begin
+        logic [15:0] best;
+        logic        found;
+        best  = hit_arm[lp] ? match_dist[8 + i][lp] : match_dist[i][lp];
+        found = hit_arm[lp] ? match_found[8 + i][lp] : match_found[i][lp];
+        hit_wins[lp][i] = hit_valid[lp]
+                       && !hit_dist[lp][i][16]
+                       && (hit_dist[lp][i][15:0] <= cfg_road_window)
+                       && (!found || (hit_dist[lp][i][15:0] < best));
+      end
+    end
+  end
+
+  for (genvar road = 0; road < 16; road++) begin : g_road
+    for (genvar lp = 0; lp < 8; lp++) begin : g_lp
+      logic        match_clk;
+      logic        update;
+      logic        found_q;
+      logic [15:0] dist_q;
+      logic [15:0] pos_q;
+
+      assign update = hit_wins[lp][road % 8] && (hit_arm[lp] == (road >= 8));
+
+      vtx_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (update),
+        .scan_en   (scan_en),
+        .gated_clk (match_clk)
+      );
+
+      always_ff @(posedge match_clk) begin
+        dist_q <= hit_dist[lp][road % 8][15:0];
+        pos_q  <= hit_pos[lp];
+      end
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          found_q <= 1'b0;
+        end else if (clear) begin
+          found_q <= 1'b0;
+        end else if (update) begin
+          found_q <= 1'b1;
+        end
+      end
+
+      assign match_dist[road][lp]  = dist_q;
+      assign match_pos[road][lp]   = pos_q;
+      assign match_found[road][lp] = found_q;
+    end
+  end
+
+  // ==========================================================================
+  // Candidates
+  // ==========================================================================
+
+  logic [15:0] candidate;
+
+  always_comb begin
+    for (int road = 0; road < 16; road++) begin
+      candidate[road] = road_exists[road] && (match_found[road] == 8'hFF);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_e_valid <= 8'd0;
+      ev_p_valid <= 8'd0;
+    end else if (state == FORM) begin
+      ev_e_valid <= candidate[7:0];
+      ev_p_valid <= candidate[15:8];
+    end
+  end
+
+  // Position vector: x of layers 0 to 3 in 63:0, y of layers 0 to 3 above
+  always_comb begin
+    for (int q = 0; q < 2; q++) begin
+      for (int k = 0; k < 4; k++) begin
+        ev_e_pos[64 * q + 16 * k +: 16] = match_pos[{1'b0, beat}][2 * k + q];
+        ev_p_pos[64 * q + 16 * k +: 16] = match_pos[{1'b1, beat}][2 * k + q];
+      end
+    end
+  end
+
+endmodule
