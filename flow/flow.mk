@@ -1,9 +1,6 @@
 # ============================================================================
 # flow.mk   Block flow targets around the ORFS makefile
 # ============================================================================
-# make synth-B floorplan-B place-B cts-B route-B final-B, and report-B and
-# gate-B on the placed database, for B in vtx_tile and vtx_top.
-#
 # Each stage keeps a content hash of its inputs in <stage>.sum under
 # build/flow/B/. The hash file is rewritten only when the hash changes, so
 # make reruns a stage when an input's content changes, or when the stage
@@ -13,7 +10,6 @@
 
 FLOW_BLOCKS := vtx_tile vtx_top
 FLOW_BUILD  ?= build/flow
-FLOW_HOME   ?= /opt/orfs/flow
 
 NUM_CORES_vtx_tile := 4
 NUM_CORES_vtx_top  := 4
@@ -103,9 +99,10 @@ flow_results = $(FLOW_BUILD)/$1/results/ihp-sg13g2/$1/base
 define flow_checks
 .PHONY: report-$1 gate-$1
 report-$1:
-	REPORT_BLOCK=$1 REPORT_ODB=$(call flow_results,$1)/$(REPORT_STAGE).odb \
+	@REPORT_BLOCK=$1 REPORT_ODB=$(call flow_results,$1)/$(REPORT_STAGE).odb \
 	  openroad -exit -no_splash -threads 2 flow/common/report.tcl \
-	  | tee $(FLOW_BUILD)/$1/report_$(REPORT_STAGE).log
+	  > $(FLOW_BUILD)/$1/report_$(REPORT_STAGE).log 2>&1 ; \
+	  status=$$$$? ; cat $(FLOW_BUILD)/$1/report_$(REPORT_STAGE).log ; exit $$$$status
 
 gate-$1:
 	@status=0 ; for mode in $(GATE_MODES) ; do \

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module vtx_top #(
-  parameter int N_TILES = 6
+  parameter int N_TILES = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
