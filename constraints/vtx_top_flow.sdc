@@ -51,3 +51,8 @@ set_input_delay  {*}$outside -min 0.0 $test_in
 set_input_delay  {*}$outside -max 3.6 $test_in
 set_output_delay {*}$outside -min 0.0 $test_out
 set_output_delay {*}$outside -max 3.6 $test_out
+
+# Every sign-off mode holds scan_en and test_mode static. Here they get the
+# whole period to reach their loads, so that repair builds no fast tree that
+# no mode needs.
+set_input_delay  {*}$outside -max 0.0 [get_ports {scan_en test_mode}]

@@ -15,7 +15,8 @@ NUM_CORES_vtx_tile := 4
 NUM_CORES_vtx_top  := 4
 
 RTL_vtx_tile ?= rtl/vtx_clock_gate.sv rtl/vtx_reset.sv $(sort $(wildcard rtl/vtx_tile*.sv))
-RTL_vtx_top  ?= $(sort $(wildcard rtl/*.sv))
+# The top reads the tile as a hardened block, from its abstract alone
+RTL_vtx_top  ?= $(filter-out rtl/vtx_tile%,$(sort $(wildcard rtl/*.sv)))
 
 # ============================================================================
 # Stage inputs

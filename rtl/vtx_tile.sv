@@ -87,7 +87,10 @@ module vtx_tile (
   // ==========================================================================
 
   // Stage k loads when the stage before it holds a pair. The tile gate feeds
-  // every stage gate and also opens while reset is pending.
+  // the gates of stages 2 and up and also opens while reset is pending. Its
+  // enable comes from registers only, because the port's input budget leaves
+  // no room for the OR tree in front of a gate at the clock root. The stage 1
+  // gate therefore sits on the free clock and takes pair_in_valid alone.
   logic                   reset_pending;
   logic                   tile_enable;
   logic                   tile_clk;
@@ -96,7 +99,7 @@ module vtx_tile (
 
   assign reset_pending = !rst_n_early || !reset_released;
   assign stage_enable  = {valid[LAST_STAGE-1:1], pair_in_valid};
-  assign tile_enable   = (|stage_enable) || reset_pending;
+  assign tile_enable   = (|valid[LAST_STAGE-1:1]) || reset_pending;
 
   vtx_clock_gate u_tile_gate (
     .clk       (clk),
@@ -105,7 +108,14 @@ module vtx_tile (
     .gated_clk (tile_clk)
   );
 
-  for (genvar k = 1; k <= LAST_STAGE; k++) begin : g_stage_gate
+  vtx_clock_gate u_input_gate (
+    .clk       (clk),
+    .enable    (stage_enable[1]),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clk[1])
+  );
+
+  for (genvar k = 2; k <= LAST_STAGE; k++) begin : g_stage_gate
     vtx_clock_gate u_gate (
       .clk       (tile_clk),
       .enable    (stage_enable[k]),

@@ -91,11 +91,19 @@ foreach inst [$block getInsts] {
   }
 }
 
-if {[catch {detailed_placement} message]} {
-  fail "detailed_placement: $message"
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} { incr unplaced }
 }
-if {[catch {check_placement -verbose} message]} {
-  fail "check_placement: $message"
+if {$unplaced} {
+  fail "$unplaced instances are not placed"
+} else {
+  if {[catch {detailed_placement} message]} {
+    fail "detailed_placement: $message"
+  }
+  if {[catch {check_placement -verbose} message]} {
+    fail "check_placement: $message"
+  }
 }
 
 # ============================================================================

@@ -12,8 +12,9 @@ export BLOCK_DIR          = flow/vtx_tile
 export VERILOG_FILES     ?= $(sort $(wildcard rtl/vtx_clock_gate.sv rtl/vtx_reset.sv rtl/vtx_tile*.sv))
 export SYNTH_HDL_FRONTEND = slang
 
-# The flow times one mode with the scan inputs free; sign-off splits it into
-# func and shift. SDC_FILE is unset after the tree, so the hook reads its own.
+# The flow times a single mode with the scan inputs free, and sign-off splits
+# it into func and shift. SDC_FILE is unset after the tree, so the tree hook
+# reads BLOCK_SDC instead.
 export SDC_FILE           = constraints/vtx_tile_flow.sdc
 export BLOCK_SDC          = $(SDC_FILE)
 export CORNERS            = slow fast
@@ -32,13 +33,14 @@ export SYNTH_HIERARCHICAL     = 1
 # ============================================================================
 # Floorplan
 # ============================================================================
-# The spine stacks the twelve SRAMs (eight at 137 um and four at 119 um,
-# with 40 um channels) to about 2,040 um, and three tiles stand in each
-# column beside it, so a tile is about 680 um tall. At the first estimate of
-# 650,000 um2 it is 955 um wide: an aspect (height over width) of 0.71. The
-# floorplan hook sizes the core from the synthesized cell area at 58%.
+# Four tiles stand in two columns of two beside the SRAM spine. The spine
+# stacks the twelve SRAMs (eight at 137 um and four at 119 um, with 40 um
+# channels) to about 2,040 um, so a tile is about 1,020 um tall. The first
+# synthesis gave about 500,000 um2 of cells, or 860,000 um2 of core at 58%,
+# which makes the tile about 850 um wide: an aspect (height over width) of
+# 1.2. The floorplan hook sizes the core from the synthesized cell area.
 export CORE_UTILIZATION   = 58
-export CORE_ASPECT_RATIO  = 0.71
+export CORE_ASPECT_RATIO  = 1.20
 export CORE_MARGIN        = 10
 export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
 export MAKE_TRACKS        = flow/common/tracks.tcl

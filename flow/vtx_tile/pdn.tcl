@@ -13,9 +13,10 @@
 #                straps every 75.6 um: 0.09 mV.
 #   Vias         Each rail crossing passes 16 uA, far under 0.4 mA a cut.
 #
-# The sum stays under 1 mV, so the drop sets no pitch. The pitch of 75.6 um
-# (20 rows) keeps Metal4 about 94% free for signals and gives the top's
-# TopMetal1 straps a Metal5 pin to land on every 75.6 um.
+# The sum stays under 1 mV, and under 2 mV at the 34,000 cells placed, so
+# the drop sets no pitch. A pitch of 75.6 um (20 rows) keeps Metal4 about
+# 94% free for signals and gives the top's TopMetal1 straps a Metal5 pin to
+# land on every 75.6 um.
 
 # ============================================================================
 # Supply nets

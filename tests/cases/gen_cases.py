@@ -82,16 +82,17 @@ class Run:
             self.cycles += 1
 
     def send(self, words):
-        """Pack words two to a beat, never a control word beside a hit word."""
-        n = 0
-        while n < len(words):
-            first = words[n]
-            if n + 1 < len(words) and compatible(first, words[n + 1]):
-                self.beat(first, words[n + 1])
-                n += 2
-            else:
-                self.beat(first, 0)
-                n += 1
+        for word0, word1 in packed(words):
+            self.beat(word0, word1)
+
+    def preview(self, words):
+        """Event records that the words would give, on a copy of the model."""
+        events, self.model.events = self.model.events, []
+        trial = copy.deepcopy(self.model)
+        self.model.events = events
+        for word0, word1 in packed(words):
+            trial.beat(vm.beat_data(word0, word1))
+        return trial.events
 
     # ------------------------------------------------------------------------
     # Bench commands
@@ -164,6 +165,19 @@ class Run:
         return ("%-12s %6d entries %6d beats %5d prim %4d rb %3d flag-1 %7d cycles"
                 % (self.name, len(self.stim), beats, len(self.expected["prim"]),
                    len(self.expected["rb"]), flagged, int(self.cycles)))
+
+
+def packed(words):
+    """Words two to a beat, never a control word beside a hit word."""
+    beats, n = [], 0
+    while n < len(words):
+        if n + 1 < len(words) and compatible(words[n], words[n + 1]):
+            beats.append((words[n], words[n + 1]))
+            n += 2
+        else:
+            beats.append((words[n], 0))
+            n += 1
+    return beats
 
 
 def compatible(word0, word1):
@@ -386,6 +400,15 @@ def vertex_event(run, physics, **options):
     raise GeneratorError("no event with a vertex")
 
 
+def chosen_event(run, physics, test, **options):
+    """Words of an event whose record passes the test, tried on a copy of the model."""
+    for _ in range(100):
+        words = hit_words(physics.event(**options))
+        if test(run.preview(words)[-1]):
+            return words
+    raise GeneratorError("%s: no event for the selection" % run.name)
+
+
 def hit_words(hits, end="last"):
     words = [vm.hit_word(*hit) for hit in hits]
     if words and end == "last":
@@ -500,6 +523,166 @@ def exact_track(physics, arm, xs, ys, energy):
     return hits
 
 
+# ============================================================================
+# Seed, road and slope cases
+# ============================================================================
+
+def far_seeds(physics, arm, projection, energies):
+    """Layer-0 seeds far out in the arm, whose roads can never be candidates."""
+    sign = 1 if arm else -1
+    return [(0, projection, physics.strip_for(0, projection, arm, sign * (18000 + 1500 * m)), energy, 16)
+            for m, energy in enumerate(energies)]
+
+
+def arm_hits(hits, arm):
+    return [hit for hit in hits if hit[2] >> 11 == arm]
+
+
+def layer_hit(hits, arm, layer, projection):
+    return [hit for hit in hits if hit[:2] == (layer, projection) and hit[2] >> 11 == arm][0]
+
+
+def pairing_events(run, physics):
+    """Each x seed's y seed in slot 1, 3, 5 or 7 of eight, the others far in energy."""
+    rng = physics.rng
+    for slot in (1, 3, 5, 7):
+        for _ in range(50):
+            hits = physics.pair_hits()
+            seeds = []
+            for arm in (0, 1):
+                x_seed, y_seed = layer_hit(hits, arm, 0, 0), layer_hit(hits, arm, 0, 1)
+                energies = [energy for energy in range(200, 1000, 45) if abs(energy - x_seed[3]) >= 80]
+                rng.shuffle(energies)
+                others = far_seeds(physics, arm, 1, energies[:7])
+                hits.remove(y_seed)
+                seeds += others[:slot] + [y_seed] + others[slot:]
+            words = hit_words(seeds + hits)
+            record = run.preview(words)[-1]
+            chosen = [record.seeds[arm][1][slot] for arm in (0, 1)]
+            if record.best is not None and all(seed[1] == hit[3] for seed, hit in zip(chosen, seeds[slot::8])):
+                run.send(words)
+                break
+        else:
+            raise GeneratorError("limits: no pairing event for y seed %d" % slot)
+
+
+def late_road_event(run, physics):
+    """Road 5 in both arms, positron hits after the electron hits of every layer."""
+    for _ in range(50):
+        hits = physics.pair_hits()
+        lead = far_seeds(physics, 0, 0, [400] * 5) + far_seeds(physics, 1, 0, [400] * 5)
+        words = hit_words(lead + arm_hits(hits, 0) + arm_hits(hits, 1))
+        record = run.preview(words)[-1]
+        if record.best is not None and record.best.index == 8 * 5 + 5:
+            run.send(words)
+            return
+    raise GeneratorError("limits: no late road event")
+
+
+def stale_road_events(run, physics):
+    """Electron road 7 a candidate, then the same event without its layer-3 x hit."""
+    for _ in range(50):
+        tracks = physics.pair_positions()
+        second = physics.pair_positions()
+        near = physics.track_hits(0, tracks[0][1], energy=300)
+        bent = physics.track_hits(0, second[0][1], energy=700)
+        positron = physics.track_hits(1, tracks[1][1], energy=500)
+
+        # a 4-strip kink in layer 2 x raises the residual of road 4
+        kink = layer_hit(bent, 0, 2, 0)
+        bent[bent.index(kink)] = (kink[0], kink[1], kink[2] - 4) + kink[3:]
+
+        seeds = far_seeds(physics, 0, 0, [500] * 6)
+        order = seeds[:4] + [layer_hit(bent, 0, 0, 0)] + seeds[4:] + [layer_hit(near, 0, 0, 0)]
+        rest = [hit for hit in bent + near if hit not in order] + positron
+        first_words = hit_words(order + rest)
+        last = layer_hit(near, 0, 3, 0)
+        second_words = hit_words(order + [hit for hit in rest if hit != last])
+
+        records = run.preview(first_words + second_words)
+        full, partial = records[-2:]
+        if (sorted(full.candidates[0]) == [4, 7] and sorted(partial.candidates[0]) == [4]
+                and full.best is not None and full.best.index == 8 * 7
+                and partial.best is not None and partial.best.index == 8 * 4):
+            run.send(first_words + second_words)
+            return
+    raise GeneratorError("limits: no stale road events")
+
+
+def edge_seed_event(run, physics):
+    """The fifth positron y seed, in word 1 of an even event, sets a window-edge match."""
+    rng = physics.rng
+    if run.model.number % 2:
+        run.send([vm.event_end_word()])
+    conv_y = to_signed(run.model.registers[vm.REG_CONV_Y], 16)
+    physics.spread = 0
+    for _ in range(50):
+        electron, positron = physics.pair_positions()
+        hits = physics.track_hits(*electron) + physics.track_hits(*positron)
+        seed = layer_hit(hits, 1, 0, 1)
+        x_seed = layer_hit(hits, 1, 0, 0)
+        seed_y = physics.position(0, 1, seed[2])
+
+        # move the layer-3 y hit to the side away from the one flipped bit
+        step = -4 if seed_y & 4 else 4
+        centre = 4 * seed_y - 3 * conv_y
+        edge = layer_hit(hits, 1, 3, 1)
+        strip = physics.strip_for(3, 1, 1, centre - (100 if step > 0 else -100))
+        offset = physics.position(3, 1, strip) - centre
+        if offset * step >= 0:
+            continue
+        hits[hits.index(edge)] = (3, 1, strip) + edge[3:]
+
+        energies = [energy for energy in range(200, 1000, 45) if abs(energy - x_seed[3]) >= 80]
+        rng.shuffle(energies)
+        others = far_seeds(physics, 1, 1, energies[:4])
+        rest = [hit for hit in hits if hit != seed]
+        words = hit_words(others + rest[:1] + [seed] + rest[1:])
+        window = [vm.reg_write_word(vm.REG_ROAD_WINDOW, abs(offset))]
+        record = run.preview(window + words)[-1]
+        if record.best is not None and record.seeds[1][1][4] == (seed_y, seed[3]):
+            run.send(window)
+            run.send(words)
+            physics.spread = 40
+            return
+    raise GeneratorError("limits: no window-edge seed event")
+
+
+def direction_resolves(record, track):
+    """The primitive tells a reduced slope of -32768 from -32767 on this track."""
+    fields = vm.slope_fields(record.best.slope)
+    if fields[track] != -32768:
+        return False
+    fields[track] = -32767
+    slope = sum((value & 0xFFFF) << (16 * k) for k, value in enumerate(fields))
+    other = record.best._replace(slope=slope)
+    return vm.make_primitive(record.number, *record.energy, other) != record.primitive
+
+
+def saturated_slope_event(run, physics):
+    """Electron slopes saturate at -32768 and still move the direction fields."""
+    hits = [(k, q, physics.strip_for(k, q, 0, -8000 * (k + 1)), 400, 16) for k in range(4) for q in (0, 1)]
+    positron = {q: [(k, q, physics.strip_for(k, q, 1, 640 * (k + 1)), 400, 16) for k in range(4)] for q in (0, 1)}
+
+    # The energy weights change with every strip, so the projections are
+    # searched in turn until both resolve the saturated slope.
+    for _ in range(4):
+        for q in (0, 1):
+            for slope in range(300, 3000, 7):
+                trial = dict(positron)
+                trial[q] = [(k, q, physics.strip_for(k, q, 1, slope * (k + 1)), 400, 16) for k in range(4)]
+                record = run.preview(hit_words(hits + trial[0] + trial[1]))[-1]
+                if record.best is not None and direction_resolves(record, q):
+                    positron = trial
+                    break
+        words = hit_words(hits + positron[0] + positron[1])
+        record = run.preview(words)[-1]
+        if record.best is not None and direction_resolves(record, 0) and direction_resolves(record, 1):
+            run.send(words)
+            return
+    raise GeneratorError("limits: saturated slopes do not reach the direction fields")
+
+
 def open_cuts(run):
     run.send([vm.reg_write_word(vm.REG_RES_CUT, 0xFFFFF), vm.reg_write_word(vm.REG_AGREE_CUT, 0xFFFFF),
               vm.reg_write_word(vm.REG_ANGLE_CUT, 0xFFFFF)])
@@ -588,6 +771,12 @@ def limits_case(setup):
     run.send(hit_words(hits + [duplicate] + noise))
     physics.quiet = False
 
+    # seed pairing, late roads, stale road registers and a window-edge seed
+    pairing_events(run, physics)
+    late_road_event(run, physics)
+    stale_road_events(run, physics)
+    edge_seed_event(run, physics)
+
     # exact tracks in an open road window
     run.send([vm.reg_write_word(vm.REG_ROAD_WINDOW, 0xFFFF)])
     electron = [-400, -800, -1200, -1600]
@@ -612,6 +801,17 @@ def limits_case(setup):
     hits += exact_track(physics, 1, [4000, 3600, 3200, 2784], positron_y, 300)
     run.send(hit_words(hits))
 
+    # the same two pairs on electron roads 1 and 5, behind far x seeds
+    for lead in (1, 5):
+        seeds = far_seeds(physics, 0, 0, [500] * lead)
+        for positron_x in ([1600, 1200, 800, 400], [4000, 3600, 3200, 2784]):
+            hits = seeds + exact_track(physics, 0, electron, electron_y, 500)
+            hits += exact_track(physics, 1, positron_x, positron_y, 300)
+            run.send(hit_words(hits))
+            record = run.model.events[-1]
+            if sorted(record.candidates[0]) != [lead] or record.best is not None:
+                raise GeneratorError("limits: no vertex expected behind %d far seeds" % lead)
+
     # steep tracks into the saturated edge segments of layer 3
     run.send([vm.reg_write_word(vm.REG_CONV_X, 0), vm.reg_write_word(vm.REG_CONV_Y, 0),
               vm.reg_write_word(vm.REG_ROAD_WINDOW, 2048)])
@@ -622,6 +822,7 @@ def limits_case(setup):
                 hits.append((k, q, physics.strip_for(k, q, arm, sign * 8000 * (k + 1)), 600, 16))
             hits.append((3, q, edge, 600, 16))
     run.send(hit_words(hits))
+    saturated_slope_event(run, physics)
     restore_registers(run, setup)
 
     # energy sums saturate with full-scale gains
@@ -677,6 +878,13 @@ def config_case(setup):
     run.send([vm.reg_write_word(vm.REG_CONV_X, -300 & 0xFFFF), vm.reg_write_word(vm.REG_CONV_Y, 260)])
     run.send(hit_words(stale.event()))
     restore_registers(run, setup)
+
+    # residual cut with bit 13 set, the best pair on each tile in turn
+    run.send([vm.reg_write_word(vm.REG_RES_CUT, 0x02000)])
+    for tile in range(4):
+        run.send(chosen_event(run, physics, lambda record: record.best is not None
+                              and (record.best.index >> 3) % 4 == tile))
+    run.send([vm.reg_write_word(vm.REG_RES_CUT, setup.registers[vm.REG_RES_CUT])])
 
     # reads during traffic: a TABLE_READ keeps the event open, a REG_READ ends it
     words = hit_words(physics.event())
@@ -849,6 +1057,20 @@ def reset_case(setup):
     run.configure(setup, tables=False)
     for _ in range(3):
         run.send(hit_words(physics.event()))
+    run.drain()
+
+    # third reset two beats after full events, primitives and read-backs in flight
+    for n in range(3):
+        run.send(hit_words(physics.event()))
+        run.send([vm.table_read_word(n % 2, rng.randint(0, 255)) for _ in range(2)])
+    run.beat(0, 0)
+    run.beat(0, 0)
+    run.reset(3)
+
+    run.configure(setup, tables=False)
+    for _ in range(2):
+        run.send(hit_words(physics.event()))
+    run.send(read_counters())
     run.drain()
     return run
 
@@ -1139,6 +1361,7 @@ def crafted_vectors(rng, cuts, bases, angle_widths):
         from_bases(residual_goal(target), ["poke"], 3)
     for target in (agree_cut, agree_cut + 1):
         from_bases(agree_goal(target), ["shift", "poke"], 3)
+    from_bases(agree_goal(8192 + agree_cut // 2), ["shift", "poke"], 2)
     for widths in angle_widths:
         for sign_x, sign_y in ((-1, -1), (-1, -1), (-1, 1)):
             from_bases(width_goal((sign_x * widths[0], sign_y * widths[1])), ["ramp", "poke"], 1)
@@ -1147,18 +1370,21 @@ def crafted_vectors(rng, cuts, bases, angle_widths):
     for target in (-1023, -1024, -1025, 1023, 1024):
         from_bases(width_goal((target, None), others=False), ["ramp"], 1)
 
-    # quotient range boundaries, both projections and one
+    # quotient range boundaries, each projection alone and both
     for numerator_sign in (1, -1):
-        for slope_diff in (3, -3, 40, -40):
+        for slope_diff in (3, -3, 17, -17, 40, -40, 150, -150):
             for gap in (2, 0):
-                vector = rng.choice(bases)
-                both = quotient_case(vector, 0, numerator_sign, slope_diff, gap)
-                if both is not None:
-                    crafted.append(both)
-                    positron_y = [v + (p - e) for v, p, e in zip(vector[4:8], both[8:12], both[0:4])]
-                    twin = both[:12] + positron_y
-                    if in_range(twin):
-                        crafted.append(twin)
+                for q in (0, 1):
+                    vector = rng.choice(bases)
+                    single = quotient_case(vector, q, numerator_sign, slope_diff, gap)
+                    if single is None:
+                        continue
+                    crafted.append(single)
+                    if q == 0:
+                        positron_y = [v + (p - e) for v, p, e in zip(vector[4:8], single[8:12], single[0:4])]
+                        twin = single[:12] + positron_y
+                        if in_range(twin):
+                            crafted.append(twin)
 
     # zero numerator and zero denominator
     for base in bases[:6]:
