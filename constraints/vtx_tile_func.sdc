@@ -4,7 +4,7 @@
 
 set period 7.30
 
-# Scan shift and test mode are held off in mission mode.
+# Scan shift is off in mission mode.
 set_case_analysis 0 [get_ports scan_en]
 # Test mode only bypasses the reset register for scan, so it is static here.
 set_case_analysis 0 [get_ports test_mode]

@@ -86,7 +86,7 @@ Command                              Result
                                      cut statistics of each run
 ==================================== =============================================
 
-The generator takes about 30 s. It stops with ``GeneratorError`` when a file
+The generator takes about 40 s. It stops with ``GeneratorError`` when a file
 would break the width of the vector contract, when a full-rate event is not
 64 beats with at most 32 hits per layer and projection, when the workload
 does not fail each cut on some pairs, or when a tile run misses one of its
@@ -151,17 +151,20 @@ idle         580     1      0    4300     configuration, 3000 idle cycles, one e
                                           a vertex
 sorted       2437    30     2    3150     hits sorted by layer and projection, up to 32 of
                                           one layer and projection in 16 beats
-limits       1208    24     10   1950     listed in section 3.4
-config       1733    23     34   2500     listed in section 3.5
+limits       1463    43     10   2250     listed in section 3.4
+config       1975    27     34   2750     listed in section 3.5
 backpressure 3251    42     94   6000     ready low for 2000 cycles with 28 reads queued,
                                           then random ready at 96/256 and 24/256
-reset        1585    16     25   2550     two resets inside traffic, 8 primitives and 4
+reset        1915    21     33   3100     three resets inside traffic, 11 primitives and 10
                                           read-backs with flag 1
 random       2993    79     63   5400     random gaps and ready, events of 1 to 170 hits,
                                           every control word, register and table changes
 ============ ======= ====== ==== ======== ===================================================
 
-The top-level runs add up to about 48,000 cycles.
+The top-level runs add up to about 49,000 cycles. The third reset of the
+reset run acts two empty beats after three full events and six TABLE_READs,
+with no register access or DRAIN between them, so primitives and read-back
+words are still inside the block when the reset discards them.
 
 3.4 Limits run
 --------------
@@ -182,11 +185,27 @@ segments are disabled. The events cover, in order:
   EVENT_END, a last hit out of the time window, every hit out of window
 - tracks through a disabled segment and a seed in a disabled segment
 - a duplicated seed that gives two identical roads (lowest index wins)
+- eight events with eight y seeds in each arm, in which the y seed nearest
+  in energy to the x seed takes each slot of the electron list once, the
+  positron list holds it three slots later, and the slot of the other arm's
+  nearest seed is far in energy
+- road 5 of both arms behind five far x seeds each, with every positron
+  hit after the electron hits of its layer and projection
+- electron roads 4 and 7 as candidates, then the same event without the
+  layer-3 x hit of road 7, so that road 7 exists but is no candidate
+- the fifth positron y seed, in word 1 of an even event, with the positron
+  layer-3 y hit exactly at the road window, so that a change of 4 in the
+  seed position would lose the hit
 - with ROAD_WINDOW 0xFFFF: parallel tracks (D = 0), a vertex at
   ``|N| = 256|D| - 160`` in both projections (z saturates in the primitive),
   ``|N| = 256|D|`` in x, and an out-of-range quotient in x
+- the parallel and out-of-range pairs again on electron roads 1 and 5, behind
+  far x seeds whose layer-3 centres lie beyond every hit
 - steep tracks whose layer-3 positions saturate at -32768 and 32767, with
   saturated slopes and clamped widths
+- electron slopes, and positron slopes on a realigned segment, saturated at
+  -32768, with energy weights for which a slope of -32767 would change the
+  direction fields
 - energy sums saturated by gains of 0xFFFF, restored afterwards
 - read-back of the special entries, EVENT_COUNT and DROP_COUNT
 
@@ -194,8 +213,9 @@ segments are disabled. The events cover, in order:
 ---------------------
 
 The configuration run changes each cut and road register between events,
-with the first REG_WRITE in the beat right after an event. It moves
-CONV_X and CONV_Y away from the physics converter, sends a TABLE_READ
+with the first REG_WRITE in the beat right after an event. With RES_CUT at
+8192 (bit 13 alone), four events are chosen whose best pair lies on each
+tile in turn. The run moves CONV_X and CONV_Y away from the physics converter, sends a TABLE_READ
 inside an event and a REG_READ that ends one, and writes an alignment and a
 gain entry immediately before a beat of two hits that use it (a hit just
 before the packet reads the old entry). Beats with two control words cover
@@ -216,10 +236,10 @@ ANGLE_CUT of each run is chosen so that both ``A >> 1 = ANGLE_CUT`` and
 =========== ====== ========================= ==============================================
 Folder      Pairs  Cuts (RES, AGREE, ANGLE)  Content
 =========== ====== ========================= ==============================================
-tile_random 2938   900, 64, 480068           1967 physics pairs, 900 random pairs,
-                                             71 crafted boundary pairs
-tile_gaps   796    1200, 100, 400009         475 physics pairs, 250 random pairs,
-                                             71 crafted boundary pairs
+tile_random 2988   900, 64, 480068           1967 physics pairs, 900 random pairs,
+                                             121 crafted boundary pairs
+tile_gaps   846    1200, 100, 400009         475 physics pairs, 250 random pairs,
+                                             121 crafted boundary pairs
 =========== ====== ========================= ==============================================
 
 Random pairs include uniform positions, zig-zag tracks (saturated residual),
@@ -227,7 +247,9 @@ steep tracks (saturated slopes and clamped widths) and parallel tracks. The
 crafted pairs hit each cut exactly at its limit and one step beyond it with
 the other cuts passing, put widths at -1023, -1024 and +-1024 before the
 clamp, and place ``|N|`` at ``256|D| - 2`` and ``256|D|`` for both signs of N and D, as
-well as N = 0 and D = 0. The generator prints the count of every such case.
+well as N = 0 and D = 0. The quotient boundaries are placed in x alone, in y
+alone and in both, with ``|D|`` from 6 to 306. Two pairs have a
+disagreement of 8192 plus half the agreement cut. The generator prints the count of every such case.
 
 3.7 File details
 ----------------

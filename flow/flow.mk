@@ -14,6 +14,9 @@ FLOW_BUILD  ?= build/flow
 NUM_CORES_vtx_tile := 4
 NUM_CORES_vtx_top  := 4
 
+SCAN_CHAINS_vtx_tile := 4
+SCAN_CHAINS_vtx_top  := 8
+
 RTL_vtx_tile ?= rtl/vtx_clock_gate.sv rtl/vtx_reset.sv $(sort $(wildcard rtl/vtx_tile*.sv))
 # The top reads the tile as a hardened block, from its abstract alone
 RTL_vtx_top  ?= $(filter-out rtl/vtx_tile%,$(sort $(wildcard rtl/*.sv)))
@@ -98,7 +101,7 @@ GATE_MODES   := func shift
 flow_results = $(FLOW_BUILD)/$1/results/ihp-sg13g2/$1/base
 
 define flow_checks
-.PHONY: report-$1 gate-$1
+.PHONY: report-$1 gate-$1 chains-$1
 report-$1:
 	@REPORT_BLOCK=$1 REPORT_ODB=$(call flow_results,$1)/$(REPORT_STAGE).odb \
 	  openroad -exit -no_splash -threads 2 flow/common/report.tcl \
@@ -113,6 +116,12 @@ gate-$1:
 	  grep -E "^GATE|^gate:" $(FLOW_BUILD)/$1/gate_$$$$mode.log ; \
 	  grep -q "^GATE PASS" $(FLOW_BUILD)/$1/gate_$$$$mode.log || status=1 ; \
 	done ; exit $$$$status
+
+chains-$1:
+	@CHAIN_ODB=$(call flow_results,$1)/$(REPORT_STAGE).odb SCAN_CHAINS=$(SCAN_CHAINS_$1) \
+	  openroad -exit -no_splash flow/common/check_chains.tcl \
+	  > $(FLOW_BUILD)/$1/chains_$(REPORT_STAGE).log 2>&1 ; \
+	  status=$$$$? ; tail -6 $(FLOW_BUILD)/$1/chains_$(REPORT_STAGE).log ; exit $$$$status
 endef
 
 $(foreach block,$(FLOW_BLOCKS),$(eval $(call flow_checks,$(block))))

@@ -52,8 +52,8 @@ export MAX_ROUTING_LAYER  = Metal4
 # ============================================================================
 # Placement
 # ============================================================================
-export PLACE_DENSITY        = 0.64
-export GPL_TIMING_DRIVEN    = 1
+export PLACE_DENSITY         = 0.64
+export GPL_TIMING_DRIVEN     = 1
 export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
 
 # ============================================================================

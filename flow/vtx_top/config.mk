@@ -83,6 +83,10 @@ export PLACE_DENSITY         = 0.60
 export GPL_TIMING_DRIVEN     = 1
 export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
 
+# Global placement can leave a cell deep inside a tile, more than 240 um
+# from the nearest row, so legalization may search further than its default.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}
+
 # ============================================================================
 # Clock tree
 # ============================================================================

@@ -543,27 +543,34 @@ def layer_hit(hits, arm, layer, projection):
 
 
 def pairing_events(run, physics):
-    """Each x seed's y seed in slot 1, 3, 5 or 7 of eight, the others far in energy."""
+    """Every y seed slot of each arm holds the nearest seed once, the other arm's differs."""
     rng = physics.rng
-    for slot in (1, 3, 5, 7):
+    for electron_slot in range(8):
+        slots = (electron_slot, (electron_slot + 3) % 8)
         for _ in range(50):
             hits = physics.pair_hits()
             seeds = []
             for arm in (0, 1):
                 x_seed, y_seed = layer_hit(hits, arm, 0, 0), layer_hit(hits, arm, 0, 1)
-                energies = [energy for energy in range(200, 1000, 45) if abs(energy - x_seed[3]) >= 80]
-                rng.shuffle(energies)
-                others = far_seeds(physics, arm, 1, energies[:7])
+
+                # near misses within 80 to 300, and a far one where the other arm's seed sits
+                near = [energy for energy in range(190, 1020, 20) if 80 <= abs(energy - x_seed[3]) <= 300]
+                far = [energy for energy in range(190, 1020, 20) if abs(energy - x_seed[3]) >= 400]
+                rng.shuffle(near)
+                energies = near[:6]
+                energies.insert(slots[1 - arm] - (slots[1 - arm] > slots[arm]), rng.choice(far))
+                others = far_seeds(physics, arm, 1, energies)
                 hits.remove(y_seed)
-                seeds += others[:slot] + [y_seed] + others[slot:]
-            words = hit_words(seeds + hits)
+                seeds.append(others[:slots[arm]] + [y_seed] + others[slots[arm]:])
+            words = hit_words(seeds[0] + seeds[1] + hits)
             record = run.preview(words)[-1]
-            chosen = [record.seeds[arm][1][slot] for arm in (0, 1)]
-            if record.best is not None and all(seed[1] == hit[3] for seed, hit in zip(chosen, seeds[slot::8])):
+            chosen = [record.seeds[arm][1][slots[arm]] for arm in (0, 1)]
+            if record.best is not None and all(seed[1] == seeds[arm][slots[arm]][3]
+                                               for arm, seed in enumerate(chosen)):
                 run.send(words)
                 break
         else:
-            raise GeneratorError("limits: no pairing event for y seed %d" % slot)
+            raise GeneratorError("limits: no pairing event for y seed slots %s" % (slots,))
 
 
 def late_road_event(run, physics):
@@ -623,7 +630,7 @@ def edge_seed_event(run, physics):
         x_seed = layer_hit(hits, 1, 0, 0)
         seed_y = physics.position(0, 1, seed[2])
 
-        # move the layer-3 y hit to the side away from the one flipped bit
+        # layer-3 y hit at the window edge, on the side a change of 4 in the seed moves away from
         step = -4 if seed_y & 4 else 4
         centre = 4 * seed_y - 3 * conv_y
         edge = layer_hit(hits, 1, 3, 1)
@@ -659,28 +666,47 @@ def direction_resolves(record, track):
     return vm.make_primitive(record.number, *record.energy, other) != record.primitive
 
 
-def saturated_slope_event(run, physics):
-    """Electron slopes saturate at -32768 and still move the direction fields."""
-    hits = [(k, q, physics.strip_for(k, q, 0, -8000 * (k + 1)), 400, 16) for k in range(4) for q in (0, 1)]
-    positron = {q: [(k, q, physics.strip_for(k, q, 1, 640 * (k + 1)), 400, 16) for k in range(4)] for q in (0, 1)}
+def resolving_event(run, physics, fixed, arm, sign, tracks):
+    """Search straight tracks of one arm until the saturated slopes reach the directions."""
+    free = {q: [(k, q, physics.strip_for(k, q, arm, sign * 640 * (k + 1)), 400, 16) for k in range(4)]
+            for q in (0, 1)}
 
     # The energy weights change with every strip, so the projections are
     # searched in turn until both resolve the saturated slope.
     for _ in range(4):
         for q in (0, 1):
             for slope in range(300, 3000, 7):
-                trial = dict(positron)
-                trial[q] = [(k, q, physics.strip_for(k, q, 1, slope * (k + 1)), 400, 16) for k in range(4)]
-                record = run.preview(hit_words(hits + trial[0] + trial[1]))[-1]
-                if record.best is not None and direction_resolves(record, q):
-                    positron = trial
+                trial = dict(free)
+                trial[q] = [(k, q, physics.strip_for(k, q, arm, sign * slope * (k + 1)), 400, 16) for k in range(4)]
+                record = run.preview(hit_words(fixed + trial[0] + trial[1]))[-1]
+                if record.best is not None and direction_resolves(record, tracks[q]):
+                    free = trial
                     break
-        words = hit_words(hits + positron[0] + positron[1])
+        words = hit_words(fixed + free[0] + free[1])
         record = run.preview(words)[-1]
-        if record.best is not None and direction_resolves(record, 0) and direction_resolves(record, 1):
-            run.send(words)
-            return
+        if record.best is not None and all(direction_resolves(record, track) for track in tracks):
+            return words
     raise GeneratorError("limits: saturated slopes do not reach the direction fields")
+
+
+def saturated_slope_events(run, physics, setup):
+    """Slopes saturated at -32768 on each track that still move the direction fields."""
+    electron = [(k, q, physics.strip_for(k, q, 0, -8000 * (k + 1)), 400, 16) for k in range(4) for q in (0, 1)]
+    run.send(resolving_event(run, physics, electron, 1, 1, (0, 1)))
+
+    # Segment 8 of the positron arm is realigned so that its strip 1088
+    # lies on a track falling from the converter, then restored.
+    strip = 2048 + 8 * 128 + 64
+    addresses = [segment_address(k, q, 1, 8) for k in range(4) for q in (0, 1)]
+    words = []
+    for k in range(4):
+        for q, slope in ((0, -2500), (1, -2300)):
+            offset = slope * (k + 1) - 16 * (strip - 2048)
+            words += vm.alignment_packet(segment_address(k, q, 1, 8), vm.alignment_entry(offset, 0))
+    run.send(words)
+    positron = [(k, q, strip, 400, 16) for k in range(4) for q in (0, 1)]
+    run.send(resolving_event(run, physics, positron, 0, -1, (2, 3)))
+    run.send([word for address in addresses for word in vm.alignment_packet(address, setup.alignment[address])])
 
 
 def open_cuts(run):
@@ -822,7 +848,7 @@ def limits_case(setup):
                 hits.append((k, q, physics.strip_for(k, q, arm, sign * 8000 * (k + 1)), 600, 16))
             hits.append((3, q, edge, 600, 16))
     run.send(hit_words(hits))
-    saturated_slope_event(run, physics)
+    saturated_slope_events(run, physics, setup)
     restore_registers(run, setup)
 
     # energy sums saturate with full-scale gains
