@@ -271,7 +271,11 @@ module vtx_collector #(
           engine_step <= 4'd0;
           engine_y    <= 1'b0;
           if (engine_start) begin
-            engine <= engine_found ? E_MUL : E_PACK;
+            if (engine_found) begin
+              engine <= E_MUL;
+            end else begin
+              engine <= E_PACK;
+            end
           end
         end
         E_MUL: begin
@@ -292,7 +296,11 @@ module vtx_collector #(
         end
         E_STORE: begin
           engine_y <= 1'b1;
-          engine   <= engine_y ? E_PACK : E_SETUP;
+          if (engine_y) begin
+            engine <= E_PACK;
+          end else begin
+            engine <= E_SETUP;
+          end
         end
         E_PACK: begin
           if (packed_out) begin

@@ -398,7 +398,7 @@ module vtx_road_builder (
 
     vtx_clock_gate u_gate (
       .clk       (clk),
-      .enable    (pair_b_valid && (pair_b_index == i)),
+      .enable    (pair_b_valid && (pair_b_index == 3'(i))),
       .scan_en   (scan_en),
       .gated_clk (centre_clk)
     );
