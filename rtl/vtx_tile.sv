@@ -56,7 +56,6 @@ module vtx_tile (
   // Reset and valid pipeline
   // ==========================================================================
 
-  logic rst_n_early;
   logic rst_n_clear;
   logic reset_released;
 
@@ -66,7 +65,7 @@ module vtx_tile (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_mode   (test_mode),
-    .rst_n_early (rst_n_early),
+    .rst_n_early (),
     .rst_n_clear (rst_n_clear),
     .released    (reset_released)
   );
@@ -97,7 +96,10 @@ module vtx_tile (
   logic [LAST_STAGE:1]    stage_enable;
   logic [LAST_STAGE:1]    stage_clk;
 
-  assign reset_pending = !rst_n_early || !reset_released;
+  // The raw pin stays out of the enable for the same reason as pair_in_valid:
+  // the gate opens one cycle after the reset register falls, which is still
+  // inside reset.
+  assign reset_pending = !reset_released;
   assign stage_enable  = {valid[LAST_STAGE-1:1], pair_in_valid};
   assign tile_enable   = (|valid[LAST_STAGE-1:1]) || reset_pending;
 

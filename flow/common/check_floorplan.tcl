@@ -365,50 +365,82 @@ if { [llength $tiles] == 0 } {
 # ============================================================================
 
 # A chain runs from a scan_in port through the scan data pins (SCD) of scan
-# flops, passing buffers, inverters and lockup latches, to a scan_out port.
-proc follow_chain {net} {
-  set flops 0
-  set seen {}
-  while { $net != "NULL" } {
-    if { [lsearch -exact $seen [$net getName]] >= 0 } {
-      return [list loop $flops]
+# flops to a scan_out port. Between two flops it may pass buffers,
+# inverters and lockup latches, and a flop's output also feeds functional
+# logic, so each step searches the fanout through such cells for the next
+# scan data pin or the scan output.
+proc passes_through {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if { [$master isBlock] || [[$iterm getInst] findITerm SCD] != "NULL" } {
+    return 0
+  }
+  if { [string match "*dll*" [$master getName]] } {
+    return [expr {[[$iterm getMTerm] getName] == "D"}]
+  }
+  set inputs 0
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getIoType] == "INPUT" && [$mterm getSigType] ni {POWER GROUND CLOCK} } {
+      incr inputs
     }
-    lappend seen [$net getName]
-    foreach bterm [$net getBTerms] {
-      if { [$bterm getIoType] == "OUTPUT" && [string match "scan_out*" [$bterm getName]] } {
-        return [list [$bterm getName] $flops]
-      }
-    }
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set inst   [$iterm getInst]
-      set master [$inst getMaster]
-      set pin    [[$iterm getMTerm] getName]
-      set inputs 0
-      foreach mterm [$master getMTerms] {
-        if { [$mterm getIoType] == "INPUT" && [$mterm getSigType] ni {POWER GROUND CLOCK} } {
-          incr inputs
+  }
+  return [expr {$inputs == 1}]
+}
+
+proc next_in_chain {net visited} {
+  set frontier [list $net]
+  for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach current $frontier {
+      foreach bterm [$current getBTerms] {
+        if { [$bterm getIoType] == "OUTPUT" && [string match "scan_out*" [$bterm getName]] } {
+          return [list port [$bterm getName]]
         }
       }
-      if { $pin == "SCD" || ($inputs == 1 && ![$master isBlock]) } {
-        if { $pin == "SCD" } {
-          incr flops
+      foreach iterm [$current getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
         }
-        foreach out [$inst getITerms] {
-          if { [$out isOutputSignal] && [$out getNet] != "NULL" } {
-            set next [$out getNet]
-            break
+        set inst [$iterm getInst]
+        if { [[$iterm getMTerm] getName] == "SCD" && ![dict exists $visited [$inst getName]] } {
+          return [list flop $inst]
+        }
+        if { [passes_through $iterm] } {
+          foreach out [$inst getITerms] {
+            if { [$out isOutputSignal] && [$out getNet] != "NULL" } {
+              lappend next [$out getNet]
+            }
           }
         }
+      }
+    }
+    set frontier $next
+  }
+  return [list open ""]
+}
+
+proc follow_chain {net} {
+  set visited {}
+  while { 1 } {
+    lassign [next_in_chain $net $visited] kind found
+    if { $kind == "port" } {
+      return [list $found [dict size $visited]]
+    }
+    if { $kind == "open" } {
+      return [list open [dict size $visited]]
+    }
+    dict set visited [$found getName] 1
+    set net "NULL"
+    foreach pin {Q Q_N} {
+      set out [$found findITerm $pin]
+      if { $out != "NULL" && [$out getNet] != "NULL" } {
+        set net [$out getNet]
         break
       }
     }
-    set net $next
+    if { $net == "NULL" } {
+      return [list open [dict size $visited]]
+    }
   }
-  return [list open $flops]
 }
 
 set chains {}
@@ -423,7 +455,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   lassign [follow_chain $net] end flops
-  if { $end in {open loop} || $flops == 0 } {
+  if { $end == "open" || $flops == 0 } {
     lappend broken "[$bterm getName] ($end after $flops flops)"
   } else {
     lappend chains $flops

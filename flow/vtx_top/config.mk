@@ -12,7 +12,7 @@ export BLOCK_DIR          = flow/vtx_top
 export VERILOG_FILES     ?= $(sort $(wildcard rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES   = vtx_tile
-export VERILOG_TOP_PARAMS = N_TILES 6
+export VERILOG_TOP_PARAMS = N_TILES 4
 
 # The flow times one mode with the scan inputs free; sign-off splits it into
 # func and shift. SDC_FILE is unset after the tree, so the hook reads its own.
@@ -62,8 +62,8 @@ export REMOVE_ABC_BUFFERS     = 1
 # floorplan.tcl, sourced as the footprint script so that the pins stay where
 # it puts them. The pad files that the platform adds for a footprint are not
 # wanted.
-export DIE_AREA              = 0 0 3767.04 2511.36
-export CORE_AREA             = 20.16 22.68 3746.88 2502.36
+export DIE_AREA              = 0 0 3676.32 2450.88
+export CORE_AREA             = 20.16 22.68 3656.16 2441.88
 export FOOTPRINT_TCL         = $(BLOCK_DIR)/floorplan.tcl
 export LOAD_ADDITIONAL_FILES = 0
 export MAKE_TRACKS           = flow/common/tracks.tcl

@@ -21,7 +21,7 @@ set die_ux  [expr {[[$block getDieArea] xMax] / double($dbu)}]
 set site_width   0.48
 set row_height   3.78
 set keepout      10.0
-set band_height  389.34
+set band_height  302.40
 set back_gap     3.78
 set table_gap    20.16
 set tile_gap     30.24
