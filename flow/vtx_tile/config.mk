@@ -33,14 +33,15 @@ export SYNTH_HIERARCHICAL     = 1
 # ============================================================================
 # Floorplan
 # ============================================================================
-# Four tiles stand in two columns of two beside the SRAM spine. The spine
-# stacks the twelve SRAMs (eight at 137 um and four at 119 um, with 40 um
-# channels) to about 2,040 um, so a tile is about 1,020 um tall. The first
-# synthesis gave about 500,000 um2 of cells, or 860,000 um2 of core at 58%,
-# which makes the tile about 850 um wide: an aspect (height over width) of
-# 1.2. The floorplan hook sizes the core from the synthesized cell area.
+# Four tiles stand in two columns of two beside the hit SRAM spine, and the
+# two tile rows with the south band set the die height. The top's own cells
+# reach their 52% start only when the die is no wider than 3:2 of that
+# height allows, which asks for a nearly square tile: about 907 x 956 um of
+# core for the first synthesis's 503,000 um2 of cells at 58%, an aspect
+# (height over width) of 1.05. The floorplan hook sizes the core from the
+# synthesized cell area at this aspect.
 export CORE_UTILIZATION   = 58
-export CORE_ASPECT_RATIO  = 1.20
+export CORE_ASPECT_RATIO  = 1.05
 export CORE_MARGIN        = 10
 export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
 export MAKE_TRACKS        = flow/common/tracks.tcl
