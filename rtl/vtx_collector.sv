@@ -5,9 +5,10 @@
 module vtx_collector #(
   // Cycles from the descriptor to the close. With six tiles and no
   // registers added between the blocks, the last result reaches the
-  // accumulator 20 cycles after the descriptor, so 24 leaves four cycles
-  // for repeater registers on the chains.
-  parameter int CLOSE_DELAY = 24
+  // accumulator 20 cycles after the descriptor. Three more are spent in the
+  // input registers of the result stages and of the merge, and four are
+  // left for repeater registers on the chains.
+  parameter int CLOSE_DELAY = 27
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -233,6 +234,7 @@ module vtx_collector #(
   logic [15:0]        dividend;
   logic [15:0]        quotient;
   logic               negative;
+  logic               zero_divisor;
   logic signed [15:0] dir_x;
   logic signed [15:0] dir_y;
 
@@ -338,9 +340,10 @@ module vtx_collector #(
   assign setup_num = engine_y ? num_y : num_x;
   assign setup_mag = setup_num[33] ? 34'(-setup_num) : 34'(setup_num);
 
-  // A zero divisor gives a zero direction
+  // A zero divisor gives a zero direction. The test is registered at setup
+  // to keep it off the path from the quotient.
   always_comb begin
-    if (divisor == 17'd0) begin
+    if (zero_divisor) begin
       signed_quotient = 16'sd0;
     end else if (negative) begin
       signed_quotient = 16'(-quotient);
@@ -381,10 +384,11 @@ module vtx_collector #(
         weight_p <= weight_p << 1;
       end
       E_SETUP: begin
-        negative  <= setup_num[33];
-        remainder <= {1'b0, setup_mag[31:16]};
-        dividend  <= setup_mag[15:0];
-        quotient  <= 16'd0;
+        negative     <= setup_num[33];
+        zero_divisor <= (divisor == 17'd0);
+        remainder    <= {1'b0, setup_mag[31:16]};
+        dividend     <= setup_mag[15:0];
+        quotient     <= 16'd0;
       end
       E_DIV: begin
         remainder <= rest;

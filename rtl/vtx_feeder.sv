@@ -11,6 +11,7 @@ module vtx_feeder #(
 
   input  logic                   ev_valid,
   output logic                   ev_ready,
+  input  logic                   ev_beat,
   input  logic [2:0]             ev_road,
   input  logic [7:0]             ev_number,
   input  logic [19:0]            ev_energy_e,
@@ -49,6 +50,53 @@ module vtx_feeder #(
   endfunction
 
   // ==========================================================================
+  // Input registers
+  // ==========================================================================
+
+  // The road builder sits far away, so every input is registered here. An
+  // offered event is taken with a one-cycle pulse on ev_ready, and its eight
+  // beats follow on ev_beat in consecutive cycles.
+  logic         offer_q;
+  logic         beat;
+  logic         input_clk;
+  logic [2:0]   in_road;
+  logic [7:0]   in_number;
+  logic [19:0]  in_energy_e;
+  logic [19:0]  in_energy_p;
+  logic [7:0]   in_e_valid;
+  logic [127:0] in_e_pos;
+  logic [7:0]   in_p_valid;
+  logic [127:0] in_p_pos;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offer_q <= 1'b0;
+      beat    <= 1'b0;
+    end else begin
+      offer_q <= ev_valid;
+      beat    <= ev_beat;
+    end
+  end
+
+  vtx_clock_gate u_input_gate (
+    .clk       (clk),
+    .enable    (ev_beat),
+    .scan_en   (scan_en),
+    .gated_clk (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    in_road     <= ev_road;
+    in_number   <= ev_number;
+    in_energy_e <= ev_energy_e;
+    in_energy_p <= ev_energy_p;
+    in_e_valid  <= ev_e_valid;
+    in_e_pos    <= ev_e_pos;
+    in_p_valid  <= ev_p_valid;
+    in_p_pos    <= ev_p_pos;
+  end
+
+  // ==========================================================================
   // Sequencer
   // ==========================================================================
 
@@ -57,40 +105,46 @@ module vtx_feeder #(
   // when an electron road above N_TILES - 1 exists, 16 + t to 23 + t
   // (round 1). The stagger lets the round 1 electrons share one bus.
   logic       active;
+  logic       waiting;
+  logic       take;
   logic [4:0] tick;
   logic [4:0] next_tick;
   logic [4:0] last_tick;
   logic [2:0] quiet;
   logic       two_rounds;
-  logic       beat;
   logic       first_beat;
   logic       receiving;
   logic       finish;
   logic       active_next;
+  logic       waiting_next;
   logic       desc_next;
 
-  assign ev_ready   = active ? (tick < 5'd8) : (coll_free && (quiet == 3'd0));
-  assign beat       = ev_valid && ev_ready;
+  assign take       = !active && !waiting && !ev_ready && offer_q && coll_free && (quiet == 3'd0);
   assign first_beat = beat && !active;
   assign receiving  = (tick < 5'd8);
 
-  assign last_tick   = two_rounds ? 5'(22 + SPARE) : 5'(14 + N_TILES);
-  assign finish      = active && (tick == last_tick);
-  assign active_next = first_beat || (active && !finish);
-  assign next_tick   = active ? (tick + 5'd1) : 5'd1;
-  assign desc_next   = active && (tick == (last_tick - 5'd1));
+  assign last_tick    = two_rounds ? 5'(22 + SPARE) : 5'(14 + N_TILES);
+  assign finish       = active && (tick == last_tick);
+  assign active_next  = first_beat || (active && !finish);
+  assign waiting_next = take || (waiting && !first_beat);
+  assign next_tick    = active ? (tick + 5'd1) : 5'd1;
+  assign desc_next    = active && (tick == (last_tick - 5'd1));
 
   // A new event waits until the collector has seen the previous descriptor,
   // because coll_free is the only credit between the two blocks.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active     <= 1'b0;
+      waiting    <= 1'b0;
+      ev_ready   <= 1'b0;
       tick       <= 5'd0;
       two_rounds <= 1'b0;
       quiet      <= 3'd0;
       desc_valid <= 1'b0;
     end else begin
       desc_valid <= desc_next;
+      ev_ready   <= take;
+      waiting    <= waiting_next;
       if (desc_next) begin
         quiet <= 3'd4;
       end else if (quiet != 3'd0) begin
@@ -99,7 +153,7 @@ module vtx_feeder #(
       if (first_beat) begin
         active     <= 1'b1;
         tick       <= 5'd1;
-        two_rounds <= (ev_e_valid[7:N_TILES] != '0);
+        two_rounds <= (in_e_valid[7:N_TILES] != '0);
       end else if (finish) begin
         active <= 1'b0;
         tick   <= 5'd0;
@@ -109,7 +163,30 @@ module vtx_feeder #(
     end
   end
 
-  assign busy = active || (quiet != 3'd0) || desc_valid;
+  assign busy = active || waiting || ev_ready || (quiet != 3'd0) || desc_valid;
+
+  // Copies of the load phase for the electron and ring registers, which
+  // stand at the tiles
+  logic               receiving_next;
+  logic               shift_next;
+  logic [N_TILES-1:0] tile_receiving;
+  logic               head_receiving;
+  logic [7:0]         ring_run;
+
+  assign receiving_next = !active_next || (next_tick < 5'd8);
+  assign shift_next     = active_next || waiting_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_receiving <= '1;
+      head_receiving <= 1'b1;
+      ring_run       <= 8'd0;
+    end else begin
+      tile_receiving <= {N_TILES{receiving_next}};
+      head_receiving <= receiving_next;
+      ring_run       <= {8{shift_next}};
+    end
+  end
 
   // ==========================================================================
   // Event information
@@ -126,8 +203,8 @@ module vtx_feeder #(
     electron_count = 4'd0;
     positron_count = 4'd0;
     for (int i = 0; i < 8; i++) begin
-      electron_count = electron_count + 4'(ev_e_valid[i]);
-      positron_count = positron_count + 4'(ev_p_valid[i]);
+      electron_count = electron_count + 4'(in_e_valid[i]);
+      positron_count = positron_count + 4'(in_p_valid[i]);
     end
   end
 
@@ -139,11 +216,11 @@ module vtx_feeder #(
   );
 
   always_ff @(posedge info_clk) begin
-    info_e_valid  <= ev_e_valid;
-    info_number   <= ev_number;
+    info_e_valid  <= in_e_valid;
+    info_number   <= in_number;
     info_pairs    <= 7'(electron_count * positron_count);
-    desc_energy_e <= ev_energy_e;
-    desc_energy_p <= ev_energy_p;
+    desc_energy_e <= in_energy_e;
+    desc_energy_p <= in_energy_p;
   end
 
   assign desc_number = info_number;
@@ -161,45 +238,16 @@ module vtx_feeder #(
 
     vtx_clock_gate u_gate (
       .clk       (clk),
-      .enable    (beat && (ev_road == 3'(N_TILES + k))),
+      .enable    (beat && (in_road == 3'(N_TILES + k))),
       .scan_en   (scan_en),
       .gated_clk (spare_clk)
     );
 
     always_ff @(posedge spare_clk) begin
-      pos_q <= ev_e_pos;
+      pos_q <= in_e_pos;
     end
 
     assign spare_pos[k] = pos_q;
-  end
-
-  // Electron bus: the incoming road during the hand-off, then the store
-  logic         bus_valid;
-  logic [2:0]   bus_index;
-  logic [3:0]   bus_tag;
-  logic [127:0] bus_pos;
-  logic [4:0]   spare_slot;
-
-  assign spare_slot = tick - 5'd15;
-
-  always_comb begin
-    bus_valid = ev_e_valid[ev_road];
-    bus_index = ev_road;
-    bus_tag   = ev_number[3:0];
-    bus_pos   = ev_e_pos;
-    if (!receiving) begin
-      bus_valid = 1'b0;
-      bus_index = 3'd0;
-      bus_tag   = info_number[3:0];
-      bus_pos   = spare_pos[0];
-      for (int k = 0; k < SPARE; k++) begin
-        if (spare_slot == 5'(k)) begin
-          bus_valid = info_e_valid[N_TILES + k];
-          bus_index = 3'(N_TILES + k);
-          bus_pos   = spare_pos[k];
-        end
-      end
-    end
   end
 
   // ==========================================================================
@@ -207,17 +255,16 @@ module vtx_feeder #(
   // ==========================================================================
 
   // After the load, stage s holds positron (tick - 1 - s) mod 8, so every
-  // stage sees each positron once in any eight consecutive cycles.
-  logic         ring_shift;
+  // stage sees each positron once in any eight consecutive cycles. The ring
+  // also turns while the first beat is awaited. The eight beats then
+  // overwrite every stage.
   logic         ring_valid [8];
   logic [2:0]   ring_index [8];
   logic [127:0] ring_pos [8];
   logic         ring_valid_next [8];
 
-  assign ring_shift = beat || (active && !receiving);
-
   always_comb begin
-    ring_valid_next[0] = receiving ? ev_p_valid[ev_road] : ring_valid[7];
+    ring_valid_next[0] = receiving ? in_p_valid[in_road] : ring_valid[7];
     for (int s = 1; s < 8; s++) begin
       ring_valid_next[s] = ring_valid[s - 1];
     end
@@ -231,16 +278,16 @@ module vtx_feeder #(
 
     vtx_clock_gate u_gate (
       .clk       (clk),
-      .enable    (ring_shift),
+      .enable    (ring_run[s]),
       .scan_en   (scan_en),
       .gated_clk (ring_clk)
     );
 
     if (s == 0) begin : g_head
       always_ff @(posedge ring_clk) begin
-        valid_q <= ring_valid_next[0];
-        index_q <= receiving ? ev_road : ring_index[7];
-        pos_q   <= receiving ? ev_p_pos : ring_pos[7];
+        valid_q <= head_receiving ? in_p_valid[in_road] : ring_valid[7];
+        index_q <= head_receiving ? in_road : ring_index[7];
+        pos_q   <= head_receiving ? in_p_pos : ring_pos[7];
       end
     end else begin : g_body
       always_ff @(posedge ring_clk) begin
@@ -265,6 +312,7 @@ module vtx_feeder #(
 
     logic         electron_clk;
     logic         load;
+    logic         bus_valid;
     logic         window;
     logic         valid_q;
     logic         valid_next;
@@ -273,11 +321,29 @@ module vtx_feeder #(
     logic [127:0] pos_q;
     logic         pair_q;
 
+    // Round 0 takes road t from the hand-off, round 1 road N_TILES + t
+    // from the store.
     if (t < SPARE) begin : g_two
-      assign load = (beat && (ev_road == 3'(t)))
-                 || (active && two_rounds && (tick == 5'(15 + t)));
+      assign load      = (beat && (in_road == 3'(t)))
+                      || (active && two_rounds && (tick == 5'(15 + t)));
+      assign bus_valid = tile_receiving[t] ? in_e_valid[t] : info_e_valid[N_TILES + t];
+
+      always_ff @(posedge electron_clk) begin
+        valid_q <= bus_valid;
+        index_q <= tile_receiving[t] ? 3'(t) : 3'(N_TILES + t);
+        tag_q   <= in_number[3:0];
+        pos_q   <= tile_receiving[t] ? in_e_pos : spare_pos[t];
+      end
     end else begin : g_one
-      assign load = beat && (ev_road == 3'(t));
+      assign load      = beat && (in_road == 3'(t));
+      assign bus_valid = in_e_valid[t];
+
+      always_ff @(posedge electron_clk) begin
+        valid_q <= bus_valid;
+        index_q <= 3'(t);
+        tag_q   <= in_number[3:0];
+        pos_q   <= in_e_pos;
+      end
     end
 
     vtx_clock_gate u_gate (
@@ -286,13 +352,6 @@ module vtx_feeder #(
       .scan_en   (scan_en),
       .gated_clk (electron_clk)
     );
-
-    always_ff @(posedge electron_clk) begin
-      valid_q <= bus_valid;
-      index_q <= bus_index;
-      tag_q   <= bus_tag;
-      pos_q   <= bus_pos;
-    end
 
     // Pair registers look one cycle ahead at the electron and ring stage
     assign valid_next = load ? bus_valid : valid_q;

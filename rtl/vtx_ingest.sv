@@ -847,6 +847,42 @@ module vtx_ingest (
   assign wr_addr  = {p6_region, p6_store_index[1], p6_region, p6_store_index[0]};
   assign wr_data  = {15'd0, p6_arm[1], p6_aligned[1], 15'd0, p6_arm[0], p6_aligned[0]};
 
+  // Energy increments, both lanes added per arm
+  logic        p7_added;
+  logic        p7_close;
+  logic        p7_region;
+  logic        p7_clk;
+  logic [14:0] p7_increment [2];
+
+  always_ff @(posedge clk or negedge rst_n_clear) begin
+    if (!rst_n_clear) begin
+      p7_added  <= 1'b0;
+      p7_close  <= 1'b0;
+      p7_region <= 1'b0;
+    end else begin
+      p7_added  <= |p6_accept;
+      p7_close  <= p6_close;
+      p7_region <= p6_region;
+    end
+  end
+
+  vtx_clock_gate u_gate_p7 (
+    .clk       (clk),
+    .enable    (|p6_accept),
+    .scan_en   (scan_en),
+    .gated_clk (p7_clk)
+  );
+
+  always_ff @(posedge p7_clk) begin
+    for (int a = 0; a < 2; a++) begin
+      logic [13:0] add_0;
+      logic [13:0] add_1;
+      add_0 = (p6_accept[0] && p6_arm[0] == 1'(a)) ? p6_calibrated[0] : 14'd0;
+      add_1 = (p6_accept[1] && p6_arm[1] == 1'(a)) ? p6_calibrated[1] : 14'd0;
+      p7_increment[a] <= 15'(add_0) + 15'(add_1);
+    end
+  end
+
   // Energy sums
   logic [19:0] energy_sum [2][2];
 
@@ -855,7 +891,7 @@ module vtx_ingest (
 
     vtx_clock_gate u_gate_sum (
       .clk       (clk),
-      .enable    (clear[r] || (p6_region == 1'(r) && |p6_accept)),
+      .enable    (clear[r] || (p7_region == 1'(r) && p7_added)),
       .scan_en   (scan_en),
       .gated_clk (sum_clk)
     );
@@ -863,12 +899,8 @@ module vtx_ingest (
     for (genvar a = 0; a < 2; a++) begin : g_arm
       logic [19:0] sum;
       logic [20:0] sum_next;
-      logic [13:0] add_0;
-      logic [13:0] add_1;
 
-      assign add_0    = p6_accept[0] && p6_arm[0] == 1'(a) ? p6_calibrated[0] : 14'd0;
-      assign add_1    = p6_accept[1] && p6_arm[1] == 1'(a) ? p6_calibrated[1] : 14'd0;
-      assign sum_next = {1'b0, sum} + 21'(add_0) + 21'(add_1);
+      assign sum_next = {1'b0, sum} + 21'(p7_increment[a]);
 
       always_ff @(posedge sum_clk) begin
         if (clear[r]) begin
@@ -959,8 +991,8 @@ module vtx_ingest (
     end
   end
 
-  // The record is complete at the end of P6, and so are the buffer writes
-  // that a read could meet.
+  // The record is complete at the end of P7, and the buffer writes that a
+  // read could meet end in P6.
   always_ff @(posedge clk or negedge rst_n_clear) begin
     if (!rst_n_clear) begin
       region_full <= 2'b00;
@@ -968,7 +1000,7 @@ module vtx_ingest (
       for (int r = 0; r < 2; r++) begin
         if (release_now[r]) begin
           region_full[r] <= 1'b0;
-        end else if (p6_close && p6_region == 1'(r)) begin
+        end else if (p7_close && p7_region == 1'(r)) begin
           region_full[r] <= 1'b1;
         end
       end

@@ -30,6 +30,7 @@ module vtx_road_builder (
 
   output logic          ev_valid,
   input  logic          ev_ready,
+  output logic          ev_beat,
   output logic [2:0]    ev_road,
   output logic [7:0]    ev_number,
   output logic [19:0]   ev_energy_e,
@@ -62,6 +63,9 @@ module vtx_road_builder (
   logic       reads_done;
   logic       reads_quiet;
   logic       handing;
+  logic       offer;
+  logic       take_q;
+  logic       edge_busy;
   logic [2:0] beat;
   logic [7:0] hit_count [8];
   logic [7:0] read_count [8];
@@ -77,10 +81,10 @@ module vtx_road_builder (
   // Its last pairing step waits for the hand-off to end, because that step
   // clears the match registers and opens the reads.
   assign start       = (state == IDLE) && region_full[region];
-  assign reads_open  = (state == PAIR) && (step == 3'd7) && !handing;
+  assign reads_open  = (state == PAIR) && (step == 3'd7) && !offer && !handing;
   assign clear       = reads_open;
   assign reads_done  = (state == READ) && (rd_req == 8'd0);
-  assign reads_quiet = (state == DRAIN) && (in_flight[0] == 3'd0) && (in_flight[1] == 3'd0)
+  assign reads_quiet = (state == DRAIN) && !edge_busy && (in_flight[0] == 3'd0) && (in_flight[1] == 3'd0)
                     && (in_flight[2] == 3'd0) && (in_flight[3] == 3'd0)
                     && (in_flight[4] == 3'd0) && (in_flight[5] == 3'd0)
                     && (in_flight[6] == 3'd0) && (in_flight[7] == 3'd0);
@@ -132,24 +136,37 @@ module vtx_road_builder (
   end
 
   // Hand-off, one road of each arm a cycle
+  // The event is offered, and its eight beats leave the output registers
+  // once the take pulse of the feeder has come back.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      offer   <= 1'b0;
+      take_q  <= 1'b0;
       handing <= 1'b0;
       beat    <= 3'd0;
-    end else if (state == FORM) begin
-      handing <= 1'b1;
-      beat    <= 3'd0;
-    end else if (handing && ev_ready) begin
-      beat <= beat + 3'd1;
-      if (beat == 3'd7) begin
-        handing <= 1'b0;
+      ev_beat <= 1'b0;
+    end else begin
+      take_q  <= ev_ready;
+      ev_beat <= handing;
+      if (state == FORM) begin
+        offer <= 1'b1;
+      end else if (take_q) begin
+        offer <= 1'b0;
+      end
+      if (offer && take_q) begin
+        handing <= 1'b1;
+        beat    <= 3'd0;
+      end else if (handing) begin
+        beat <= beat + 3'd1;
+        if (beat == 3'd7) begin
+          handing <= 1'b0;
+        end
       end
     end
   end
 
-  assign ev_valid = handing;
-  assign ev_road  = beat;
-  assign busy     = (state != IDLE) || handing || region_full[region];
+  assign ev_valid = offer;
+  assign busy     = (state != IDLE) || offer || handing || ev_beat || region_full[region];
 
   // ==========================================================================
   // Event information
@@ -302,29 +319,26 @@ module vtx_road_builder (
     end
   end
 
-  // Stage B: nearest y seed, lower index kept on a tie
+  // Stage B: nearest y seed, first level of the tree
   logic        pair_b_valid;
   logic        pair_b_clk;
   logic [2:0]  pair_b_index;
   logic [1:0]  pair_b_exists;
   logic [15:0] pair_b_x [2];
-  logic [15:0] pair_b_y [2];
-  logic [10:0] tree_dist [2][15];
-  logic [15:0] tree_pos [2][15];
+  logic [10:0] pair_b_dist [2][4];
+  logic [15:0] pair_b_pos [2][4];
+  logic [10:0] first_dist [2][4];
+  logic [15:0] first_pos [2][4];
 
   always_comb begin
     for (int a = 0; a < 2; a++) begin
-      for (int j = 0; j < 8; j++) begin
-        tree_dist[a][j] = pair_a_dist[a][j];
-        tree_pos[a][j]  = seed_pos[a][1][j];
-      end
-      for (int n = 0; n < 7; n++) begin
-        if (tree_dist[a][2 * n + 1] < tree_dist[a][2 * n]) begin
-          tree_dist[a][8 + n] = tree_dist[a][2 * n + 1];
-          tree_pos[a][8 + n]  = tree_pos[a][2 * n + 1];
+      for (int n = 0; n < 4; n++) begin
+        if (pair_a_dist[a][2 * n + 1] < pair_a_dist[a][2 * n]) begin
+          first_dist[a][n] = pair_a_dist[a][2 * n + 1];
+          first_pos[a][n]  = seed_pos[a][1][2 * n + 1];
         end else begin
-          tree_dist[a][8 + n] = tree_dist[a][2 * n];
-          tree_pos[a][8 + n]  = tree_pos[a][2 * n];
+          first_dist[a][n] = pair_a_dist[a][2 * n];
+          first_pos[a][n]  = seed_pos[a][1][2 * n];
         end
       end
     end
@@ -342,7 +356,10 @@ module vtx_road_builder (
     pair_b_exists <= pair_a_exists;
     for (int a = 0; a < 2; a++) begin
       pair_b_x[a] <= pair_a_x[a];
-      pair_b_y[a] <= tree_pos[a][14];
+      for (int n = 0; n < 4; n++) begin
+        pair_b_dist[a][n] <= first_dist[a][n];
+        pair_b_pos[a][n]  <= first_pos[a][n];
+      end
     end
   end
 
@@ -351,6 +368,85 @@ module vtx_road_builder (
       pair_b_valid <= 1'b0;
     end else begin
       pair_b_valid <= pair_a_valid;
+    end
+  end
+
+  // Stage C: rest of the tree, lower index kept on a tie
+  logic        pair_c_valid;
+  logic        pair_c_clk;
+  logic [2:0]  pair_c_index;
+  logic [1:0]  pair_c_exists;
+  logic [15:0] pair_c_x [2];
+  logic [15:0] pair_c_y [2];
+  logic [10:0] tree_dist [2][7];
+  logic [15:0] tree_pos [2][7];
+
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      for (int n = 0; n < 4; n++) begin
+        tree_dist[a][n] = pair_b_dist[a][n];
+        tree_pos[a][n]  = pair_b_pos[a][n];
+      end
+      for (int n = 0; n < 3; n++) begin
+        if (tree_dist[a][2 * n + 1] < tree_dist[a][2 * n]) begin
+          tree_dist[a][4 + n] = tree_dist[a][2 * n + 1];
+          tree_pos[a][4 + n]  = tree_pos[a][2 * n + 1];
+        end else begin
+          tree_dist[a][4 + n] = tree_dist[a][2 * n];
+          tree_pos[a][4 + n]  = tree_pos[a][2 * n];
+        end
+      end
+    end
+  end
+
+  vtx_clock_gate u_pair_c_gate (
+    .clk       (clk),
+    .enable    (pair_b_valid),
+    .scan_en   (scan_en),
+    .gated_clk (pair_c_clk)
+  );
+
+  always_ff @(posedge pair_c_clk) begin
+    pair_c_index  <= pair_b_index;
+    pair_c_exists <= pair_b_exists;
+    for (int a = 0; a < 2; a++) begin
+      pair_c_x[a] <= pair_b_x[a];
+      pair_c_y[a] <= tree_pos[a][6];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_c_valid <= 1'b0;
+    end else begin
+      pair_c_valid <= pair_b_valid;
+    end
+  end
+
+  // ==========================================================================
+  // Configuration copies
+  // ==========================================================================
+
+  // The registers are copied when an event starts, one window per buffer
+  // lane, because the source sits far away in the configuration block. The
+  // values cannot change while an event is in the road builder.
+  logic        config_clk;
+  logic [15:0] conv_x;
+  logic [15:0] conv_y;
+  logic [15:0] road_window [8];
+
+  vtx_clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gated_clk (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    conv_x <= cfg_conv_x;
+    conv_y <= cfg_conv_y;
+    for (int lp = 0; lp < 8; lp++) begin
+      road_window[lp] <= cfg_road_window;
     end
   end
 
@@ -370,8 +466,8 @@ module vtx_road_builder (
         logic signed [19:0] seed;
         logic signed [19:0] conv;
         logic signed [19:0] value;
-        seed = (q != 0) ? 20'(signed'(pair_b_y[a])) : 20'(signed'(pair_b_x[a]));
-        conv = (q != 0) ? 20'(signed'(cfg_conv_y)) : 20'(signed'(cfg_conv_x));
+        seed = (q != 0) ? 20'(signed'(pair_c_y[a])) : 20'(signed'(pair_c_x[a]));
+        conv = (q != 0) ? 20'(signed'(conv_y)) : 20'(signed'(conv_x));
         for (int k = 0; k < 4; k++) begin
           case (k)
             0:       value = seed;
@@ -398,13 +494,13 @@ module vtx_road_builder (
 
     vtx_clock_gate u_gate (
       .clk       (clk),
-      .enable    (pair_b_valid && (pair_b_index == 3'(i))),
+      .enable    (pair_c_valid && (pair_c_index == 3'(i))),
       .scan_en   (scan_en),
       .gated_clk (centre_clk)
     );
 
     always_ff @(posedge centre_clk) begin
-      exists_q <= pair_b_exists;
+      exists_q <= pair_c_exists;
       for (int a = 0; a < 2; a++) begin
         for (int lp = 0; lp < 8; lp++) begin
           centre_q[a][lp] <= new_centre[a][lp];
@@ -426,13 +522,18 @@ module vtx_road_builder (
   // Compare stage 1: distance to the eight roads of the hit's arm
   // ==========================================================================
 
-  // Bit 16 flags a distance above 65535, which never lies inside the window.
+  // Read data is registered as it arrives from the buffers. Bit 16 flags a
+  // distance above 65535, which never lies inside the window.
+  logic [7:0]  edge_valid;
   logic [7:0]  hit_valid;
   logic        hit_arm [8];
   logic [15:0] hit_pos [8];
   logic [16:0] hit_dist [8][8];
 
+  assign edge_busy = (edge_valid != 8'd0);
+
   for (genvar lp = 0; lp < 8; lp++) begin : g_stage_1
+    logic        edge_clk;
     logic        stage_clk;
     logic        arm;
     logic [15:0] position;
@@ -441,15 +542,37 @@ module vtx_road_builder (
     logic [15:0] pos_q;
     logic [16:0] dist_q [8];
 
-    assign arm      = rd_data[32 * lp + 16];
-    assign position = rd_data[32 * lp +: 16];
+    vtx_clock_gate u_edge_gate (
+      .clk       (clk),
+      .enable    (rd_valid[lp]),
+      .scan_en   (scan_en),
+      .gated_clk (edge_clk)
+    );
 
+    always_ff @(posedge edge_clk) begin
+      arm      <= rd_data[32 * lp + 16];
+      position <= rd_data[32 * lp +: 16];
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        edge_valid[lp] <= 1'b0;
+      end else begin
+        edge_valid[lp] <= rd_valid[lp];
+      end
+    end
+
+    // Both differences are formed at once to keep the negation off the path.
     always_comb begin
       for (int i = 0; i < 8; i++) begin
-        logic signed [18:0] offset;
+        logic signed [18:0] near;
+        logic signed [18:0] above;
+        logic signed [18:0] below;
         logic        [18:0] span;
-        offset = 19'(signed'(position)) - 19'(arm ? centre[8 + i][lp] : centre[i][lp]);
-        span   = offset[18] ? 19'(-offset) : offset;
+        near  = 19'(arm ? centre[8 + i][lp] : centre[i][lp]);
+        above = 19'(signed'(position)) - near;
+        below = near - 19'(signed'(position));
+        span  = above[18] ? below : above;
         if (span[18:16] != 3'd0) begin
           distance[i] = 17'h10000;
         end else begin
@@ -460,7 +583,7 @@ module vtx_road_builder (
 
     vtx_clock_gate u_gate (
       .clk       (clk),
-      .enable    (rd_valid[lp]),
+      .enable    (edge_valid[lp]),
       .scan_en   (scan_en),
       .gated_clk (stage_clk)
     );
@@ -486,7 +609,7 @@ module vtx_road_builder (
       if (!rst_n) begin
         hit_valid[lp] <= 1'b0;
       end else begin
-        hit_valid[lp] <= rd_valid[lp];
+        hit_valid[lp] <= edge_valid[lp];
       end
     end
   end
@@ -511,7 +634,7 @@ module vtx_road_builder (
         found = hit_arm[lp] ? match_found[8 + i][lp] : match_found[i][lp];
         hit_wins[lp][i] = hit_valid[lp]
                        && !hit_dist[lp][i][16]
-                       && (hit_dist[lp][i][15:0] <= cfg_road_window)
+                       && (hit_dist[lp][i][15:0] <= road_window[lp])
                        && (!found || (hit_dist[lp][i][15:0] < best));
       end
     end
@@ -578,11 +701,21 @@ module vtx_road_builder (
   end
 
   // Position vector: x of layers 0 to 3 in 63:0, y of layers 0 to 3 above
-  always_comb begin
+  logic beat_clk;
+
+  vtx_clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (handing),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    ev_road <= beat;
     for (int q = 0; q < 2; q++) begin
       for (int k = 0; k < 4; k++) begin
-        ev_e_pos[64 * q + 16 * k +: 16] = match_pos[{1'b0, beat}][2 * k + q];
-        ev_p_pos[64 * q + 16 * k +: 16] = match_pos[{1'b1, beat}][2 * k + q];
+        ev_e_pos[64 * q + 16 * k +: 16] <= match_pos[{1'b0, beat}][2 * k + q];
+        ev_p_pos[64 * q + 16 * k +: 16] <= match_pos[{1'b1, beat}][2 * k + q];
       end
     end
   end

@@ -211,6 +211,7 @@ module vtx_top #(
 
   logic          ev_valid;
   logic          ev_ready;
+  logic          ev_beat;
   logic [2:0]    ev_road;
   logic [7:0]    ev_number;
   logic [19:0]   ev_energy_e;
@@ -244,6 +245,7 @@ module vtx_top #(
     .cfg_road_window (cfg_road_window),
     .ev_valid        (ev_valid),
     .ev_ready        (ev_ready),
+    .ev_beat         (ev_beat),
     .ev_road         (ev_road),
     .ev_number       (ev_number),
     .ev_energy_e     (ev_energy_e),
@@ -275,6 +277,7 @@ module vtx_top #(
     .scan_en       (scan_en),
     .ev_valid      (ev_valid),
     .ev_ready      (ev_ready),
+    .ev_beat       (ev_beat),
     .ev_road       (ev_road),
     .ev_number     (ev_number),
     .ev_energy_e   (ev_energy_e),
