@@ -125,3 +125,39 @@ chains-$1:
 endef
 
 $(foreach block,$(FLOW_BLOCKS),$(eval $(call flow_checks,$(block))))
+
+# ============================================================================
+# Abstract of a hardened block
+# ============================================================================
+# The tile's LEF and its Liberty views, one corner per session, from the
+# latest stage given, into the results folder that the top reads.
+ABSTRACT_STAGE ?= 4_cts
+
+.PHONY: abstract-vtx_tile
+abstract-vtx_tile: $(FLOW_BUILD)/vtx_tile/cts.done
+	@for corner in slow fast typ ; do \
+	  ABSTRACT_BLOCK=vtx_tile ABSTRACT_CORNER=$$corner \
+	  ABSTRACT_ODB=$(call flow_results,vtx_tile)/$(ABSTRACT_STAGE).odb \
+	  ABSTRACT_OUT=$(call flow_results,vtx_tile) \
+	    openroad -exit -no_splash -threads 2 flow/common/abstract.tcl \
+	    > $(FLOW_BUILD)/vtx_tile/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/vtx_tile/abstract_$$corner.log ; exit 1 ; } ; \
+	done
+	@ls $(call flow_results,vtx_tile)/vtx_tile.lef $(foreach c,slow fast typ,$(call flow_results,vtx_tile)/vtx_tile_$(c).lib)
+
+# ============================================================================
+# Floorplan and scan targets
+# ============================================================================
+CHECK_STAGE_vtx_tile ?= 3_place
+CHECK_STAGE_vtx_top  ?= 3_place
+
+define floorplan_check
+.PHONY: check-floorplan-$1
+check-floorplan-$1:
+	CHECK_ODB=$(call flow_results,$1)/$(CHECK_STAGE_$1).odb CHECK_CONFIG=flow/$1/config.mk \
+	  openroad -no_init -exit -no_splash flow/common/check_floorplan.tcl \
+	  | tee $(FLOW_BUILD)/$1/check_floorplan.log
+	@grep -q "^CHECK PASS" $(FLOW_BUILD)/$1/check_floorplan.log
+endef
+
+$(foreach block,$(FLOW_BLOCKS),$(eval $(call floorplan_check,$(block))))

@@ -21,9 +21,39 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
+# The fit tile is hardened in its own flow and read here by its abstract.
+[[macro]]
+name = "vtx_tile"
+lef  = "build/flow/vtx_tile/results/ihp-sg13g2/vtx_tile/base/vtx_tile.lef"
+[macro.lib]
+slow    = "build/flow/vtx_tile/results/ihp-sg13g2/vtx_tile/base/vtx_tile_slow.lib"
+fast    = "build/flow/vtx_tile/results/ihp-sg13g2/vtx_tile/base/vtx_tile_fast.lib"
+typical = "build/flow/vtx_tile/results/ihp-sg13g2/vtx_tile/base/vtx_tile_typ.lib"
+
 # Scan flops and chains are inserted by the flow after synthesis
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement"
+
+# ============================================================================
+# Port budgets in shift mode
+# ============================================================================
+# The specification budgets the stream ports in func only. Shift keeps the
+# same absolute budgets on them, which its 40 ns period meets with room.
+[[timing.port]]
+name      = "hit_in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.9]
+output_ns = [0.0, 2.6]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "trig_out_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.9]
+output_ns = [0.0, 2.6]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
