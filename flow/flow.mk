@@ -12,7 +12,7 @@ FLOW_BLOCKS := vtx_tile vtx_top
 FLOW_BUILD  ?= build/flow
 
 NUM_CORES_vtx_tile := 4
-NUM_CORES_vtx_top  := 4
+NUM_CORES_vtx_top  := 8
 
 SCAN_CHAINS_vtx_tile := 4
 SCAN_CHAINS_vtx_top  := 8

@@ -230,6 +230,7 @@ module vtx_collector #(
   logic signed [33:0] num_x;
   logic signed [33:0] num_y;
   logic [16:0]        divisor;
+  logic [18:0]        divisor_three;
   logic [16:0]        remainder;
   logic [15:0]        dividend;
   logic [15:0]        quotient;
@@ -318,9 +319,10 @@ module vtx_collector #(
   end
 
   // Divider step
-  logic [17:0] trial_1;
-  logic [17:0] trial_2;
-  logic [16:0] partial;
+  logic [18:0] trial;
+  logic [19:0] less_one;
+  logic [19:0] less_two;
+  logic [19:0] less_three;
   logic [16:0] rest;
   logic        bit_1;
   logic        bit_2;
@@ -328,13 +330,26 @@ module vtx_collector #(
   logic [33:0]        setup_mag;
   logic signed [15:0] signed_quotient;
 
+  // Two quotient bits a cycle as one radix-4 step: the three trial
+  // subtractions run side by side instead of two restoring steps in series.
   always_comb begin
-    trial_1 = {remainder, dividend[15]};
-    bit_1   = (trial_1 >= {1'b0, divisor});
-    partial = bit_1 ? 17'(trial_1 - {1'b0, divisor}) : trial_1[16:0];
-    trial_2 = {partial, dividend[14]};
-    bit_2   = (trial_2 >= {1'b0, divisor});
-    rest    = bit_2 ? 17'(trial_2 - {1'b0, divisor}) : trial_2[16:0];
+    trial      = {remainder[16:0], dividend[15:14]};
+    less_one   = {1'b0, trial} - {3'b000, divisor};
+    less_two   = {1'b0, trial} - {2'b00, divisor, 1'b0};
+    less_three = {1'b0, trial} - {1'b0, divisor_three};
+    if (!less_three[19]) begin
+      {bit_1, bit_2} = 2'd3;
+      rest           = less_three[16:0];
+    end else if (!less_two[19]) begin
+      {bit_1, bit_2} = 2'd2;
+      rest           = less_two[16:0];
+    end else if (!less_one[19]) begin
+      {bit_1, bit_2} = 2'd1;
+      rest           = less_one[16:0];
+    end else begin
+      {bit_1, bit_2} = 2'd0;
+      rest           = trial[16:0];
+    end
   end
 
   assign setup_num = engine_y ? num_y : num_x;
@@ -386,6 +401,7 @@ module vtx_collector #(
       E_SETUP: begin
         negative     <= setup_num[33];
         zero_divisor <= (divisor == 17'd0);
+        divisor_three <= {2'b00, divisor} + {1'b0, divisor, 1'b0};
         remainder    <= {1'b0, setup_mag[31:16]};
         dividend     <= setup_mag[15:0];
         quotient     <= 16'd0;

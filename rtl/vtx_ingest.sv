@@ -708,11 +708,27 @@ module vtx_ingest (
   logic [13:0]        calibrated [2];
 
   for (genvar c = 0; c < 2; c++) begin : g_p5
-    logic signed [22:0] scale_product;
+    logic [27:0]        term_shifted;
+    logic [27:0]        term_high;
+    logic [27:0]        term_low;
+    logic [27:0]        partial_sum;
+    logic [27:0]        partial_carry;
+    logic [27:0]        total;
     logic signed [17:0] aligned_wide;
 
-    assign scale_product = {p5_scale_high[c], 3'b000} + 23'(p5_scale_low[c]);
-    assign aligned_wide  = 18'(p5_shifted[c]) + 18'(scale_product >>> 10);
+    // Three-operand add through one carry-save level, so that the two
+    // partial products and the offset sum cost a single carry chain. The
+    // shifted position enters at weight 1024, which makes the floor of the
+    // sum over 1024 exactly the position plus the floor of the products.
+    assign term_shifted  = {{1{p5_shifted[c][16]}}, p5_shifted[c], 10'd0};
+    assign term_high     = {{5{p5_scale_high[c][19]}}, p5_scale_high[c], 3'b000};
+    assign term_low      = {{9{p5_scale_low[c][18]}}, p5_scale_low[c]};
+    assign partial_sum   = term_shifted ^ term_high ^ term_low;
+    assign partial_carry = {(term_shifted[26:0] & term_high[26:0])
+                          | (term_shifted[26:0] & term_low[26:0])
+                          | (term_high[26:0] & term_low[26:0]), 1'b0};
+    assign total         = partial_sum + partial_carry;
+    assign aligned_wide  = total[27:10];
 
     always_comb begin
       if (aligned_wide[17:15] == 3'b000 || aligned_wide[17:15] == 3'b111) begin
