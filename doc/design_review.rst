@@ -135,8 +135,11 @@ design file (``+test=NAME``), and their vectors are in ``tests/cases/NAME``.
 ===============
 
 A second reading of the plan against the requirements gave the cases
-below. Each is entered with the test that shows it and its outcome on the
-design.
+below. Each held for the plan as first written, and each was fixed in the
+Newberg-VTX Interface Specification, the reference model and the RTL before
+the RTL was first simulated. Every run named below passes on the RTL. A
+zero-delay simulation cannot show the hazard of case R4, so its cover is the
+structure of the macro controls together with the reset run.
 
 .. list-table::
    :header-rows: 1
@@ -177,8 +180,9 @@ design.
      - serious
      - Table macro controls come from registers without asynchronous clear,
        forced inactive synchronously one cycle before the clear.
-     - bench run ``reset`` (tables read back after a reset in mid-traffic);
-       the structure is visible in vtx_ingest
+     - bench run ``reset`` (tables read back and used after resets in
+       mid-traffic); the macro controls in vtx_ingest and vtx_hit_buffer are
+       registers without clear, gated by the early reset
    * - R5
      - A beat with two control words needs two lookup slots and two drains.
      - moderate

@@ -155,6 +155,7 @@ define floorplan_check
 .PHONY: check-floorplan-$1
 check-floorplan-$1:
 	CHECK_ODB=$(call flow_results,$1)/$(CHECK_STAGE_$1).odb CHECK_CONFIG=flow/$1/config.mk \
+	  CHECK_STAGE=$(if $(filter 2_%,$(CHECK_STAGE_$1)),floorplan,placed) \
 	  openroad -no_init -exit -no_splash flow/common/check_floorplan.tcl \
 	  | tee $(FLOW_BUILD)/$1/check_floorplan.log
 	@grep -q "^CHECK PASS" $(FLOW_BUILD)/$1/check_floorplan.log

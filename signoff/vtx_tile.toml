@@ -4,6 +4,11 @@
 include = "signoff/vtx_tile.limits.toml"
 design  = "designs/vtx_tile.json"
 
+[files]
+synth = "build/flow/vtx_tile/results/ihp-sg13g2/vtx_tile/base/1_2_yosys.v"
+odb   = "build/flow/vtx_tile/results/ihp-sg13g2/vtx_tile/base/6_final.odb"
+gds   = "build/flow/vtx_tile/results/ihp-sg13g2/vtx_tile/base/6_final.gds"
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/vtx_tile_func.sdc"]

@@ -4,6 +4,11 @@
 include = "signoff/vtx_top.limits.toml"
 design  = "designs/vtx_top.json"
 
+[files]
+synth = "build/flow/vtx_top/results/ihp-sg13g2/vtx_top/base/1_2_yosys.v"
+odb   = "build/flow/vtx_top/results/ihp-sg13g2/vtx_top/base/6_final.odb"
+gds   = "build/flow/vtx_top/results/ihp-sg13g2/vtx_top/base/6_final.gds"
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/vtx_top_func.sdc"]

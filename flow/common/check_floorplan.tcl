@@ -91,6 +91,10 @@ report PASS setup "level $level, [file tail $::env(CHECK_ODB)]"
 
 lassign [box_um [$block getDieArea]] die_lx die_ly die_ux die_uy
 
+# A floorplan database (CHECK_STAGE=floorplan) is judged on its starting
+# utilization from the synthesized cells, before they are placed.
+set check_stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
+
 set macros {}
 set cell_area 0.0
 set unplaced 0
@@ -132,7 +136,7 @@ foreach blockage [$block getBlockages] {
 
 if { $row_area <= 0 } {
   report FAIL utilization "the database has no rows"
-} elseif { $unplaced > 0 } {
+} elseif { $unplaced > 0 && $check_stage ne "floorplan" } {
   report FAIL utilization "$unplaced cells are not placed"
 } else {
   set util [expr {100.0 * $cell_area / $row_area}]
@@ -270,7 +274,7 @@ set wanted_edge [dict get $target edge]
 set wrong {}
 set count 0
 foreach bterm [$block getBTerms] {
-  if { [[$bterm getNet] getSigType] in {POWER GROUND} } {
+  if { [$bterm getSigType] in {POWER GROUND} } {
     continue
   }
   incr count
@@ -463,7 +467,12 @@ foreach bterm [$block getBTerms] {
 }
 
 set expected [dict get $target chains]
-if { [llength $chains] == 0 } {
+set setting  [config_value $::env(CHECK_CONFIG) SCAN_CHAINS]
+if { $check_stage eq "floorplan" } {
+  report SKIP scan-chains "a floorplan database: chains are stitched after global placement and judged on the placed one"
+} elseif { $setting != $expected } {
+  report FAIL scan-chains "SCAN_CHAINS is '$setting', the level needs $expected chains"
+} elseif { [llength $chains] == 0 } {
   report FAIL scan-chains "not stitched yet: [llength $broken] scan inputs reach no scan output through scan flops"
 } elseif { [llength $chains] != $expected || [llength $broken] } {
   report FAIL scan-chains "[llength $chains] of $expected chains stitched; [join [lrange $broken 0 3] {, }]"
