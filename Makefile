@@ -31,6 +31,7 @@ cases-check:
 
 include tb/bench.mk
 include flow/flow.mk
+include scripts/scripts.mk
 
 bench: bench-tile bench-top
 
