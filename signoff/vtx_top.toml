@@ -35,6 +35,13 @@ slow    = "build/flow/vtx_tile/results/ihp-sg13g2/vtx_tile/base/vtx_tile_slow.li
 fast    = "build/flow/vtx_tile/results/ihp-sg13g2/vtx_tile/base/vtx_tile_fast.lib"
 typical = "build/flow/vtx_tile/results/ihp-sg13g2/vtx_tile/base/vtx_tile_typ.lib"
 
+# A chain that crosses between a tile and the top passes a lockup latch,
+# because the tile's registers are clocked through its own tree.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain crosses between a tile and the top"
+
 # Scan flops and chains are inserted by the flow after synthesis
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

@@ -369,10 +369,12 @@ if { [llength $tiles] == 0 } {
 # ============================================================================
 
 # A chain runs from a scan_in port through the scan data pins (SCD) of scan
-# flops to a scan_out port. Between two flops it may pass buffers,
-# inverters and lockup latches, and a flop's output also feeds functional
-# logic, so each step searches the fanout through such cells for the next
-# scan data pin or the scan output.
+# flops, and through the chains of hardened tiles, to a scan_out port.
+# Between two of them it may pass buffers, inverters and lockup latches, and
+# a flop's output also feeds functional logic, so each step searches the
+# fanout through such cells for the next scan data pin, tile scan input or
+# scan output. A tile chain counts its own flops, traced in the database
+# that the tile's abstract is written from.
 proc passes_through {iterm} {
   set master [[$iterm getInst] getMaster]
   if { [$master isBlock] || [[$iterm getInst] findITerm SCD] != "NULL" } {
@@ -390,14 +392,26 @@ proc passes_through {iterm} {
   return [expr {$inputs == 1}]
 }
 
+proc clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] == "CLOCK" || [[$iterm getMTerm] getName] in {CLK clk} } {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# Returns {kind object latch}, where latch is the clock net of a latch that
+# the step passed, or "" when it passed none.
 proc next_in_chain {net visited} {
-  set frontier [list $net]
+  set frontier [list [list $net ""]]
   for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
     set next {}
-    foreach current $frontier {
+    foreach entry $frontier {
+      lassign $entry current latch
       foreach bterm [$current getBTerms] {
         if { [$bterm getIoType] == "OUTPUT" && [string match "scan_out*" [$bterm getName]] } {
-          return [list port [$bterm getName]]
+          return [list port [$bterm getName] $latch]
         }
       }
       foreach iterm [$current getITerms] {
@@ -405,13 +419,19 @@ proc next_in_chain {net visited} {
           continue
         }
         set inst [$iterm getInst]
-        if { [[$iterm getMTerm] getName] == "SCD" && ![dict exists $visited [$inst getName]] } {
-          return [list flop $inst]
+        set pin  [[$iterm getMTerm] getName]
+        if { $pin == "SCD" && ![dict exists $visited [$inst getName]] } {
+          return [list flop $inst $latch]
+        }
+        if { [[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> chain]
+             && ![dict exists $visited "[$inst getName]/$pin"] } {
+          return [list tile [list $inst $chain] $latch]
         }
         if { [passes_through $iterm] } {
+          set passed [expr {[string match "*dll*" [[$inst getMaster] getName]] ? [clock_net $inst] : $latch}]
           foreach out [$inst getITerms] {
             if { [$out isOutputSignal] && [$out getNet] != "NULL" } {
-              lappend next [$out getNet]
+              lappend next [list [$out getNet] $passed]
             }
           }
         }
@@ -419,38 +439,95 @@ proc next_in_chain {net visited} {
     }
     set frontier $next
   }
-  return [list open ""]
+  return [list open "" ""]
 }
 
-proc follow_chain {net} {
+# Returns {end bits members faults}. Where the chain passes between a tile
+# and the top, or between two tiles, a latch clocked from the driving side
+# must sit on the step.
+proc follow_chain {net tile_lengths} {
   set visited {}
+  set bits    0
+  set faults  {}
+  set side    top
+  set clock   "NULL"
   while { 1 } {
-    lassign [next_in_chain $net $visited] kind found
-    if { $kind == "port" } {
-      return [list $found [dict size $visited]]
+    lassign [next_in_chain $net $visited] kind found latch
+    if { $kind != "flop" && $kind != "tile" } {
+      return [list $found $bits [dict keys $visited] $faults]
     }
-    if { $kind == "open" } {
-      return [list open [dict size $visited]]
+    if { $kind == "flop" } {
+      set name  [$found getName]
+      set owner top
+      set net   "NULL"
+      foreach pin {Q Q_N} {
+        set out [$found findITerm $pin]
+        if { $out != "NULL" && [$out getNet] != "NULL" } {
+          set net [$out getNet]
+          break
+        }
+      }
+      incr bits
+    } else {
+      lassign $found found chain
+      set name  "[$found getName]/scan_in\[$chain\]"
+      set owner [$found getName]
+      set net   [[$found findITerm "scan_out\[$chain\]"] getNet]
+      if { $chain >= [llength $tile_lengths] } {
+        return [list "untraced $name" $bits [dict keys $visited] $faults]
+      }
+      incr bits [lindex $tile_lengths $chain]
     }
-    dict set visited [$found getName] 1
-    set net "NULL"
-    foreach pin {Q Q_N} {
-      set out [$found findITerm $pin]
-      if { $out != "NULL" && [$out getNet] != "NULL" } {
-        set net [$out getNet]
-        break
+    if { $clock != "NULL" && $owner != $side } {
+      if { $latch == "" } {
+        lappend faults "no lockup latch before $name"
+      } elseif { $latch != $clock } {
+        lappend faults "lockup latch before $name not clocked from [$clock getName]"
       }
     }
+    dict set visited $name 1
+    set side  $owner
+    set clock [clock_net $found]
     if { $net == "NULL" } {
-      return [list open [dict size $visited]]
+      return [list open $bits [dict keys $visited] $faults]
     }
   }
 }
 
-set chains {}
-set broken {}
+# Tile chains
+set tiles {}
+foreach inst $macros {
+  if { [$inst findITerm "scan_in\[0\]"] != "NULL" } {
+    lappend tiles $inst
+  }
+}
+set tile_lengths {}
+set tile_odb ""
+if { [llength $tiles] } {
+  set tile_dir [expr {[info exists ::env(TILE_DIR)] ? $::env(TILE_DIR) : [config_value $::env(CHECK_CONFIG) TILE_DIR]}]
+  set tile_odb $tile_dir/4_cts.odb
+  if { [file readable $tile_odb] } {
+    set tile_db [odb::dbDatabase_create]
+    odb::read_db $tile_db $tile_odb
+    set tile_block [[$tile_db getChip] getBlock]
+    for {set chain 0} {[$tile_block findBTerm "scan_in\[$chain\]"] != "NULL"} {incr chain} {
+      lassign [follow_chain [[$tile_block findBTerm "scan_in\[$chain\]"] getNet] {}] end bits
+      if { $end != "scan_out\[$chain\]" } {
+        break
+      }
+      lappend tile_lengths $bits
+    }
+    odb::dbDatabase_destroy $tile_db
+  }
+}
+
+# Top chains
+set chains  {}
+set broken  {}
+set faults  {}
+set owners  [dict create]
 foreach bterm [$block getBTerms] {
-  if { ![string match "scan_in*" [$bterm getName]] } {
+  if { ![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index] } {
     continue
   }
   set net [$bterm getNet]
@@ -458,11 +535,35 @@ foreach bterm [$block getBTerms] {
     lappend broken "[$bterm getName] unconnected"
     continue
   }
-  lassign [follow_chain $net] end flops
-  if { $end == "open" || $flops == 0 } {
-    lappend broken "[$bterm getName] ($end after $flops flops)"
+  lassign [follow_chain $net $tile_lengths] end bits members chain_faults
+  lappend faults {*}$chain_faults
+  foreach member $members {
+    if { [dict exists $owners $member] } {
+      lappend faults "$member on chains [dict get $owners $member] and $index"
+    }
+    dict set owners $member $index
+  }
+  if { $end != "scan_out\[$index\]" || $bits == 0 } {
+    lappend broken "[$bterm getName] ($end after $bits bits)"
   } else {
-    lappend chains $flops
+    lappend chains $bits
+  }
+}
+
+# Full scan: every scan flop and every tile chain lies on a chain
+set outside {}
+set tile_chains 0
+foreach inst [$block getInsts] {
+  if { [$inst findITerm SCD] != "NULL" && ![dict exists $owners [$inst getName]] } {
+    lappend outside [$inst getName]
+  }
+}
+foreach inst $tiles {
+  for {set chain 0} {[$inst findITerm "scan_in\[$chain\]"] != "NULL"} {incr chain} {
+    incr tile_chains
+    if { ![dict exists $owners "[$inst getName]/scan_in\[$chain\]"] } {
+      lappend outside "[$inst getName]/scan_in\[$chain\]"
+    }
   }
 }
 
@@ -472,19 +573,29 @@ if { $check_stage eq "floorplan" } {
   report SKIP scan-chains "a floorplan database: chains are stitched after global placement and judged on the placed one"
 } elseif { $setting != $expected } {
   report FAIL scan-chains "SCAN_CHAINS is '$setting', the level needs $expected chains"
+} elseif { [llength $tiles] && [llength $tile_lengths] == 0 } {
+  report FAIL scan-chains "no traced tile chains in '$tile_odb'"
 } elseif { [llength $chains] == 0 } {
   report FAIL scan-chains "not stitched yet: [llength $broken] scan inputs reach no scan output through scan flops"
 } elseif { [llength $chains] != $expected || [llength $broken] } {
   report FAIL scan-chains "[llength $chains] of $expected chains stitched; [join [lrange $broken 0 3] {, }]"
+} elseif { [llength $faults] } {
+  report FAIL scan-chains "[llength $faults] faults: [join [lrange $faults 0 3] {, }]"
+} elseif { [llength $outside] } {
+  report FAIL scan-chains "[llength $outside] flops or tile chains on no chain: [join [lrange $outside 0 3] {, }]"
 } else {
   set mean [expr {[tcl::mathop::+ {*}$chains] / double([llength $chains])}]
   set spread 0.0
   foreach length $chains {
     set spread [expr {max($spread, abs($length - $mean) / $mean)}]
   }
+  set through ""
+  if { [llength $tiles] } {
+    set through ", [expr {[dict size $owners] - $tile_chains}] flops and $tile_chains tile chains of [join $tile_lengths /]"
+  }
   set status [expr {$spread <= $chain_spread ? "PASS" : "FAIL"}]
-  report $status scan-chains [format "%d chains, lengths %s, %.1f%% from the mean (limit %.0f%%)" \
-                                [llength $chains] [join $chains /] [expr {100 * $spread}] [expr {100 * $chain_spread}]]
+  report $status scan-chains [format "%d chains, lengths %s, %.1f%% from the mean (limit %.0f%%)%s" \
+                                [llength $chains] [join $chains /] [expr {100 * $spread}] [expr {100 * $chain_spread}] $through]
 }
 
 # ============================================================================
