@@ -751,9 +751,21 @@ module vtx_ingest (
   assign seed_index[0]  = seed_count[p5_region][p5_arm_projection[0]];
   assign seed_index[1]  = seed_count[p5_region][p5_arm_projection[1]] + {3'd0, p5_seed[0] && p5_arm_projection[0] == p5_arm_projection[1]};
 
+  // A region holds 128 hits of one layer and projection. The full test reads
+  // flags of the counters instead of the incremented index, which keeps the
+  // index adder off the path into the counters.
+  logic       hit_full [2][8];
+  logic       hit_near [2][8];
+  logic [1:0] over;
+
+  assign over[0] = hit_full[p5_region][p5_lp[0]];
+  assign over[1] = (p5_accept[0] && p5_lp[0] == p5_lp[1])
+                 ? (hit_full[p5_region][p5_lp[1]] || hit_near[p5_region][p5_lp[1]])
+                 : hit_full[p5_region][p5_lp[1]];
+
   for (genvar c = 0; c < 2; c++) begin : g_store
-    assign store[c]      = p5_accept[c] && !store_index[c][7];
-    assign drop[c]       = p5_accept[c] && store_index[c][7];
+    assign store[c]      = p5_accept[c] && !over[c];
+    assign drop[c]       = p5_accept[c] && over[c];
     assign seed_store[c] = p5_seed[c] && !seed_index[c][3];
   end
 
@@ -784,6 +796,8 @@ module vtx_ingest (
       end
 
       assign hit_count[r][lp] = count;
+      assign hit_full[r][lp]  = count[7];
+      assign hit_near[r][lp]  = count == 8'd127;
     end
 
     for (genvar aq = 0; aq < 4; aq++) begin : g_aq
