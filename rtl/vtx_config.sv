@@ -98,8 +98,17 @@ module vtx_config #(
   // Every earlier event must have left for the output queue. The busy flags
   // of the stages can drop for a cycle while an event moves between them, so
   // the block counts as drained only after several quiet cycles in a row.
-  assign all_idle = ingest_idle && !road_busy && !feeder_busy && !collector_busy;
-  assign drained  = all_idle && quiet_count == 3'(QUIET_CYCLES);
+  // The flags come from units across the die, so they are registered here
+  // before any logic.
+  always_ff @(posedge clk or negedge rst_n_clear) begin
+    if (!rst_n_clear) begin
+      all_idle <= 1'b0;
+    end else begin
+      all_idle <= ingest_idle && !road_busy && !feeder_busy && !collector_busy;
+    end
+  end
+
+  assign drained = all_idle && quiet_count == 3'(QUIET_CYCLES);
 
   always_ff @(posedge clk or negedge rst_n_clear) begin
     if (!rst_n_clear) begin

@@ -5,3 +5,9 @@ tile_cts,vtx_tile,cts,-0.477,-0.477,0.019,,,572926,"func at slow with the tree; 
 tile_tall,vtx_tile,cts,-0.948,-0.948,0.023,0,,577917,"func at slow with the tree; aspect 1.2 for two tiles a column; only pair_in_valid to the tile clock gate enable fails"
 tile_input_gate,vtx_tile,cts,-0.296,-0.296,0.031,0,,579374,"func at slow with the tree; input gate split off in the RTL; only rst_n to the tile clock gate enable fails"
 tile_square,vtx_tile,cts,0.585,0.000,0.010,,,577984,"func at slow with the tree; aspect 1.05; reset pin out of the tile gate enable"
+top_trial_floorplan,vtx_top,floorplan,,,,,,,"stand-in netlist: 12 SRAMs, 6 stand-in tiles, 1,690 cells; floorplan scripts ran; check shown failing on a corrupted copy"
+top_first_place,vtx_top,place,-18.732,-5835.848,-0.668,294626,,1741374,"N_TILES 6, stand-in tile, die 3767x2511, 53.1%; func SDC, ideal clocks, before repair; strips and band over 100% of tracks"
+top_n4_place,vtx_top,place,-0.534,-135.593,-0.659,1,,1682896,"N_TILES 4, tile abstract from tile 4_cts, die 3676x2451, 42.6% (target 52); func SDC, ideal clocks, before repair; channel A 63% horizontal"
+top_square_place,vtx_top,place,-1.745,-173.810,-0.689,32,,1700075,"N_TILES 4, square tile 927x979 from tile 4_cts, die 3484x2323, 56.0%; func SDC, ideal clocks, before repair; channels A-C 63-70% horizontal"
+top_n4_cts,vtx_top,cts,-1.755,-899.1,,,,,"tree on top_n4_place, flow SDC; repair stopped at 2,940 of 3,826 endpoints (from -2.269 / -1872.2 endpoint TNS); worst u_tile_1/rst_n"
+tile_scan_power,vtx_tile,cts,,,,,,,"scan shift 4 chains pass; power 78.6 mW full, idle 3.6%, quarter 29.1% (interpolated); 94.6% gated"

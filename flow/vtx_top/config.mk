@@ -24,8 +24,9 @@ export SCAN_CHAINS        = 8
 # ============================================================================
 # Macros
 # ============================================================================
-# The tile is read as an abstract from its own flow: a LEF and one Liberty
-# view per corner. A stand-in of the planned size serves until it exists.
+# The tile is read as an abstract of its own flow's database: a LEF and one
+# Liberty view per corner, all in TILE_DIR. Synthesis stores the LEF in its
+# database, so TILE_DIR must name the right views from synthesis on.
 SRAM_DIR   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_NAMES = RM_IHPSG13_2P_256x32_c2_bm_bist \
              RM_IHPSG13_1P_256x48_c2_bm_bist \
@@ -62,8 +63,10 @@ export REMOVE_ABC_BUFFERS     = 1
 # floorplan.tcl, sourced as the footprint script so that the pins stay where
 # it puts them. The pad files that the platform adds for a footprint are not
 # wanted.
-export DIE_AREA              = 0 0 3676.32 2450.88
-export CORE_AREA             = 20.16 22.68 3656.16 2441.88
+# 3:2 outline from the synthesized top (1.78 mm2 of cells after the scan
+# swap) at a 52% start: 3.42 mm2 free beside the macros, tiles and keep-outs.
+export DIE_AREA              = 0 0 3568.80 2379.26
+export CORE_AREA             = 20.16 22.68 3548.64 2370.06
 export FOOTPRINT_TCL         = $(BLOCK_DIR)/floorplan.tcl
 export LOAD_ADDITIONAL_FILES = 0
 export MAKE_TRACKS           = flow/common/tracks.tcl

@@ -12,14 +12,12 @@ set core_lx [expr {[$core xMin] / double($dbu)}]
 set core_ly [expr {[$core yMin] / double($dbu)}]
 set core_ux [expr {[$core xMax] / double($dbu)}]
 set core_uy [expr {[$core yMax] / double($dbu)}]
-set die_ux  [expr {[[$block getDieArea] xMax] / double($dbu)}]
 
 # ----------------------------------------------------------------------------
 # Sizes (um)
 # ----------------------------------------------------------------------------
 
 set site_width   0.48
-set row_height   3.78
 set keepout      10.0
 set band_height  302.40
 set back_gap     3.78
@@ -136,8 +134,8 @@ utl::info FLW 944 [format "floorplan: spine at x %.2f, channels %.2f um tall" $s
 # Tile columns
 # ----------------------------------------------------------------------------
 
-# Tiles 0, 2, 4 stand west (R0, pins east) and 1, 3, 5 east (MY, pins west),
-# numbered from the north, each column resting on the band.
+# Even tiles stand west (R0, pins east) and odd tiles east (MY, pins west),
+# in pairs numbered from the north, each column resting on the band.
 lassign [master_size $tile_master] tile_w tile_h
 
 set tiles [find_by_name $tile_master {{u_tile_([0-9]+)$} {\[([0-9]+)\\?\]\.u_tile$}} 0]
@@ -152,7 +150,6 @@ if { $core_lx + $tile_w > $spine_x - $keepout || $core_ux - $tile_w < $spine_ux 
   utl::error FLW 946 "floorplan: tile columns overlap the spine"
 }
 
-set tile_boxes {}
 dict for {index inst} $tiles {
   set row [expr {$index / 2}]
   set y   [expr {$band_top + ($tile_rows - 1 - $row) * ($tile_h + $tile_gap)}]
@@ -164,7 +161,6 @@ dict for {index inst} $tiles {
     set orient MY
   }
   put $inst $x $y $orient
-  lappend tile_boxes [list $x $y [expr {$x + $tile_w}] [expr {$y + $tile_h}]]
 }
 
 set strip_w [expr {$spine_x - $core_lx - $tile_w}]
@@ -184,7 +180,7 @@ foreach side [list [list $core_lx [expr {$core_lx + $tile_w}]] \
   for {set row 0} {$row < $tile_rows} {incr row} {
     set y0 [expr {$band_top + $row * ($tile_h + $tile_gap) + $tile_h}]
     set y1 [expr {$row == $tile_rows - 1 ? $core_uy : $y0 + $tile_gap}]
-    if { $y1 > $y0 } {
+    if { $y1 - $y0 > 0.01 } {
       create_blockage -region [list $x0 $y0 $x1 $y1]
     }
   }
@@ -226,10 +222,9 @@ set pin_order [concat \
 
 set ports {}
 foreach bterm [$block getBTerms] {
-  if { [[$bterm getNet] getSigType] in {POWER GROUND} } {
-    continue
+  if { [$bterm getSigType] ni {POWER GROUND} } {
+    lappend ports [$bterm getName]
   }
-  lappend ports [$bterm getName]
 }
 foreach name $ports {
   if { [lsearch -exact $pin_order $name] < 0 } {
