@@ -38,6 +38,20 @@ bench: bench-tile bench-top
 test: model-test cases-check bench
 
 # ============================================================================
+# Sign-off of every level
+# ============================================================================
+# Rebuilds both levels to GDS, the tile first, and runs the sign-off tool
+# and the project's own scripts on each. It takes hours and runs outside CI.
+signoff:
+	$(MAKE) final-vtx_tile
+	$(MAKE) abstract-vtx_tile ABSTRACT_STAGE=6_final
+	$(SIGNOFF) run signoff/vtx_tile.toml --out $(BUILD)/signoff/vtx_tile
+	$(MAKE) scan-sim-vtx_tile power-vtx_tile
+	$(MAKE) final-vtx_top
+	$(SIGNOFF) run signoff/vtx_top.toml --out $(BUILD)/signoff/vtx_top
+	$(MAKE) check-floorplan-vtx_top scan-sim-vtx_top power-vtx_top xcheck
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 

@@ -17,8 +17,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # Scan shift and test mode are off in mission mode.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # ============================================================================
 # Port environment

@@ -162,3 +162,25 @@ check-floorplan-$1:
 endef
 
 $(foreach block,$(FLOW_BLOCKS),$(eval $(call floorplan_check,$(block))))
+
+# ============================================================================
+# Layout picture
+# ============================================================================
+# The committed picture doc/img/vtx_top_placed.png is made by
+# make picture-vtx_top from the top's placed database.
+PICTURE_STAGE ?= 3_place
+PICTURE_LEFS   = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+                 $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+                 $(foreach m,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist \
+                   RM_IHPSG13_1P_256x16_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef) \
+                 $(abspath $(call flow_results,vtx_tile))/vtx_tile.lef
+space := $(subst ,, )
+
+.PHONY: picture-vtx_top
+picture-vtx_top:
+	mkdir -p doc/img
+	echo 'read_db $(call flow_results,vtx_top)/$(PICTURE_STAGE).odb' > $(FLOW_BUILD)/vtx_top/picture.tcl
+	echo 'write_def $(FLOW_BUILD)/vtx_top/$(PICTURE_STAGE).def' >> $(FLOW_BUILD)/vtx_top/picture.tcl
+	openroad -exit -no_splash $(FLOW_BUILD)/vtx_top/picture.tcl > $(FLOW_BUILD)/vtx_top/picture.log 2>&1
+	klayout -zz -r flow/common/picture.py -rd def_file=$(FLOW_BUILD)/vtx_top/$(PICTURE_STAGE).def \
+	  -rd lefs=$(subst $(space),$(comma),$(strip $(PICTURE_LEFS))) -rd out=doc/img/vtx_top_placed.png -rd width=1500

@@ -11,3 +11,6 @@ top_n4_place,vtx_top,place,-0.534,-135.593,-0.659,1,,1682896,"N_TILES 4, tile ab
 top_square_place,vtx_top,place,-1.745,-173.810,-0.689,32,,1700075,"N_TILES 4, square tile 927x979 from tile 4_cts, die 3484x2323, 56.0%; func SDC, ideal clocks, before repair; channels A-C 63-70% horizontal"
 top_n4_cts,vtx_top,cts,-1.755,-899.1,,,,,"tree on top_n4_place, flow SDC; repair stopped at 2,940 of 3,826 endpoints (from -2.269 / -1872.2 endpoint TNS); worst u_tile_1/rst_n"
 tile_scan_power,vtx_tile,cts,,,,,,,"scan shift 4 chains pass; power 78.6 mW full, idle 3.6%, quarter 29.1% (interpolated); 94.6% gated"
+top_place_b,vtx_top,place,-0.431,-18.880,-0.665,,,1883289,"RTL with registered cross-unit paths, carry-save alignment, radix-4 divider; die 3484x2323; 58.5% at floorplan (target 52); func SDC, ideal clocks, before repair"
+top_place_c,vtx_top,place,-0.875,-18.977,-0.667,,,1891237,"storage-full flags in ingest; die re-derived 3569x2379, 53.4% at floorplan, 56.8% placed; func SDC, ideal clocks, before repair; worst in road builder stage 2"
+tile_route,vtx_tile,final,0.71,0.000,,0,0,,"tile_square routed and finished: no router violations, flow final report worst setup +0.71 ns; whole signoff run passes but drc (running) and record"

@@ -3,6 +3,7 @@
 # gen_cases.py   Vector generator for the Newberg-VTX testbenches
 # ============================================================================
 
+import argparse
 import copy
 import random
 import sys
@@ -1550,6 +1551,11 @@ def pair_statistics(run):
 
 
 def main():
+    global CASES
+    parser = argparse.ArgumentParser(description="Writes the bench case folders.")
+    parser.add_argument("--out", type=Path, default=CASES, help="folder that receives the case folders")
+    CASES = parser.parse_args().out
+
     setup = realistic_setup(random.Random(11))
     runs = [workload_case(setup), quarter_case(setup), idle_case(setup), sorted_case(setup),
             limits_case(limits_setup(random.Random(15))), config_case(setup),
