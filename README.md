@@ -19,9 +19,10 @@ the four table SRAMs and the stream pins.
 ## Status
 
 The design is **not signed off**. The RTL and the testbench are complete
-and pass; the fit tile is routed and passes every check of its whole
-sign-off run that has finished (DRC was still running); the top is placed
-with its scan chains, and its clock tree, routing and sign-off are open.
+and pass. The fit tile is routed, and its whole sign-off run passed all 28
+checks that apply, DRC and LVS included, with its figures recorded in
+`runs/signoff.csv` by that run (run tile_signoff). The top is placed with
+its scan chains; its clock tree, routing and sign-off are open.
 Unless a row names another run, the figures come from commit `d9f36a5`:
 bench figures from `signoff run --only lock,design,bench,coverage,mutants`
 on that commit, the tile from its routed run (tile_route), the top from
@@ -37,8 +38,8 @@ has been measured.
 | Sustained event rate                     | 64 cycles per event | 64 cycles per event                  | bench run workload                  |
 | Tile latency, pair to result             | at most 16 cycles   | 16 cycles                            | tile bench, all runs                |
 | Decision latency, empty block            | at most 192 cycles  | 142 cycles                           | bench run workload                  |
-| Tile setup at 7.30 ns, slow corner       | slack >= 0          | +0.71 ns routed (flow report); signoff slack check passes | tile_route, whole tile sign-off run |
-| Tile hold, fast corner                   | slack >= 0          | signoff slack check passes           | whole tile sign-off run             |
+| Tile setup at 7.30 ns, slow corner       | slack >= 0          | +0.508 ns, extracted, every mode     | tile_signoff                        |
+| Tile hold, fast corner                   | slack >= 0          | +0.0004 ns, extracted                | tile_signoff                        |
 | Top setup at 7.30 ns, slow corner        | slack >= 0          | -0.875 ns placed, ideal clocks, before repair (-0.431 ns in top_place_b) | top_place_c |
 | Tile starting utilization                | 58%                 | 58.0% at floorplan, 59.9% placed     | tile_square, floorplan check        |
 | Top starting utilization                 | 52%                 | 53.4% at floorplan, 56.8% placed     | top_place_c, floorplan check        |
@@ -47,7 +48,7 @@ has been measured.
 | Flip-flops behind clock gates            | at least 90%        | tile 94.6%, top 97.1%                | power script: tile_scan_power; top on the top_square_place database |
 | Idle power / full load                   | at most 15%         | tile alone 3.6%; top not measured    | tile_scan_power                     |
 | Quarter rate power / full load           | at most 40%         | tile alone 29.1%, interpolated; top not measured | tile_scan_power         |
-| Static IR drop per rail                  | 1.5% per level      | tile: signoff ir check passes; top not measured | whole tile sign-off run  |
+| Static IR drop per rail                  | 1.5% per level      | tile: within its 1.5% (signoff ir); top not measured | tile_signoff        |
 | Mutants caught, top (all / control)      | 26 of 30 / 14 of 20 | 27 of 30 / pass                      | signoff --only mutants              |
 | Mutants caught, tile (all / control)     | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20                  | signoff --only mutants              |
 | Line and branch coverage                 | 90%                 | pass on both levels                  | signoff --only coverage             |
@@ -61,8 +62,9 @@ Closed:
 - RTL of both levels (N_TILES = 4, chosen from the first synthesis) and the
   self-checking testbenches; every bench run passes on the RTL, and the
   four-state check passes.
-- Constraints by mode, the flow library, the tile through routing and GDS,
-  the top through placement with scan chains through the tiles.
+- Constraints by mode, the flow library, the tile through routing, GDS and
+  a whole sign-off run with every applicable check passing, the top through
+  placement with scan chains through the tiles.
 
 Open, each with a row in `signoff/pending`:
 
@@ -70,8 +72,9 @@ Open, each with a row in `signoff/pending`:
   before the clock tree. The worst paths are in the road builder's match
   stage (runs/top_timing_fixes.rst).
 - The top's clock tree, which must clock each tile early by its own
-  insertion delay, and its routing, GDS and sign-off run; the tile's DRC
-  verdict and record.
+  insertion delay, and its routing, GDS and sign-off run. The tile's hold
+  slack at the fast corner is only +0.4 ps, which leaves no room for the
+  flat timing across the hierarchy.
 - Power on the final top netlist, flat timing across the hierarchy, and
   the scan shift simulation of the top, whose Verilator build exceeded 40
   minutes.
