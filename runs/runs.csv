@@ -15,3 +15,4 @@ top_place_b,vtx_top,place,-0.431,-18.880,-0.665,,,1883289,"RTL with registered c
 top_place_c,vtx_top,place,-0.875,-18.977,-0.667,,,1891237,"storage-full flags in ingest; die re-derived 3569x2379, 53.4% at floorplan, 56.8% placed; func SDC, ideal clocks, before repair; worst in road builder stage 2"
 tile_route,vtx_tile,final,0.71,0.000,,0,0,,"tile_square routed and finished: no router violations, flow final report worst setup +0.71 ns; whole signoff run passes but drc (running) and record"
 tile_signoff,vtx_tile,signoff,0.508,0.000,0.000449,,0,578659,"whole signoff run on the routed tile: 28 checks pass, record written (runs/signoff.csv); power 72.2 mW on the workload"
+tile_signoff_pass,vtx_tile,signoff,0.508,0.000,0.000449,,0,578659,"second whole run with the record: SIGNOFF PASS vtx_tile, 29 passed"

@@ -36,7 +36,11 @@ before that run::
              cell_area_um2=5.7866e+05 wire_length_um=1.1506e+06
 
 28 checks passed, and frozen, rebuilt, macros, levels and faults do not
-apply to the tile. The run took about 30 minutes, most of it in DRC.
+apply to the tile. The run took about 30 minutes, most of it in DRC. A
+second whole run on the same database, with the record in place, ended::
+
+    PASS  record       15 of 15 items passed
+    SIGNOFF PASS vtx_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
 
 3 Weakness
 ==========

@@ -19,10 +19,11 @@ the four table SRAMs and the stream pins.
 ## Status
 
 The design is **not signed off**. The RTL and the testbench are complete
-and pass. The fit tile is routed, and its whole sign-off run passed all 28
-checks that apply, DRC and LVS included, with its figures recorded in
-`runs/signoff.csv` by that run (run tile_signoff). The top is placed with
-its scan chains; its clock tree, routing and sign-off are open.
+and pass. The fit tile is routed and gives **SIGNOFF PASS** at its own level
+(`signoff run signoff/vtx_tile.toml`: 29 checks passed, DRC and LVS
+included, figures in `runs/signoff.csv`; run tile_signoff). The top is
+placed with its scan chains; its clock tree, routing and sign-off are open,
+so the block as a whole is not signed off.
 Unless a row names another run, the figures come from commit `d9f36a5`:
 bench figures from `signoff run --only lock,design,bench,coverage,mutants`
 on that commit, the tile from its routed run (tile_route), the top from
