@@ -44,7 +44,7 @@ test: model-test cases-check bench
 # and the project's own scripts on each. It takes hours and runs outside CI.
 signoff:
 	$(MAKE) final-vtx_tile
-	$(MAKE) abstract-vtx_tile ABSTRACT_STAGE=6_final
+	$(MAKE) abstract-vtx_tile
 	$(SIGNOFF) run signoff/vtx_tile.toml --out $(BUILD)/signoff/vtx_tile
 	$(MAKE) scan-sim-vtx_tile power-vtx_tile
 	$(MAKE) final-vtx_top

@@ -33,13 +33,20 @@ CONFIG_END_cts       := Routing
 CONFIG_END_route     :=
 CONFIG_END_final     :=
 
-INPUTS_synth     = $(RTL_$1) constraints/$1_flow.sdc $(wildcard constraints/$1_common.sdc)
+# The top's synthesis stores the tile's LEF, and its GDS merge takes the
+# tile's GDS, so the top's stages see the tile's views as inputs.
+TILE_VIEWS := $(addprefix $(FLOW_BUILD)/vtx_tile/results/ihp-sg13g2/vtx_tile/base/, \
+                vtx_tile.lef vtx_tile_slow.lib vtx_tile_fast.lib vtx_tile_typ.lib)
+TILE_GDS   := $(FLOW_BUILD)/vtx_tile/results/ihp-sg13g2/vtx_tile/base/6_final.gds
+
+INPUTS_synth     = $(RTL_$1) constraints/$1_flow.sdc $(wildcard constraints/$1_common.sdc) \
+                   $(if $(filter vtx_top,$1),$(wildcard $(TILE_VIEWS)))
 INPUTS_floorplan = flow/$1/floorplan.tcl flow/$1/pdn.tcl flow/common/scan_replace.tcl \
                    flow/common/tracks.tcl flow/common/fastroute.tcl
 INPUTS_place     = flow/common/scan_stitch.tcl
 INPUTS_cts       = flow/$1/clock.tcl
-INPUTS_route     = $(wildcard flow/$1/eco.tcl)
-INPUTS_final     =
+INPUTS_route     = $(wildcard flow/$1/eco.tcl flow/$1/antenna.tcl)
+INPUTS_final     = $(if $(filter vtx_top,$1),$(wildcard $(TILE_GDS)))
 
 PREVIOUS_floorplan := synth
 PREVIOUS_place     := floorplan
@@ -131,12 +138,15 @@ $(foreach block,$(FLOW_BLOCKS),$(eval $(call flow_checks,$(block))))
 # ============================================================================
 # The tile's LEF and its Liberty views, one corner per session, from the
 # latest stage given, into the results folder that the top reads.
-ABSTRACT_STAGE ?= 4_cts
+# The routed block (6_final) is read with the flow's extracted parasitics.
+ABSTRACT_STAGE ?= 6_final
+ABSTRACT_DONE  := $(if $(filter 6_final,$(ABSTRACT_STAGE)),final,cts)
+ABSTRACT_SPEF  := $(if $(filter 6_final,$(ABSTRACT_STAGE)),$(call flow_results,vtx_tile)/6_final.spef)
 
 .PHONY: abstract-vtx_tile
-abstract-vtx_tile: $(FLOW_BUILD)/vtx_tile/cts.done
+abstract-vtx_tile: $(FLOW_BUILD)/vtx_tile/$(ABSTRACT_DONE).done
 	@for corner in slow fast typ ; do \
-	  ABSTRACT_BLOCK=vtx_tile ABSTRACT_CORNER=$$corner \
+	  ABSTRACT_BLOCK=vtx_tile ABSTRACT_CORNER=$$corner ABSTRACT_SPEF=$(ABSTRACT_SPEF) \
 	  ABSTRACT_ODB=$(call flow_results,vtx_tile)/$(ABSTRACT_STAGE).odb \
 	  ABSTRACT_OUT=$(call flow_results,vtx_tile) \
 	    openroad -exit -no_splash -threads 2 flow/common/abstract.tcl \

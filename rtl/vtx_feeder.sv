@@ -176,15 +176,35 @@ module vtx_feeder #(
   assign receiving_next = !active_next || (next_tick < 5'd8);
   assign shift_next     = active_next || waiting_next;
 
+  // Each copy is a process of its own marked keep, since synthesis would
+  // otherwise merge the equal registers into one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tile_receiving <= '1;
       head_receiving <= 1'b1;
-      ring_run       <= 8'd0;
     end else begin
-      tile_receiving <= {N_TILES{receiving_next}};
       head_receiving <= receiving_next;
-      ring_run       <= {8{shift_next}};
+    end
+  end
+
+  for (genvar t = 0; t < N_TILES; t++) begin : g_receiving
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tile_receiving[t] <= 1'b1;
+      end else begin
+        tile_receiving[t] <= receiving_next;
+      end
+    end
+  end
+
+  for (genvar r = 0; r < 8; r++) begin : g_ring_run
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ring_run[r] <= 1'b0;
+      end else begin
+        ring_run[r] <= shift_next;
+      end
     end
   end
 

@@ -429,7 +429,9 @@ module vtx_road_builder (
 
   // The registers are copied when an event starts, one window per buffer
   // lane, because the source sits far away in the configuration block. The
-  // values cannot change while an event is in the road builder.
+  // values cannot change while an event is in the road builder. Each lane's
+  // copy is a process of its own marked keep, since synthesis would
+  // otherwise merge the equal registers into one that drives every lane.
   logic        config_clk;
   logic [15:0] conv_x;
   logic [15:0] conv_y;
@@ -445,9 +447,17 @@ module vtx_road_builder (
   always_ff @(posedge config_clk) begin
     conv_x <= cfg_conv_x;
     conv_y <= cfg_conv_y;
-    for (int lp = 0; lp < 8; lp++) begin
-      road_window[lp] <= cfg_road_window;
+  end
+
+  for (genvar lp = 0; lp < 8; lp++) begin : g_window
+    logic [15:0] window_q;
+
+    (* keep *)
+    always_ff @(posedge config_clk) begin
+      window_q <= cfg_road_window;
     end
+
+    assign road_window[lp] = window_q;
   end
 
   // ==========================================================================
@@ -535,8 +545,8 @@ module vtx_road_builder (
   for (genvar lp = 0; lp < 8; lp++) begin : g_stage_1
     logic        edge_clk;
     logic        stage_clk;
-    logic        arm;
-    logic [15:0] position;
+    logic        arm [2];
+    logic [15:0] position [2];
     logic [16:0] distance [8];
     logic        arm_q;
     logic [15:0] pos_q;
@@ -549,9 +559,20 @@ module vtx_road_builder (
       .gated_clk (edge_clk)
     );
 
-    always_ff @(posedge edge_clk) begin
-      arm      <= rd_data[32 * lp + 16];
-      position <= rd_data[32 * lp +: 16];
+    // Two copies of the read data, each feeding the subtractors of four
+    // roads; kept apart from each other as the window copies are.
+    for (genvar c = 0; c < 2; c++) begin : g_edge
+      logic        arm_e;
+      logic [15:0] position_e;
+
+      (* keep *)
+      always_ff @(posedge edge_clk) begin
+        arm_e      <= rd_data[32 * lp + 16];
+        position_e <= rd_data[32 * lp +: 16];
+      end
+
+      assign arm[c]      = arm_e;
+      assign position[c] = position_e;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -569,9 +590,9 @@ module vtx_road_builder (
         logic signed [18:0] above;
         logic signed [18:0] below;
         logic        [18:0] span;
-        near  = 19'(arm ? centre[8 + i][lp] : centre[i][lp]);
-        above = 19'(signed'(position)) - near;
-        below = near - 19'(signed'(position));
+        near  = 19'(arm[i / 4] ? centre[8 + i][lp] : centre[i][lp]);
+        above = 19'(signed'(position[i / 4])) - near;
+        below = near - 19'(signed'(position[i / 4]));
         span  = above[18] ? below : above;
         if (span[18:16] != 3'd0) begin
           distance[i] = 17'h10000;
@@ -589,8 +610,8 @@ module vtx_road_builder (
     );
 
     always_ff @(posedge stage_clk) begin
-      arm_q <= arm;
-      pos_q <= position;
+      arm_q <= arm[0];
+      pos_q <= position[0];
       for (int i = 0; i < 8; i++) begin
         dist_q[i] <= distance[i];
       end

@@ -30,6 +30,7 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 [[macro]]
 name = "vtx_tile"
 lef  = "build/flow/vtx_tile/results/ihp-sg13g2/vtx_tile/base/vtx_tile.lef"
+gds  = "build/flow/vtx_tile/results/ihp-sg13g2/vtx_tile/base/6_final.gds"
 [macro.lib]
 slow    = "build/flow/vtx_tile/results/ihp-sg13g2/vtx_tile/base/vtx_tile_slow.lib"
 fast    = "build/flow/vtx_tile/results/ihp-sg13g2/vtx_tile/base/vtx_tile_fast.lib"

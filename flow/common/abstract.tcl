@@ -2,7 +2,8 @@
 # abstract.tcl   Hardened block's LEF and one-corner Liberty view
 # ============================================================================
 # openroad -exit abstract.tcl with ABSTRACT_BLOCK, ABSTRACT_ODB, ABSTRACT_CORNER
-# (slow, fast or typ) and ABSTRACT_OUT set. One corner per session: with
+# (slow, fast or typ) and ABSTRACT_OUT set, and ABSTRACT_SPEF for a routed
+# database. One corner per session: with
 # several corners loaded, the fast view takes the slow clock-to-output.
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -23,7 +24,14 @@ source $platform_dir/setRC.tcl
 # arc of the view, and the top's own constraints give the real budgets.
 create_clock -name clk -period 7.30 [get_ports clk]
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# A routed block is read with its extracted parasitics (ABSTRACT_SPEF), an
+# earlier stage with placement estimates.
+if { [info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne "" } {
+  read_spef $::env(ABSTRACT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/$block.lef

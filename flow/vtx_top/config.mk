@@ -105,7 +105,11 @@ export TNS_END_PERCENT        = 100
 # ============================================================================
 # Routing
 # ============================================================================
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Diodes beside the tiles' pins go in before global routing (antenna.tcl).
+# Timing is repaired after the tree, so global routing only routes.
+export PRE_GLOBAL_ROUTE_TCL    = $(BLOCK_DIR)/antenna.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export FILL_CELLS              = sg13g2_fill_1 sg13g2_fill_2
 
 # ============================================================================
 # Finishing
