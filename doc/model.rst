@@ -151,7 +151,7 @@ idle         580     1      0    4300     configuration, 3000 idle cycles, one e
                                           a vertex
 sorted       2437    30     2    3150     hits sorted by layer and projection, up to 32 of
                                           one layer and projection in 16 beats
-limits       1463    43     10   2250     listed in section 3.4
+limits       2281    86     10   3450     listed in section 3.4
 config       1975    27     34   2750     listed in section 3.5
 backpressure 3251    42     94   6000     ready low for 2000 cycles with 28 reads queued,
                                           then random ready at 96/256 and 24/256
@@ -161,7 +161,7 @@ random       2993    79     63   5400     random gaps and ready, events of 1 to 
                                           every control word, register and table changes
 ============ ======= ====== ==== ======== ===================================================
 
-The top-level runs add up to about 49,000 cycles. The third reset of the
+The top-level runs add up to about 50,500 cycles. The third reset of the
 reset run acts two empty beats after three full events and six TABLE_READs,
 with no register access or DRAIN between them, so primitives and read-back
 words are still inside the block when the reset discards them.
@@ -207,6 +207,16 @@ segments are disabled. The events cover, in order:
   -32768, with energy weights for which a slope of -32767 would change the
   direction fields
 - energy sums saturated by gains of 0xFFFF, restored afterwards
+- the true pair on the eighth seed of all four seed lists, behind seven far
+  seeds in each, in an even and then an odd event (best pair index 63)
+- 32 pairs at placed positions, one on each of electron roads 0 to 3, with
+  ``|D| = 16002`` in the tested projection and ``256|N|`` either 10 above or
+  6 below a multiple ``M|D|`` with ``M`` 3 modulo 4, so that each radix-4
+  step of the dividers decides between neighbouring quotients, and the other
+  projection's vertex exactly at AGREE_CUT above or below
+- 8 pairs whose x and y projections are equal and have no vertex (``D = 0``,
+  and ``|N| = 32000`` with ``|D| = 20``), while the residual and angle cuts
+  pass, so that the missing vertex alone refuses each pair
 - read-back of the special entries, EVENT_COUNT and DROP_COUNT
 
 3.5 Configuration run

@@ -656,6 +656,31 @@ def edge_seed_event(run, physics):
     raise GeneratorError("limits: no window-edge seed event")
 
 
+def eighth_seed_events(run, physics):
+    """The true pair on the eighth seed of all four lists, in an even and then an odd event."""
+    rng = physics.rng
+    for parity in (0, 1):
+        if run.model.number % 2 != parity:
+            run.send([vm.event_end_word()])
+        for _ in range(50):
+            hits = physics.pair_hits()
+            lead = []
+            for arm in (0, 1):
+                energy = layer_hit(hits, arm, 0, 0)[3]
+                far = [value for value in range(190, 1020, 10) if abs(value - energy) >= 200]
+                for q in (0, 1):
+                    lead += far_seeds(physics, arm, q, rng.sample(far, 7))
+            words = hit_words(lead + hits)
+            record = run.preview(words)[-1]
+            last = [record.seeds[arm][q][-1][1] == layer_hit(hits, arm, 0, q)[3]
+                    and len(record.seeds[arm][q]) == 8 for arm in (0, 1) for q in (0, 1)]
+            if all(last) and record.best is not None and record.best.index == 8 * 7 + 7:
+                run.send(words)
+                break
+        else:
+            raise GeneratorError("limits: no eighth-seed event in region %d" % parity)
+
+
 def direction_resolves(record, track):
     """The primitive tells a reduced slope of -32768 from -32767 on this track."""
     fields = vm.slope_fields(record.best.slope)
@@ -708,6 +733,125 @@ def saturated_slope_events(run, physics, setup):
     positron = [(k, q, strip, 400, 16) for k in range(4) for q in (0, 1)]
     run.send(resolving_event(run, physics, positron, 0, -1, (2, 3)))
     run.send([word for address in addresses for word in vm.alignment_packet(address, setup.alignment[address])])
+
+
+# ============================================================================
+# Pairs at placed positions
+# ============================================================================
+
+# Segments realigned for exact positions, electron then positron
+PLACED_SEGMENTS = (9, 6)
+PLACED_ELECTRON = ([-400, -800, -1200, -1600], [-320, -640, -960, -1280])
+
+
+def placed_track(run, arm, xs, ys, energy=400):
+    """Hits of one track at exact positions, and the alignment packets that put them there."""
+    segment = PLACED_SEGMENTS[arm]
+    strip = (arm << 11) | (segment << 7) | 64
+    words, hits = [], []
+    for k in range(4):
+        for q, row in ((0, xs), (1, ys)):
+            offset = row[k] - 16 * (strip - 2048)
+            if not -32768 <= offset <= 32767:
+                raise GeneratorError("limits: no offset places %d in segment %d" % (row[k], segment))
+            address = segment_address(k, q, arm, segment)
+            entry = vm.alignment_entry(offset, 0)
+            if run.model.alignment[address] != entry:
+                words += vm.alignment_packet(address, entry)
+            hits.append((k, q, strip, energy, 16))
+    return words, hits
+
+
+def edge_operands(slope_diff, side):
+    """Total difference whose 256|N| lies within 16 above or below a multiple M|D|, M = 3 mod 4.
+
+    The differences are positron minus electron (S_p - S_e and T_p - T_e). M holds the quotient
+    bits above bit 1, so the radix-4 step that sets bits 3:2 meets a remainder next to 3|D|.
+    """
+    denominator = abs(2 * slope_diff)
+    for step in range(20000):
+        total_diff = slope_diff + (step + 1) // 2 * 2 * (1 if step % 2 else -1)
+        numerator = abs(5 * total_diff - 3 * slope_diff)
+        if numerator >= 256 * denominator:
+            continue
+        multiple, rest = divmod(256 * numerator, denominator)
+        if side == "above" and multiple % 4 == 3 and rest < 16:
+            return total_diff
+        if side == "below" and multiple % 4 == 2 and denominator - rest <= 16:
+            return total_diff
+    raise GeneratorError("limits: no quotient %s a radix-4 edge for S difference %d" % (side, slope_diff))
+
+
+def vertex_operands(slope_diff, target):
+    """Total difference that gives the vertex position target with the given slope difference."""
+    denominator = -2 * slope_diff
+    estimate = (target * denominator // 1024 + 3 * slope_diff) // 5
+    for step in range(400):
+        total_diff = estimate + (step + 1) // 2 * (1 if step % 2 else -1)
+        if (total_diff - slope_diff) % 2:
+            continue
+        if vm.vertex_position(5 * total_diff - 3 * slope_diff, denominator) == target:
+            return total_diff
+    raise GeneratorError("limits: no vertex at %d for S difference %d" % (target, slope_diff))
+
+
+def quotient_edge_events(run, physics, cut):
+    """One pair on each tile with a quotient at a radix-4 edge, the other projection AGREE_CUT away."""
+
+    # Both sides use one D, so a change of either sign next to 3|D| moves one of the quotients.
+    edge_slope, other_slope = 8001, 6001
+    for road in range(4):
+        seeds = far_seeds(physics, 0, 0, [500] * road)
+        for q in (0, 1):
+            for side in ("above", "below"):
+                edge_total = edge_operands(edge_slope, side)
+                z = vm.vertex_position(5 * edge_total - 3 * edge_slope, -2 * edge_slope)
+                for target in (z - cut, z + cut):
+                    deltas = [None, None]
+                    deltas[q] = delta_track(edge_slope, edge_total)
+                    deltas[1 - q] = delta_track(other_slope, vertex_operands(other_slope, target))
+                    positron = [[e + d for e, d in zip(PLACED_ELECTRON[p], deltas[p])] for p in (0, 1)]
+                    words_e, hits_e = placed_track(run, 0, *PLACED_ELECTRON)
+                    words_p, hits_p = placed_track(run, 1, *positron)
+                    run.send(words_e + words_p)
+                    run.send(hit_words(seeds + hits_e + hits_p))
+
+                    pairs = run.model.events[-1].pairs
+                    if not (len(pairs) == 1 and pairs[0][0] == 8 * road and pairs[0][3].passed
+                            and pairs[0][4].disagreement == cut and pairs[0][4].vertex[q] == z):
+                        raise GeneratorError("limits: edge pair on road %d does not pass at the cut" % road)
+
+
+def twin_projection_events(run, physics):
+    """One pair on each tile with equal x and y projections and no vertex, parallel and out of range."""
+    electron = PLACED_ELECTRON[0]
+    for road in range(4):
+        seeds = far_seeds(physics, 0, 0, [500] * road)
+        for deltas in ([1600] * 4, [1600, 1601, 1602, 1603]):
+            positron = [e + d for e, d in zip(electron, deltas)]
+            words_e, hits_e = placed_track(run, 0, electron, electron)
+            words_p, hits_p = placed_track(run, 1, positron, positron)
+            run.send(words_e + words_p)
+            run.send(hit_words(seeds + hits_e + hits_p))
+
+            pairs = run.model.events[-1].pairs
+            detail = pairs[0][4] if len(pairs) == 1 else None
+            if not (detail and pairs[0][0] == 8 * road and detail.vertex == [None, None]
+                    and detail.pass_residual and detail.pass_angle):
+                raise GeneratorError("limits: twin pair on road %d is not refused for its vertex alone" % road)
+
+
+def placed_events(run, physics, setup, cut=40):
+    open_cuts(run)
+    run.send([vm.reg_write_word(vm.REG_CONV_X, 0), vm.reg_write_word(vm.REG_CONV_Y, 0),
+              vm.reg_write_word(vm.REG_ROAD_WINDOW, 0xFFFF), vm.reg_write_word(vm.REG_AGREE_CUT, cut)])
+    quotient_edge_events(run, physics, cut)
+    twin_projection_events(run, physics)
+
+    addresses = [segment_address(k, q, arm, PLACED_SEGMENTS[arm])
+                 for arm in (0, 1) for k in range(4) for q in (0, 1)]
+    run.send([word for address in addresses for word in vm.alignment_packet(address, setup.alignment[address])])
+    restore_registers(run, setup)
 
 
 def open_cuts(run):
@@ -864,6 +1008,11 @@ def limits_case(setup):
     run.send(hit_words(hits))
     run.send([vm.table_write_word(vm.TABLE_GAIN, segment_address(*s), setup.gain[segment_address(*s)])
               for s in segments])
+
+    # eighth seeds of every list, then placed pairs on every tile: quotients at
+    # radix-4 edges, and twin projections without a vertex
+    eighth_seed_events(run, physics)
+    placed_events(run, physics, setup)
 
     # read-back of the special entries and counters
     words = [vm.table_read_word(vm.TABLE_ALIGNMENT, segment_address(*s)) for s in LIMITS_DISABLED]
