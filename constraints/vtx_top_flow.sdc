@@ -16,8 +16,13 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# Scan enable and test mode stay free, so that the flow repairs the shift
-# paths too. Sign-off holds them in its func and shift modes.
+# Scan enable stays free, so that the flow repairs the shift paths too.
+# Test mode only selects the reset bypass, which passes the rst_n pin
+# straight to every asynchronous clear. Left free, it made the flow time
+# that pin to some 18,000 clears within one 7.30 ns cycle, a path that only
+# the shift mode has, at 40 ns. It is held off here as in func, and the
+# bypass is timed by sign-off's shift mode.
+set_case_analysis 0 [get_ports test_mode]
 
 # ============================================================================
 # Port environment
