@@ -9,6 +9,12 @@ set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
 
 estimate_parasitics -placement
+
+# The tree builder moves clock gates toward their registers, up to 1.4 mm
+# from the logic that drives their enables, and leaves those nets unbuffered
+# (a nor3_1 into 0.25 pF, 4.8 ns of slew). Slew and load are repaired before
+# timing.
+repair_design_helper
 repair_timing_helper
 
 detailed_placement
