@@ -32,6 +32,7 @@ cases-check:
 include tb/bench.mk
 include flow/flow.mk
 include scripts/scripts.mk
+include scripts/flat.mk
 
 bench: bench-tile bench-top
 
@@ -49,6 +50,7 @@ signoff:
 	$(MAKE) scan-sim-vtx_tile power-vtx_tile
 	$(MAKE) final-vtx_top
 	$(SIGNOFF) run signoff/vtx_top.toml --out $(BUILD)/signoff/vtx_top
+	$(MAKE) flat-timing clock-report
 	$(MAKE) check-floorplan-vtx_top scan-sim-vtx_top power-vtx_top xcheck
 
 # ============================================================================
