@@ -16,3 +16,7 @@ top_place_c,vtx_top,place,-0.875,-18.977,-0.667,,,1891237,"storage-full flags in
 tile_route,vtx_tile,final,0.71,0.000,,0,0,,"tile_square routed and finished: no router violations, flow final report worst setup +0.71 ns; whole signoff run passes but drc (running) and record"
 tile_signoff,vtx_tile,signoff,0.508,0.000,0.000449,,0,578659,"whole signoff run on the routed tile: 28 checks pass, record written (runs/signoff.csv); power 72.2 mW on the workload"
 tile_signoff_pass,vtx_tile,signoff,0.508,0.000,0.000449,,0,578659,"second whole run with the record: SIGNOFF PASS vtx_tile, 29 passed"
+tile_rebuild,vtx_tile,signoff,0.508,0.000,0.000449,0,0,578659,"tile rebuilt from committed files to GDS and views; whole signoff run: SIGNOFF PASS vtx_tile, figures equal to tile_signoff_pass"
+top_place_e,vtx_top,place,-0.905,-187.637,-0.669,,,6485140,"RTL of ec76191 with the routed tile's views; test_mode held off in the flow SDC; func at slow, ideal clocks, before repair; 107,560 cells (96,743 without buffers), area counts macros and tiles"
+top_cts_dev,vtx_top,cts,-0.540,,0.040,,,,"tree on a placement with the tile's 4_cts views; stock repair stalls at -0.575 on a clock-gate enable that the tree builder moved 1.4 mm; 4,205 hold buffers"
+top_cts,vtx_top,cts,-0.090,-0.129,0.023,,,,"repair_design before timing repair; func at slow (hold at fast), placement parasitics; 54 hold buffers; tile register arrivals within -111/+67 ps of the top's"
