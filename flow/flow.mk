@@ -45,7 +45,7 @@ INPUTS_floorplan = flow/$1/floorplan.tcl flow/$1/pdn.tcl flow/common/scan_replac
                    flow/common/tracks.tcl flow/common/fastroute.tcl
 INPUTS_place     = flow/common/scan_stitch.tcl
 INPUTS_cts       = flow/$1/clock.tcl
-INPUTS_route     = $(wildcard flow/$1/eco.tcl flow/$1/antenna.tcl)
+INPUTS_route     = $(wildcard flow/$1/eco.tcl flow/$1/global_route.tcl flow/$1/antenna.tcl)
 INPUTS_final     = $(if $(filter vtx_top,$1),$(wildcard $(TILE_GDS)))
 
 PREVIOUS_floorplan := synth

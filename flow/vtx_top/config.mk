@@ -105,9 +105,10 @@ export TNS_END_PERCENT        = 100
 # ============================================================================
 # Routing
 # ============================================================================
-# Diodes beside the tiles' pins go in before global routing (antenna.tcl).
-# Timing is repaired after the tree, so global routing only routes.
-export PRE_GLOBAL_ROUTE_TCL    = $(BLOCK_DIR)/antenna.tcl
+# Routing capacity and the diodes beside the tiles' pins are set before
+# global routing (global_route.tcl). Timing is repaired after the tree, so
+# global routing only routes.
+export PRE_GLOBAL_ROUTE_TCL    = $(BLOCK_DIR)/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export FILL_CELLS              = sg13g2_fill_1 sg13g2_fill_2
 
