@@ -185,7 +185,7 @@ corner for hold.
 The top's tree drives each tile's clock pin early by the tile's own
 insertion delay, taken from the tile's Liberty, so that tile and top
 registers are clocked within 150 ps of each other. SRAM clock pins are
-balanced with the registers that capture their outputs.
+balanced to the same 150 ps with the registers that capture their outputs.
 
 Clock gates are the wrapper vtx_clock_gate around sg13g2_slgcp_1, whose
 scan enable is ``scan_en``, so every gated register shifts in scan mode. At

@@ -95,6 +95,7 @@ if {[info exists ::env(CLOCK_LEVELS)]} {
 set load_only 1
 source [file join [file dirname [info script]] flat_timing.tcl]
 
+# Tile and SRAM balance, both against the top's registers
 set limit      0.150
 set sram_count [setting CLOCK_SRAMS 12]
 set failures   {}
