@@ -31,6 +31,7 @@ CONFIG_END_floorplan := Placement
 CONFIG_END_place     := Clock tree
 CONFIG_END_cts       := Routing
 CONFIG_END_route     :=
+CONFIG_END_eco       :=
 CONFIG_END_final     :=
 
 # The top's synthesis stores the tile's LEF, and its GDS merge takes the
@@ -45,14 +46,17 @@ INPUTS_floorplan = flow/$1/floorplan.tcl flow/$1/pdn.tcl flow/common/scan_replac
                    flow/common/tracks.tcl flow/common/fastroute.tcl
 INPUTS_place     = flow/common/scan_stitch.tcl
 INPUTS_cts       = flow/$1/clock.tcl
-INPUTS_route     = $(wildcard flow/$1/eco.tcl flow/$1/global_route.tcl flow/$1/antenna.tcl)
+INPUTS_route     = $(wildcard flow/$1/global_route.tcl flow/$1/antenna.tcl)
+INPUTS_eco       = flow/$1/eco.tcl constraints/$1_func.sdc constraints/$1_shift.sdc
 INPUTS_final     = $(if $(filter vtx_top,$1),$(wildcard $(TILE_GDS)))
 
 PREVIOUS_floorplan := synth
 PREVIOUS_place     := floorplan
 PREVIOUS_cts       := place
 PREVIOUS_route     := cts
+PREVIOUS_eco       := route
 PREVIOUS_final     := route
+PREVIOUS_final_vtx_top := eco
 
 # ORFS targets run without its own date checks
 ORFS_synth     := do-yosys-canonicalize do-yosys do-1_synth
@@ -60,9 +64,14 @@ ORFS_floorplan := do-floorplan
 ORFS_place     := do-place
 ORFS_cts       := do-cts
 ORFS_route     := do-route
+# The top's timing repair on the routed database runs as a hook before the
+# fill cells, and the fill and route copies are made again after it.
+ORFS_eco       := PRE_FILLCELL_TCL=flow/vtx_top/eco.tcl ECO_SDC_DIR=constraints \
+                  do-5_3_fillcell do-5_route do-5_route.sdc
 ORFS_final     := do-finish do-gds
 
-FLOW_STAGES := synth floorplan place cts route final
+FLOW_STAGES_vtx_tile := synth floorplan place cts route final
+FLOW_STAGES_vtx_top  := synth floorplan place cts route eco final
 comma       := ,
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -87,7 +96,7 @@ $(FLOW_BUILD)/$1/$2.sum: flow-always
 	@cmp -s $$@.new $$@ || { mv $$@.new $$@ ; echo "$1 $2: inputs changed" ; }
 	@rm -f $$@.new
 
-$(FLOW_BUILD)/$1/$2.done: $(FLOW_BUILD)/$1/$2.sum $(if $(PREVIOUS_$2),$(FLOW_BUILD)/$1/$(PREVIOUS_$2).done)
+$(FLOW_BUILD)/$1/$2.done: $(FLOW_BUILD)/$1/$2.sum $(if $(PREVIOUS_$2),$(FLOW_BUILD)/$1/$(or $(PREVIOUS_$2_$1),$(PREVIOUS_$2)).done)
 	$$(call orfs,$1) $(ORFS_$2) > $(FLOW_BUILD)/$1/$2.log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/$1/$2.log ; exit 1 ; }
 	@touch $$@
@@ -96,7 +105,7 @@ $(FLOW_BUILD)/$1/$2.done: $(FLOW_BUILD)/$1/$2.sum $(if $(PREVIOUS_$2),$(FLOW_BUI
 $2-$1: $(FLOW_BUILD)/$1/$2.done
 endef
 
-$(foreach block,$(FLOW_BLOCKS),$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(block),$(stage)))))
+$(foreach block,$(FLOW_BLOCKS),$(foreach stage,$(FLOW_STAGES_$(block)),$(eval $(call flow_stage,$(block),$(stage)))))
 
 # ============================================================================
 # Reports and gate

@@ -4,10 +4,15 @@
 include = "signoff/vtx_top.limits.toml"
 design  = "designs/vtx_top.json"
 
+# The top's flow folder, which a run of an earlier copy can name with
+# -D top=FOLDER
+[vars]
+top = "build/flow/vtx_top"
+
 [files]
-synth = "build/flow/vtx_top/results/ihp-sg13g2/vtx_top/base/1_2_yosys.v"
-odb   = "build/flow/vtx_top/results/ihp-sg13g2/vtx_top/base/6_final.odb"
-gds   = "build/flow/vtx_top/results/ihp-sg13g2/vtx_top/base/6_final.gds"
+synth = "$top/results/ihp-sg13g2/vtx_top/base/1_2_yosys.v"
+odb   = "$top/results/ihp-sg13g2/vtx_top/base/6_final.odb"
+gds   = "$top/results/ihp-sg13g2/vtx_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
