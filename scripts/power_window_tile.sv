@@ -30,7 +30,11 @@ module power_window;
   initial begin
     void'($value$plusargs("window=%s", window));
     void'($value$plusargs("vcd=%s", dump));
+    // The dump starts at time 0 and the power script keeps the window. A
+    // dump started later lets Verilator 5.046 write the insides of a
+    // hierarchically Verilated part under the codes of other nets, or crash.
     $dumpfile(dump);
+    $dumpvars(1, bench.dut);
 
     // Start
     if (window == "tail") begin
@@ -41,7 +45,6 @@ module power_window;
       do @(posedge bench.clk);
       while (bench.pair_count == 0 || bench.driven_entry < bench.pair_count / 4);
     end
-    $dumpvars(1, bench.dut);
     start_ps = longint'($realtime * 1000.0);
     open     = 1'b1;
 

@@ -30,7 +30,11 @@ module power_window;
   initial begin
     void'($value$plusargs("window=%s", window));
     void'($value$plusargs("vcd=%s", dump));
+    // The dump starts at time 0 and the power script keeps the window. A
+    // dump started later lets Verilator 5.046 write the insides of a
+    // hierarchically Verilated part under the codes of other nets, or crash.
     $dumpfile(dump);
+    $dumpvars(1, bench.dut);
 
     // Start
     case (window)
@@ -41,7 +45,6 @@ module power_window;
         repeat (IDLE_SETTLE) @(posedge bench.clk);
       end
     endcase
-    $dumpvars(1, bench.dut);
     start_ps    = longint'($realtime * 1000.0);
     first_event = bench.events_started;
     open        = 1'b1;

@@ -42,6 +42,7 @@ proc up_to_date {binary sources} {
 foreach variable {SCAN_BLOCK SCAN_ODB SCAN_DIR SCAN_CELLS} {
   if {[setting $variable] eq ""} { fail "$variable is not set" }
 }
+set script_start [clock seconds]
 set block_name $::env(SCAN_BLOCK)
 set work_dir   $::env(SCAN_DIR)
 set timeout    [setting SCAN_TIMEOUT 1800]
@@ -73,6 +74,7 @@ keep_if_same $netlist
 # trace folder, and its netlist is simulated in place of the abstract.
 set part_chains [dict create]
 set part_netlists {}
+set part_masters {}
 foreach {master folder} [setting SCAN_PARTS] {
   set table $folder/chains.txt
   if {![file readable $table] || ![file readable $folder/$master.v]} {
@@ -90,6 +92,7 @@ foreach {master folder} [setting SCAN_PARTS] {
   close $handle
   if {![dict exists $part_chains $master]} { fail "$table lists no chain" }
   lappend part_netlists $folder/$master.v
+  lappend part_masters $master
 }
 
 # ============================================================================
@@ -241,12 +244,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # ============================================================================
 # Coverage
 # ============================================================================
-# Full scan: every scan flop and every chain of a hardened part lies on some
-# chain of this block.
+# Full scan: every flop is a scan flop, and every scan flop and every chain
+# of a hardened part lies on some chain of this block.
 set outside 0
+set plain 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[$inst findITerm SCD] ne "NULL" && ![dict exists $visited [$inst getName]]} {
+  if {[$inst findITerm SCD] ne "NULL"} {
+    if {![dict exists $visited [$inst getName]]} { incr outside }
+  } elseif {[regexp {^sg13g2_s?df} $master]} {
+    if {[incr plain] <= 10} { puts "scan: [$inst getName] ($master) has no scan input" }
     incr outside
   } elseif {[dict exists $part_chains $master]} {
     foreach chain [dict keys [dict get $part_chains $master]] {
@@ -257,7 +264,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "scan: [dict size $visited] flops and part chains on chains, $outside outside"
+puts "scan: [dict size $visited] flops and part chains on chains, $outside outside\
+  ($plain flops without scan input)"
 if {$failures} {
   fail "$failures chains not traced to their own scan_out"
 }
@@ -376,14 +384,27 @@ keep_if_same $bench
 # Simulation
 # ============================================================================
 # The memory models need FUNCTIONAL, because their timing views take the
-# clock from delayed specify nets.
+# clock from delayed specify nets. A hardened part is Verilated once and
+# used in each of its instances (hierarchical Verilation), so that the top's
+# build does not grow with the number of tiles.
 set sim_dir $work_dir/obj
 set binary  $sim_dir/Vscan_shift_tb
-set sources [concat $bench $netlist $part_netlists $models]
+set control $work_dir/parts.vlt
+set handle  [open $control.new w]
+puts $handle "`verilator_config"
+foreach master $part_masters {
+  puts $handle "hier_block -module \"$master\""
+}
+close $handle
+keep_if_same $control
+
+set sources [concat $control $bench $netlist $part_netlists $models]
+set options {}
+if {[llength $part_masters]} { lappend options --hierarchical }
 set started [clock seconds]
-if {![up_to_date $binary $sources]} {
+if {![up_to_date $binary [concat [info script] $sources]]} {
   file delete -force $sim_dir
-  set command [list timeout $timeout verilator --binary --timing -j $threads \
+  set command [list timeout $timeout verilator --binary --timing -j $threads {*}$options \
     -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL \
     --top-module scan_shift_tb -Mdir $sim_dir -o Vscan_shift_tb \
     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" {*}$sources]
@@ -427,4 +448,5 @@ if {[llength [lsearch -all -exact $lines "SHIFT DONE"]] != 1 || $shift_errors} {
 if {$outside} {
   fail "$outside flops or part chains lie on no chain"
 }
+puts "scan: [expr {[clock seconds] - $script_start}] s in all"
 puts "SCAN PASS"
