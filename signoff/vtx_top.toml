@@ -4,6 +4,10 @@
 include = "signoff/vtx_top.limits.toml"
 design  = "designs/vtx_top.json"
 
+# The top holds 120,000 cells and four tiles, so every tool gets four
+# times its usual time.
+patience = 4
+
 # The top's flow folder, which a run of an earlier copy can name with
 # -D top=FOLDER
 [vars]

@@ -4,9 +4,18 @@
 # Sourced before the fill cells go in, on the routed database, whose global
 # routes are still stored. Setup is repaired under the func constraints and
 # hold under func and shift, on global-route parasitics, which read slower
-# than extraction and so leave margin. The router cannot read back some of
-# its own segments at off-grid pins (DRT-1010), so every signal wire is
-# removed and the whole block is routed again from the updated guides.
+# than extraction and so leave margin. Nets of changed or moved instances
+# lose their wires and are routed again from the updated guides. So do the
+# nets on ports and on macro and tile pins, because the router cannot read
+# back its own segments at those off-grid pins (DRT-1010).
+
+proc snapshot {block} {
+  set state {}
+  foreach inst [$block getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
 
 proc read_mode {mode} {
   set ::clock_tree_built 1
@@ -15,6 +24,8 @@ proc read_mode {mode} {
   estimate_parasitics -global_routing
 }
 
+set block  [ord::get_db_block]
+set before [snapshot $block]
 global_route -start_incremental
 
 # ============================================================================
@@ -37,8 +48,24 @@ check_placement -verbose
 # ============================================================================
 global_route -end_incremental
 
+set after  [snapshot $block]
+set reroute {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set moved [expr {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]}]
+  if {!$moved && ![[$inst getMaster] isBlock]} { continue }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} { dict set reroute [$net getName] $net }
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL"} { dict set reroute [$net getName] $net }
+}
+
 set removed 0
-foreach net [[ord::get_db_block] getNets] {
+dict for {name net} $reroute {
   if {[$net getSigType] in {POWER GROUND}} { continue }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
