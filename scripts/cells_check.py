@@ -2,14 +2,16 @@
 # ============================================================================
 # cells_check.py   Compares the functional cell models with the kit's own
 # ============================================================================
-# Every cell of the kit's Verilog models is simulated in Icarus beside the
-# model of the same name from the functional models, the kit's renamed with
-# a prefix. Cells without state get every input combination. Cells with
-# state get a seeded random sequence in which data, reset, set and clock
-# never change together; both outputs are compared 1 ns after each change,
-# once the kit's output has left X. The check fails on any difference, on a
-# cell without a model, on a cell that was never compared, and on a failed
-# build or run.
+# Every cell of the kit's Verilog models that has an output is simulated in
+# Icarus beside the model of the same name from the functional models, the
+# kit's renamed with a prefix. Cells without an output (fill, decap, antenna
+# and sighold, whose only pin is an inout) are not compared. Cells without
+# state get every input combination. Cells with state get a seeded random
+# sequence in which the clock or latch gate changes alone, between steps
+# that change data, scan, reset and set. Outputs are compared 1 ns after
+# each change wherever the kit's output is not X. The check fails on any
+# difference, on a cell without a model, on a compared cell that was never
+# sampled, and on a failed build or run.
 #
 #   cells_check.py --kit KIT_DIR --work DIR MODEL.v...
 
