@@ -20,3 +20,5 @@ tile_rebuild,vtx_tile,signoff,0.508,0.000,0.000449,0,0,578659,"tile rebuilt from
 top_place_e,vtx_top,place,-0.905,-187.637,-0.669,,,6485140,"RTL of ec76191 with the routed tile's views; test_mode held off in the flow SDC; func at slow, ideal clocks, before repair; 107,560 cells (96,743 without buffers), area counts macros and tiles"
 top_cts_dev,vtx_top,cts,-0.540,,0.040,,,,"tree on a placement with the tile's 4_cts views; stock repair stalls at -0.575 on a clock-gate enable that the tree builder moved 1.4 mm; 4,205 hold buffers"
 top_cts,vtx_top,cts,-0.090,-0.129,0.023,,,,"repair_design before timing repair; func at slow (hold at fast), placement parasitics; 54 hold buffers; tile register arrivals within -111/+67 ps of the top's"
+top_route,vtx_top,route,-0.82,-160.8,,0,0,,"Metal3 reserve 30% at the top; global route no overflow (12 min 48 s); detailed route 63 min at 8 threads, 0 violations, 9.18 m of wire; two antenna rounds; setup func at slow with global-route parasitics"
+eco_tile_trial,vtx_tile,eco,-0.23,,0.03,,0,,"ECO stage tried on a copy of the routed tile with 0.9 ns setup uncertainty added: from -0.66 ns, 102 buffers, 190 resized, 354 nets routed again, router clean; 16 minutes at 3 threads"

@@ -12,24 +12,28 @@ primitive per event.
 
 ![vtx_top after placement](doc/img/vtx_top_placed.png)
 
-The picture shows vtx_top after detailed placement: the four tiles in two
-columns, the spine of eight hit SRAMs between them, and the south band with
-the four table SRAMs and the stream pins.
+The picture shows vtx_top after detailed placement (run top_place_e): the
+four tiles in two columns, the spine of eight hit SRAMs between them, and
+the south band with the four table SRAMs and the stream pins.
 
 ## Status
 
 The design is **not signed off**. The RTL and the testbench are complete
-and pass. The fit tile is routed and gives **SIGNOFF PASS** at its own level
-(`signoff run signoff/vtx_tile.toml`: 29 checks passed, DRC and LVS
-included, figures in `runs/signoff.csv`; run tile_signoff). The top is
-placed with its scan chains; its clock tree, routing and sign-off are open,
-so the block as a whole is not signed off.
-Unless a row names another run, the figures come from commit `d9f36a5`:
-bench figures from `signoff run --only lock,design,bench,coverage,mutants`
-on that commit, the tile from its routed run (tile_route), the top from
-run top_place_c, which placed the RTL of commit `41d9578` with the outline
-of `d9f36a5`. Every run is in `runs/runs.csv`, with records of the runs
-that decided something.
+and pass. The fit tile is routed and gives **SIGNOFF PASS** at its own
+level (`signoff run signoff/vtx_tile.toml`: 29 checks passed, DRC and LVS
+included; run tile_rebuild, which rebuilt the tile from the committed files
+and repeated the figures of tile_signoff_pass). The top is placed, clocked,
+routed with no router violations and finished to GDS, and has had a whole
+sign-off run (TOP_SIGNOFF_SUMMARY). Its setup slack, its idle and
+quarter-rate power and the balance of its SRAM clock pins are outside the
+specification, so the block as a whole is not signed off and the RTL is not
+frozen.
+
+Unless a row names another run, the figures come from commit `FIGURE_COMMIT`:
+bench figures from `signoff run --only lock,design,bench,coverage,mutants`,
+the tile from run tile_rebuild, the top from runs top_place_e, top_cts,
+top_route and top_signoff. Every run is in `runs/runs.csv`, with records
+of the runs that decided something.
 
 The following table gives the targets of the specification against what
 has been measured.
@@ -39,18 +43,22 @@ has been measured.
 | Sustained event rate                     | 64 cycles per event | 64 cycles per event                  | bench run workload                  |
 | Tile latency, pair to result             | at most 16 cycles   | 16 cycles                            | tile bench, all runs                |
 | Decision latency, empty block            | at most 192 cycles  | 142 cycles                           | bench run workload                  |
-| Tile setup at 7.30 ns, slow corner       | slack >= 0          | +0.508 ns, extracted, every mode     | tile_signoff                        |
-| Tile hold, fast corner                   | slack >= 0          | +0.0004 ns, extracted                | tile_signoff                        |
-| Top setup at 7.30 ns, slow corner        | slack >= 0          | -0.875 ns placed, ideal clocks, before repair (-0.431 ns in top_place_b) | top_place_c |
+| Tile setup at 7.30 ns, slow corner       | slack >= 0          | +0.508 ns, extracted, every mode     | tile_rebuild                        |
+| Tile hold, fast corner                   | slack >= 0          | +0.0004 ns, extracted                | tile_rebuild                        |
+| Top setup at 7.30 ns, slow corner        | slack >= 0          | TOP_SETUP                            | top_signoff                         |
+| Top hold, fast corner                    | slack >= 0          | TOP_HOLD                             | top_signoff                         |
+| Top placed setup, before repair          | about -0.37 ns      | -0.905 ns (best -0.431 in top_place_b) | top_place_e                       |
 | Tile starting utilization                | 58%                 | 58.0% at floorplan, 59.9% placed     | tile_square, floorplan check        |
-| Top starting utilization                 | 52%                 | 53.4% at floorplan, 56.8% placed     | top_place_c, floorplan check        |
+| Top starting utilization                 | 52%                 | 53.4% at floorplan                   | top_place_c, floorplan check        |
 | Plain channels between tiles             | at most 40 um       | 30.24 um                             | floorplan check                     |
-| Scan chains, top                         | 8, within 10% of the mean | 8 x 3,976-3,977 through 16 tile chains, 32 lockup latches | top_place_c, floorplan check |
-| Flip-flops behind clock gates            | at least 90%        | tile 94.6%, top 97.1%                | power script: tile_scan_power; top on the top_square_place database |
-| Idle power / full load                   | at most 15%         | tile alone 3.6%; top not measured    | tile_scan_power                     |
-| Quarter rate power / full load           | at most 40%         | tile alone 29.1%, interpolated; top not measured | tile_scan_power         |
-| Static IR drop per rail                  | 1.5% per level      | tile: within its 1.5% (signoff ir); top not measured | tile_signoff        |
-| Mutants caught, top (all / control)      | 26 of 30 / 14 of 20 | 27 of 30 / pass                      | signoff --only mutants              |
+| Scan chains, top                         | 8, within 10% of the mean | 8 x 4,009-4,010 bits through 16 tile chains, 32 lockup latches; shift simulation passes | scan-sim on top_cts |
+| Tile registers against top registers     | within 150 ps       | -111 to +67 ps (mean arrivals)       | clock report on top_cts, placement estimates |
+| SRAM clock pins against capture registers | within 150 ps      | 16 of 20 within; worst 224 ps        | clock report on top_cts, placement estimates |
+| Flip-flops behind clock gates            | at least 90%        | tile 94.6%, top 97.2%                | power script: tile 6_final, top top_cts |
+| Idle power / full load                   | at most 15%         | tile 3.7%; top 32.6% (29.4 of 90.3 mW) | power script: tile 6_final, top top_cts |
+| Quarter rate power / full load           | at most 40%         | tile 29.1%, interpolated; top 49.2%  | power script: tile 6_final, top top_cts |
+| Static IR drop per rail                  | 1.5% per level      | tile: within its 1.5% (signoff ir); top TOP_IR | tile_rebuild, top_signoff  |
+| Mutants caught, top (all / control)      | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20                  | signoff --only mutants              |
 | Mutants caught, tile (all / control)     | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20                  | signoff --only mutants              |
 | Line and branch coverage                 | 90%                 | pass on both levels                  | signoff --only coverage             |
 
@@ -64,27 +72,28 @@ Closed:
   self-checking testbenches; every bench run passes on the RTL, and the
   four-state check passes.
 - Constraints by mode, the flow library, the tile through routing, GDS and
-  a whole sign-off run with every applicable check passing, the top through
-  placement with scan chains through the tiles.
+  a whole sign-off run with every applicable check passing.
+- The top through placement, clock tree, routing (no overflow, no router
+  violations), finishing and GDS, with its first whole sign-off run, and
+  the project's scan shift, power, flat timing and clock scripts.
 
 Open, each with a row in `signoff/pending`:
 
-- The top's placed setup slack (-0.875 ns) is outside the aim of -0.37 ns
-  before the clock tree. The worst paths are in the road builder's match
-  stage (runs/top_timing_fixes.rst).
-- The top's clock tree, which must clock each tile early by its own
-  insertion delay, and its routing, GDS and sign-off run. The tile's hold
-  slack at the fast corner is only +0.4 ps, which leaves no room for the
-  flat timing across the hierarchy.
-- Power on the final top netlist, flat timing across the hierarchy, and
-  the scan shift simulation of the top, whose Verilator build exceeded 40
-  minutes.
-- The top's own cell count: about 81,000 cells after synthesis against the
-  planned 14,000 (sign-off check size), because the road builder compares
-  every buffered hit with eight roads in every cycle to keep 64 cycles an
-  event.
-- The spine channels A to C carried 63 to 70% of their horizontal tracks in
-  the last global route (top_square_place), against a limit of 60%.
+TOP_OPEN_LIST
+
+- One top mutant survives: `state == IDLE` in the road builder's `start`
+  reduced to the two low state bits. It also asserts `start` in FORM, which
+  clocks the event-information and configuration copies once more; the next
+  event's `start` overwrites both before any read. It is judged equivalent
+  by this reasoning, which was not proved.
+- The top's own cell count: about 97,000 cells without synthesis buffers
+  against the planned 14,000 (sign-off check size), because the road
+  builder compares every buffered hit with eight roads in every cycle to
+  keep 64 cycles an event.
+- RTL freeze and the final outline are not declared, because the idle and
+  quarter-rate power call for changes to the top's clock tree or its gating
+  first. The outline in use is the die of 3,568.80 x 2,379.26 um (core
+  20.16, 22.68 to 3,548.64, 2,370.06) with tiles of 926.88 x 979.02 um.
 
 ## Tools
 
@@ -117,11 +126,15 @@ Other targets:
 | `make place-vtx_tile`    | tile through placement (also synth-, floorplan-, cts-)     |
 | `make place-vtx_top`     | top through placement, with the tile's abstract            |
 | `make report-B`          | timing, area and congestion of a block's database          |
-| `make final-vtx_tile`    | tile through routing, fill and GDS                         |
+| `make final-B`           | a block through routing, fill and GDS                      |
 | `make abstract-vtx_tile` | the tile's LEF and Liberty views for the top               |
 | `make check-floorplan-B` | the floorplan and scan check of a placed block             |
+| `make eco-vtx_top`       | timing repair on the routed top, then fill                 |
+| `make cells-check`       | the scripts' cell models against the kit's own             |
 | `make scan-sim-B`        | scan shift simulation through every chain                  |
 | `make power-B`           | power of a netlist from the three activity runs            |
+| `make flat-timing`       | timing across both levels from the sign-off netlists       |
+| `make clock-report`      | utilization, insertion delay, skew and clock balance       |
 | `make picture-vtx_top`   | the layout picture above                                   |
 | `make gate-B`            | constraints, macros and supplies of a placed block         |
 
