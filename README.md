@@ -23,16 +23,17 @@ and pass. The fit tile is routed and gives **SIGNOFF PASS** at its own
 level (`signoff run signoff/vtx_tile.toml`: 29 checks passed, DRC and LVS
 included; run tile_rebuild, which rebuilt the tile from the committed files
 and repeated the figures of tile_signoff_pass). The top is placed, clocked,
-routed with no router violations and finished to GDS, and has had a whole
-sign-off run (TOP_SIGNOFF_SUMMARY). Its setup slack, its idle and
+routed with no router violations and finished to GDS, and is routed
+with no router violations; its finishing and whole sign-off run are under
+way. Its setup slack, its idle and
 quarter-rate power and the balance of its SRAM clock pins are outside the
 specification, so the block as a whole is not signed off and the RTL is not
 frozen.
 
-Unless a row names another run, the figures come from commit `FIGURE_COMMIT`:
+Unless a row names another run, the figures come from commit `23d8712`:
 bench figures from `signoff run --only lock,design,bench,coverage,mutants`,
-the tile from run tile_rebuild, the top from runs top_place_e, top_cts,
-top_route and top_signoff. Every run is in `runs/runs.csv`, with records
+the tile from run tile_rebuild, the top from runs top_place_e, top_cts and
+top_route. Every run is in `runs/runs.csv`, with records
 of the runs that decided something.
 
 The following table gives the targets of the specification against what
@@ -45,8 +46,8 @@ has been measured.
 | Decision latency, empty block            | at most 192 cycles  | 142 cycles                           | bench run workload                  |
 | Tile setup at 7.30 ns, slow corner       | slack >= 0          | +0.508 ns, extracted, every mode     | tile_rebuild                        |
 | Tile hold, fast corner                   | slack >= 0          | +0.0004 ns, extracted                | tile_rebuild                        |
-| Top setup at 7.30 ns, slow corner        | slack >= 0          | TOP_SETUP                            | top_signoff                         |
-| Top hold, fast corner                    | slack >= 0          | TOP_HOLD                             | top_signoff                         |
+| Top setup at 7.30 ns, slow corner        | slack >= 0          | -0.82 ns, global-route parasitics (-0.090 ns after the tree) | top_route, top_cts |
+| Top hold, fast corner                    | slack >= 0          | +0.023 ns after the tree, placement parasitics | top_cts                     |
 | Top placed setup, before repair          | about -0.37 ns      | -0.905 ns (best -0.431 in top_place_b) | top_place_e                       |
 | Tile starting utilization                | 58%                 | 58.0% at floorplan, 59.9% placed     | tile_square, floorplan check        |
 | Top starting utilization                 | 52%                 | 53.4% at floorplan                   | top_place_c, floorplan check        |
@@ -57,7 +58,7 @@ has been measured.
 | Flip-flops behind clock gates            | at least 90%        | tile 94.6%, top 97.2%                | power script: tile 6_final, top top_cts |
 | Idle power / full load                   | at most 15%         | tile 3.7%; top 32.6% (29.4 of 90.3 mW) | power script: tile 6_final, top top_cts |
 | Quarter rate power / full load           | at most 40%         | tile 29.1%, interpolated; top 49.2%  | power script: tile 6_final, top top_cts |
-| Static IR drop per rail                  | 1.5% per level      | tile: within its 1.5% (signoff ir); top TOP_IR | tile_rebuild, top_signoff  |
+| Static IR drop per rail                  | 1.5% per level      | tile: within its 1.5% (signoff ir); top not measured | tile_rebuild, top_signoff  |
 | Mutants caught, top (all / control)      | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20                  | signoff --only mutants              |
 | Mutants caught, tile (all / control)     | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20                  | signoff --only mutants              |
 | Line and branch coverage                 | 90%                 | pass on both levels                  | signoff --only coverage             |
@@ -79,7 +80,14 @@ Closed:
 
 Open, each with a row in `signoff/pending`:
 
-TOP_OPEN_LIST
+- The top's setup slack (-0.82 ns at global route, func, slow corner),
+  which the ECO stage repairs on the routed database, and the top's whole
+  sign-off run.
+- Idle and quarter-rate power of the top (32.6% and 49.2% of full load, on
+  the tree database), most of it in the clock tree's 600 delay buffers and
+  1,471 ungated buffers.
+- Four of twenty SRAM clock pins lie up to 224 ps after the registers that
+  capture their outputs (placement estimates).
 
 - One top mutant survives: `state == IDLE` in the road builder's `start`
   reduced to the two low state bits. It also asserts `start` in FORM, which
