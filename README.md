@@ -58,7 +58,7 @@ has been measured.
 | Flip-flops behind clock gates            | at least 90%        | tile 94.6%, top 97.2%                | power script: tile 6_final, top top_cts |
 | Idle power / full load                   | at most 15%         | tile 3.7%; top 32.6% (29.4 of 90.3 mW) | power script: tile 6_final, top top_cts |
 | Quarter rate power / full load           | at most 40%         | tile 29.1%, interpolated; top 49.2%  | power script: tile 6_final, top top_cts |
-| Static IR drop per rail                  | 1.5% per level      | tile: within its 1.5% (signoff ir); top not measured | tile_rebuild, top_signoff  |
+| Static IR drop per rail                  | 1.5% per level      | tile: within its 1.5% (signoff ir); top not measured | tile_rebuild                |
 | Mutants caught, top (all / control)      | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20                  | signoff --only mutants              |
 | Mutants caught, tile (all / control)     | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20                  | signoff --only mutants              |
 | Line and branch coverage                 | 90%                 | pass on both levels                  | signoff --only coverage             |
