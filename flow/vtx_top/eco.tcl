@@ -31,14 +31,20 @@ global_route -start_incremental
 # ============================================================================
 # Repair
 # ============================================================================
+# Routes around the spine SRAMs run up to three times longer than the
+# placement estimate, so slew and load are repaired first (up to 1.35 pF on
+# a buffer and 9.9 ns of slew before). Hold repair stops after 1,500
+# iterations a mode, because single endpoints that it cannot mend held it
+# for most of an hour.
 read_mode func
 report_worst_slack -max
 report_worst_slack -min
+repair_design_helper
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -match_cell_footprint -verbose
-repair_timing -hold -hold_margin 0.03 -match_cell_footprint -verbose
+repair_timing -hold -hold_margin 0.03 -max_iterations 1500 -match_cell_footprint -verbose
 
 read_mode shift
-repair_timing -hold -hold_margin 0.03 -match_cell_footprint -verbose
+repair_timing -hold -hold_margin 0.03 -max_iterations 1500 -match_cell_footprint -verbose
 
 detailed_placement
 check_placement -verbose
@@ -77,6 +83,14 @@ puts "eco: wires of $removed nets removed"
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1
+
+# New wires can break the antenna rule, so one round of diodes follows
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 read_mode func
 report_worst_slack -max
