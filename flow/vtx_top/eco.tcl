@@ -92,6 +92,24 @@ if {[check_antennas]} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
+# ============================================================================
+# Diode names
+# ============================================================================
+# The tile-edge diodes are named after the tile pin, so a bus bit's brackets
+# land inside a plain instance name (antenna_out_u_tile_0_result_out_slope[9]_0).
+# The SPEF and the netlist then spell it differently, and sign-off cannot
+# join 1,760 such diodes to their nets. They take underscores instead.
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match antenna_* $name] || ![regexp {[][]} $name]} { continue }
+  set plain [string map {"\\" "" "\[" "_" "\]" "_"} $name]
+  if {[$block findInst $plain] ne "NULL"} { continue }
+  $inst rename $plain
+  incr renamed
+}
+puts "eco: $renamed diodes renamed"
+
 read_mode func
 report_worst_slack -max
 report_worst_slack -min
