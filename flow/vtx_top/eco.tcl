@@ -46,7 +46,8 @@ repair_timing -hold -hold_margin 0.03 -max_iterations 1500 -match_cell_footprint
 read_mode shift
 repair_timing -hold -hold_margin 0.03 -max_iterations 1500 -match_cell_footprint -verbose
 
-detailed_placement
+# Buffers on long nets can land over a tile, up to 490 um from a row
+detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 
 # ============================================================================
