@@ -31,15 +31,14 @@ global_route -start_incremental
 # ============================================================================
 # Repair
 # ============================================================================
-# Routes around the spine SRAMs run up to three times longer than the
-# placement estimate, so slew and load are repaired first (up to 1.35 pF on
-# a buffer and 9.9 ns of slew before). Hold repair stops after 1,500
-# iterations a mode, because single endpoints that it cannot mend held it
-# for most of an hour.
+# Hold repair stops after 1,500 iterations a mode, because single
+# endpoints that it cannot mend held it for most of an hour. Slew and load
+# are left to timing repair here: repair_design legalizes its buffers as it
+# goes, with the default search, and stops on those that land over a tile
+# (DPL-0036).
 read_mode func
 report_worst_slack -max
 report_worst_slack -min
-repair_design_helper
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -match_cell_footprint -verbose
 repair_timing -hold -hold_margin 0.03 -max_iterations 1500 -match_cell_footprint -verbose
 
