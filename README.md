@@ -23,18 +23,29 @@ and pass. The fit tile is routed and gives **SIGNOFF PASS** at its own
 level (`signoff run signoff/vtx_tile.toml`: 29 checks passed, DRC and LVS
 included; run tile_rebuild, which rebuilt the tile from the committed files
 and repeated the figures of tile_signoff_pass). The top is placed, clocked,
-routed with no router violations and finished to GDS, and is routed
-with no router violations; its finishing and whole sign-off run are under
-way. Its setup slack, its idle and
-quarter-rate power and the balance of its SRAM clock pins are outside the
-specification, so the block as a whole is not signed off and the RTL is not
-frozen.
+routed with no router violations and finished to GDS, and has had its
+first whole sign-off run (top_signoff_base, on the routed top without the
+ECO stage). In that run LVS, placement, routing, antennas, grid, macros,
+structure, crossings, corners, gatesim, bench, coverage and mutants pass.
+Setup (-5.555 ns at func, slow), hold (-0.632 ns), the slew, load and
+clock limits fail on long routes around the spine SRAMs; power, IR drop
+and the parasitics check stop on the names of the tile-edge diodes; the
+equivalence and RTL checks do not pair the tiles' scan inputs and the
+road builder's register copies. The ECO stage that repairs timing on the
+routed top is written and was tried on the tile; its run on the top was
+under way when these figures were taken. The block as a whole is not
+signed off and the RTL is not frozen.
 
-Unless a row names another run, the figures come from commit `23d8712`:
-bench figures from `signoff run --only lock,design,bench,coverage,mutants`,
-the tile from run tile_rebuild, the top from runs top_place_e, top_cts and
-top_route. Every run is in `runs/runs.csv`, with records
-of the runs that decided something.
+Unless a row names another run, the figures come from these runs: bench
+figures from `signoff run --only lock,design,bench,coverage,mutants`, the
+tile from run tile_rebuild, and the top from runs top_place_e, top_cts,
+top_route and top_signoff_base (`runs/top_signoff.rst`). The top's layout
+was built by `make final-vtx_top` at commit `51abda7`, the last before the
+ECO stage, whose RTL, constraints and flow up to routing are those of the
+current commit. Its sign-off run used the configuration of commit
+`5af3770` and the pending list from before that run, whose stale rows it
+reported; the pending list has since been brought up to date. Every run is in
+`runs/runs.csv`, with records of the runs that decided something.
 
 The following table gives the targets of the specification against what
 has been measured.
@@ -46,14 +57,15 @@ has been measured.
 | Decision latency, empty block            | at most 192 cycles  | 142 cycles                           | bench run workload                  |
 | Tile setup at 7.30 ns, slow corner       | slack >= 0          | +0.508 ns, extracted, every mode     | tile_rebuild                        |
 | Tile hold, fast corner                   | slack >= 0          | +0.0004 ns, extracted                | tile_rebuild                        |
-| Top setup at 7.30 ns, slow corner        | slack >= 0          | -0.82 ns, global-route parasitics (-0.090 ns after the tree) | top_route, top_cts |
-| Top hold, fast corner                    | slack >= 0          | +0.023 ns after the tree, placement parasitics | top_cts                     |
+| Top setup at 7.30 ns, slow corner        | slack >= 0          | -5.555 ns extracted (-0.090 ns after the tree, placement estimate) | top_signoff_base, top_cts |
+| Top hold, fast corner                    | slack >= 0          | -0.632 ns at func slow, extracted; flat -0.509 ns at fast | top_signoff_base |
 | Top placed setup, before repair          | about -0.37 ns      | -0.905 ns (best -0.431 in top_place_b) | top_place_e                       |
 | Tile starting utilization                | 58%                 | 58.0% at floorplan, 59.9% placed     | tile_square, floorplan check        |
 | Top starting utilization                 | 52%                 | 53.4% at floorplan                   | top_place_c, floorplan check        |
 | Plain channels between tiles             | at most 40 um       | 30.24 um                             | floorplan check                     |
 | Scan chains, top                         | 8, within 10% of the mean | 8 x 4,009-4,010 bits through 16 tile chains, 32 lockup latches; shift simulation passes | scan-sim on top_cts |
 | Tile registers against top registers     | within 150 ps       | -111 to +67 ps (mean arrivals)       | clock report on top_cts, placement estimates |
+| Flat timing, func, slow / fast           | slack >= 0          | setup -5.754 / +1.934 ns, hold -0.686 / -0.509 ns | flat-timing on top_signoff_base |
 | SRAM clock pins against capture registers | within 150 ps      | 16 of 20 within; worst 224 ps        | clock report on top_cts, placement estimates |
 | Flip-flops behind clock gates            | at least 90%        | tile 94.6%, top 97.2%                | power script: tile 6_final, top top_cts |
 | Idle power / full load                   | at most 15%         | tile 3.7%; top 32.6% (29.4 of 90.3 mW) | power script: tile 6_final, top top_cts |
@@ -80,15 +92,27 @@ Closed:
 
 Open, each with a row in `signoff/pending`:
 
-- The top's setup slack (-0.82 ns at global route, func, slow corner),
-  which the ECO stage repairs on the routed database, and the top's whole
-  sign-off run.
-- Idle and quarter-rate power of the top (32.6% and 49.2% of full load, on
+- The top's timing and electrical limits: setup -5.555 ns (2,312
+  endpoints), hold -0.632 ns, 672 pins over the slew limit and 306 over
+  the load limit. Routes from the south band to the channels between the
+  spine SRAMs run around the SRAMs, up to three times the placement
+  estimate, and the repair after the tree saw only the estimate. The ECO
+  stage repairs on global-route parasitics (runs/top_route.rst,
+  runs/top_signoff.rst).
+- The top's clocks: port register skew 1.09 ns against 0.5 ns, clock slew
+  up to 1,205 ps at the typical corner, and four of twenty SRAM clock pins
+  up to 224 ps from their capture registers.
+- Power, IR drop and parasitics of the top, which sign-off could not judge
+  because its SPEF and netlist spell the tile-edge diode names differently;
+  the ECO stage renames them.
+- Equivalence and RTL checks of the top: the tiles' scan inputs behind
+  lockup latches, and 663 road-builder registers that the RTL check does
+  not pair.
+- Idle and quarter-rate power of the top (32.6% and 49.2% of full load on
   the tree database), most of it in the clock tree's 600 delay buffers and
   1,471 ungated buffers.
-- Four of twenty SRAM clock pins lie up to 224 ps after the registers that
-  capture their outputs (placement estimates).
-
+- The top's DRC result, which had not been read when these figures were
+  taken.
 - One top mutant survives: `state == IDLE` in the road builder's `start`
   reduced to the two low state bits. It also asserts `start` in FORM, which
   clocks the event-information and configuration copies once more; the next
