@@ -63,13 +63,13 @@ has been measured.
 | Tile starting utilization                | 58%                 | 58.0% at floorplan, 59.9% placed     | tile_square, floorplan check        |
 | Top starting utilization                 | 52%                 | 53.4% at floorplan                   | top_place_c, floorplan check        |
 | Plain channels between tiles             | at most 40 um       | 30.24 um                             | floorplan check                     |
-| Scan chains, top                         | 8, within 10% of the mean | 8 x 4,009-4,010 bits through 16 tile chains, 32 lockup latches; shift simulation passes | scan-sim on top_cts |
+| Scan chains, top                         | 8, within 10% of the mean | 8 x 4,009-4,010 bits through 16 tile chains, 32 lockup latches; shift simulation passes on the final netlist | scan-sim on top_signoff_base's layout |
 | Tile registers against top registers     | within 150 ps       | -111 to +67 ps (mean arrivals)       | clock report on top_cts, placement estimates |
 | Flat timing, func, slow / fast           | slack >= 0          | setup -5.754 / +1.934 ns, hold -0.686 / -0.509 ns | flat-timing on top_signoff_base |
 | SRAM clock pins against capture registers | within 150 ps      | 16 of 20 within; worst 224 ps        | clock report on top_cts, placement estimates |
-| Flip-flops behind clock gates            | at least 90%        | tile 94.6%, top 97.2%                | power script: tile 6_final, top top_cts |
-| Idle power / full load                   | at most 15%         | tile 3.7%; top 32.6% (29.4 of 90.3 mW) | power script: tile 6_final, top top_cts |
-| Quarter rate power / full load           | at most 40%         | tile 29.1%, interpolated; top 49.2%  | power script: tile 6_final, top top_cts |
+| Flip-flops behind clock gates            | at least 90%        | tile 94.6%, top 97.2%                | power script on final netlists      |
+| Idle power / full load                   | at most 15%         | tile 3.7%; top 33.8% (34.1 of 101.0 mW) | power script on final netlists, extracted |
+| Quarter rate power / full load           | at most 40%         | tile 29.1%, interpolated; top 50.1% (50.6 mW) | power script on final netlists, extracted |
 | Static IR drop per rail                  | 1.5% per level      | tile: within its 1.5% (signoff ir); top not measured | tile_rebuild                |
 | Mutants caught, top (all / control)      | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20                  | signoff --only mutants              |
 | Mutants caught, tile (all / control)     | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20                  | signoff --only mutants              |
@@ -108,9 +108,10 @@ Open, each with a row in `signoff/pending`:
 - Equivalence and RTL checks of the top: the tiles' scan inputs behind
   lockup latches, and 663 road-builder registers that the RTL check does
   not pair.
-- Idle and quarter-rate power of the top (32.6% and 49.2% of full load on
-  the tree database), most of it in the clock tree's 600 delay buffers and
-  1,471 ungated buffers.
+- Idle and quarter-rate power of the top (33.8% and 50.1% of 101.0 mW on
+  the final netlist), most of it in the clock tree: 31.0 of the 34.1 mW at
+  idle. On the tree database the tree's 600 delay buffers and 1,471
+  ungated buffers took 25 mW.
 - The top's DRC result, which had not been read when these figures were
   taken.
 - One top mutant survives: `state == IDLE` in the road builder's `start`
