@@ -112,8 +112,9 @@ Open, each with a row in `signoff/pending`:
   the final netlist), most of it in the clock tree: 31.0 of the 34.1 mW at
   idle. On the tree database the tree's 600 delay buffers and 1,471
   ungated buffers took 25 mW.
-- The top's DRC result, which had not been read when these figures were
-  taken.
+- The top's DRC: after two hours the kit deck's front-end, back-end and
+  well parts and five of six further parts had ended with no violation,
+  and one part was still running, so the run had no verdict yet.
 - One top mutant survives: `state == IDLE` in the road builder's `start`
   reduced to the two low state bits. It also asserts `start` in FORM, which
   clocks the event-information and configuration copies once more; the next
