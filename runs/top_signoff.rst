@@ -88,6 +88,11 @@ shift        fast         +18.601          -0.509       +18.860 / -0.409
 4 Not checked
 =============
 
-The DRC result and the levels, goals and record checks are listed in the
-run's report (build/signoff/vtx_top_base/report.json) and summarized in the
-README once the run ends.
+DRC had not ended two hours after it started. Its front-end, back-end and
+well parts and five of its six further parts had ended with no violation
+(empty report databases); one further part was still running. The levels,
+goals and record checks, which follow DRC, had not run. The scan shift
+simulation passed on this layout's netlist (8 chains of 4,009 to 4,010
+bits), and the power script read 101.0 mW at full load, 50.1% at a quarter
+of the rate and 33.8% idle, with the clock tree taking 31.0 of the 34.1 mW
+at idle.
