@@ -32,8 +32,9 @@ clock limits fail on long routes around the spine SRAMs; power, IR drop
 and the parasitics check stop on the names of the tile-edge diodes; the
 equivalence and RTL checks do not pair the tiles' scan inputs and the
 road builder's register copies. The ECO stage that repairs timing on the
-routed top is written and was tried on the tile; its run on the top was
-under way when these figures were taken. The block as a whole is not
+routed top was tried on the tile, and on the top it took setup from -3.70
+to -1.23 ns on global-route parasitics; its rerouting had not ended when
+these figures were taken (runs/top_eco.rst). The block as a whole is not
 signed off and the RTL is not frozen.
 
 Unless a row names another run, the figures come from these runs: bench
