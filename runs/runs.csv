@@ -22,6 +22,6 @@ top_cts_dev,vtx_top,cts,-0.540,,0.040,,,,"tree on a placement with the tile's 4_
 top_cts,vtx_top,cts,-0.090,-0.129,0.023,,,,"repair_design before timing repair; func at slow (hold at fast), placement parasitics; 54 hold buffers; tile register arrivals within -111/+67 ps of the top's"
 top_route,vtx_top,route,-0.82,-160.8,,0,0,,"Metal3 reserve 30% at the top; global route no overflow (12 min 48 s); detailed route 63 min at 8 threads, 0 violations, 9.18 m of wire; two antenna rounds; setup func at slow with global-route parasitics"
 eco_tile_trial,vtx_tile,eco,-0.23,,0.03,,0,,"ECO stage tried on a copy of the routed tile with 0.9 ns setup uncertainty added: from -0.66 ns, 102 buffers, 190 resized, 354 nets routed again, router clean; 16 minutes at 3 threads"
-top_signoff_base,vtx_top,signoff,-5.555,,-0.632,,,,"first whole sign-off run of the routed top without the ECO stage: LVS and layout checks pass; setup, hold, slew, load, clocks fail on routes around the spine SRAMs; power, IR, parasitics stop on diode names; flat timing func slow -5.754 / hold -0.686"
+top_signoff_base,vtx_top,signoff,-5.555,,-0.632,,0,,"first whole sign-off run of the routed top without the ECO stage, SIGNOFF FAIL: DRC (2 h 41 min), LVS and layout checks pass; setup, hold, slew, load, clocks fail on routes around the spine SRAMs; power, IR, parasitics stop on diode names; flat timing func slow -5.754 / hold -0.686"
 top_scripts_final,vtx_top,final,,,,,,,"scripts on the layout of top_signoff_base: scan shift 8 chains of 4,009-4,010 bits pass (279 s); power 101.0 mW full, quarter 50.1%, idle 33.8% (clock 31.0 of 34.1 mW), 97.2% gated (1078 s)"
 top_eco,vtx_top,eco,-1.226,-85.9,-0.682,,,,"ECO stage on the routed top, global-route parasitics, flow corners: setup -3.70 to -1.226 ns, func hold TNS -260.4 to -20.7 ns (WNS held at -0.682 by the configuration copies), 309 buffers, 452 resized, 4,042 nets routed again; not finished at this record (router after 292 antenna diodes at 78 violations)"

@@ -46,7 +46,8 @@ crossings,
 grid, macros,
 gatesim,
 corners,
-routing, lvs
+routing, lvs,
+drc, levels
 ============ ======================================================== ===========
 
 2 Causes
@@ -88,10 +89,16 @@ shift        fast         +18.601          -0.509       +18.860 / -0.409
 4 Not checked
 =============
 
-DRC had not ended two hours after it started. Its front-end, back-end and
-well parts and five of its six further parts had ended with no violation
-(empty report databases); one further part was still running. The levels,
-goals and record checks, which follow DRC, had not run. The scan shift
+DRC took 2 hours 41 minutes and found no violation; it and the levels
+check failed only on their stale pending rows. Goals passed, and the record
+check stays open until runs/signoff.csv gets the top's row. The run ended::
+
+    SIGNOFF FAIL vtx_top (not signed off): 9 passed; failed: gatesim,
+    structure, crossings, placement, macros, grid, routing, antenna, drc,
+    lvs, corners, levels; open: size, equiv, rtl, power, ir, parasitics,
+    slack, clocks, electrical, record
+
+Every check in the failed list passed its own items. The scan shift
 simulation passed on this layout's netlist (8 chains of 4,009 to 4,010
 bits), and the power script read 101.0 mW at full load, 50.1% at a quarter
 of the rate and 33.8% idle, with the clock tree taking 31.0 of the 34.1 mW

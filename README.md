@@ -25,8 +25,11 @@ included; run tile_rebuild, which rebuilt the tile from the committed files
 and repeated the figures of tile_signoff_pass). The top is placed, clocked,
 routed with no router violations and finished to GDS, and has had its
 first whole sign-off run (top_signoff_base, on the routed top without the
-ECO stage). In that run LVS, placement, routing, antennas, grid, macros,
-structure, crossings, corners, gatesim, bench, coverage and mutants pass.
+ECO stage, verdict SIGNOFF FAIL). In that run DRC, LVS, placement,
+routing, antennas, grid, macros, structure, crossings, corners, levels,
+gatesim, bench, coverage and mutants pass; they are listed as failed only
+because the pending list of that run still held rows for them, which have
+since been removed.
 Setup (-5.555 ns at func, slow), hold (-0.632 ns), the slew, load and
 clock limits fail on long routes around the spine SRAMs; power, IR drop
 and the parasitics check stop on the names of the tile-edge diodes; the
@@ -113,9 +116,6 @@ Open, each with a row in `signoff/pending`:
   the final netlist), most of it in the clock tree: 31.0 of the 34.1 mW at
   idle. On the tree database the tree's 600 delay buffers and 1,471
   ungated buffers took 25 mW.
-- The top's DRC: after two hours the kit deck's front-end, back-end and
-  well parts and five of six further parts had ended with no violation,
-  and one part was still running, so the run had no verdict yet.
 - One top mutant survives: `state == IDLE` in the road builder's `start`
   reduced to the two low state bits. It also asserts `start` in FORM, which
   clocks the event-information and configuration copies once more; the next
