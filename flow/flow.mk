@@ -46,7 +46,8 @@ INPUTS_floorplan = flow/$1/floorplan.tcl flow/$1/pdn.tcl flow/common/scan_replac
                    flow/common/tracks.tcl flow/common/fastroute.tcl
 INPUTS_place     = flow/common/scan_stitch.tcl
 INPUTS_cts       = flow/$1/clock.tcl
-INPUTS_route     = $(wildcard flow/$1/global_route.tcl flow/$1/antenna.tcl)
+INPUTS_route     = $(wildcard flow/$1/global_route.tcl flow/$1/antenna.tcl flow/$1/grt_repair.tcl) \
+                   $(if $(filter vtx_top,$1),constraints/$1_func.sdc constraints/$1_shift.sdc)
 INPUTS_eco       = flow/$1/eco.tcl constraints/$1_func.sdc constraints/$1_shift.sdc
 INPUTS_final     = $(if $(filter vtx_top,$1),$(wildcard $(TILE_GDS)))
 
@@ -56,7 +57,10 @@ PREVIOUS_cts       := place
 PREVIOUS_route     := cts
 PREVIOUS_eco       := route
 PREVIOUS_final     := route
-PREVIOUS_final_vtx_top := eco
+# The top's ECO stage on the routed database runs only with TOP_ECO=1: its
+# timing repair now runs on the global routes, before detailed routing.
+TOP_ECO ?= 0
+PREVIOUS_final_vtx_top := $(if $(filter 1,$(TOP_ECO)),eco,route)
 
 # ORFS targets run without its own date checks
 ORFS_synth     := do-yosys-canonicalize do-yosys do-1_synth

@@ -25,3 +25,8 @@ eco_tile_trial,vtx_tile,eco,-0.23,,0.03,,0,,"ECO stage tried on a copy of the ro
 top_signoff_base,vtx_top,signoff,-5.555,,-0.632,,0,,"first whole sign-off run of the routed top without the ECO stage, SIGNOFF FAIL: DRC (2 h 41 min), LVS and layout checks pass; setup, hold, slew, load, clocks fail on routes around the spine SRAMs; power, IR, parasitics stop on diode names; flat timing func slow -5.754 / hold -0.686"
 top_scripts_final,vtx_top,final,,,,,,,"scripts on the layout of top_signoff_base: scan shift 8 chains of 4,009-4,010 bits pass (279 s); power 101.0 mW full, quarter 50.1%, idle 33.8% (clock 31.0 of 34.1 mW), 97.2% gated (1078 s)"
 top_eco,vtx_top,eco,-1.226,-85.9,-0.682,,,,"ECO stage on the routed top, global-route parasitics, flow corners: setup -3.70 to -1.226 ns, func hold TNS -260.4 to -20.7 ns (WNS held at -0.682 by the configuration copies), 309 buffers, 452 resized, 4,042 nets routed again; not finished at this record (router after 292 antenna diodes at 78 violations)"
+top_cts_b,vtx_top,cts,-0.80,,0.05,,,,"tree of buf_2/4/8 with a buf_16 root, 100 um: clock power estimate 160 mW against 215 mW of the stock tree (typ, every branch switching)"
+top_cts_c,vtx_top,cts,-0.02,,0.02,,,,"tree of buf_4/8, buf_8 root, buf_4 leaves, 100 um: clock power estimate 125 mW"
+top_cts_d,vtx_top,cts,-0.86,,0.04,,,,"as top_cts_b with macro clusters of 8 within 300 um: 160 mW, one level deeper"
+top_cts_e,vtx_top,cts,-0.03,,0.05,,,,"as top_cts_b with 200 um between buffers: 154 mW, 10-11 levels"
+top_cts_f,vtx_top,cts,-0.59,,0.04,,,,"as top_cts_c with 200 um between buffers: 111 mW, 10-11 levels, 5,149 buf_8 and 1,066 buf_4; taken into the flow (same database at 8 threads)"

@@ -52,12 +52,15 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain crosses between a tile and the top"
 
-# Scan flops and chains are inserted by the flow after synthesis
+# Scan flops and chains are inserted by the flow after synthesis. The
+# tiles' scan_in pins are held at the RTL's tie, because they carry chain
+# data through the lockup latches and a tile ignores them while scan_en
+# is 0 (proved by the tile's own rtl check).
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0, test_mode = 0, "vtx_tile/scan_in" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched after global placement"
+reason = "scan chains are stitched after global placement, and a tile ignores its scan_in while scan_en is 0"
 
 # ============================================================================
 # Port budgets in shift mode

@@ -16,7 +16,12 @@ if { $diode == "NULL" } {
   utl::error FLW 961 "antenna: sg13g2_antennanp is not loaded"
 }
 
+# A diode is named after its tile pin, with a bus bit's brackets replaced
+# by underscores: the SPEF and the netlist escape brackets in a plain
+# instance name differently, and sign-off could not join such diodes to
+# their nets.
 proc diode_beside {block diode net x y name} {
+  set name [string map {"\[" "_" "\]" "_"} $name]
   set inst [odb::dbInst_create $block $diode $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED

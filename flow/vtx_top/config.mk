@@ -94,9 +94,16 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}
 # Clock tree
 # ============================================================================
 # The kit's fanout limit of 8 binds the tree, so leaves take at most eight
-# sinks and the root is buffered every 100 um.
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+# sinks. The stock tree of sg13g2_buf_16 every 100 um took 55% of the power
+# with 7,174 buffers and 15 to 17 levels. Trunks of sg13g2_buf_8 every
+# 200 um and leaves of sg13g2_buf_4 halve its estimated power, with 10 to
+# 11 levels. Setup after the tree's repair spread from -0.02 to -0.86 ns
+# over the trees tried, and is repaired again on the global routes. The
+# flags replace CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -sink_clustering_size 8 -distance_between_buffers 200 \
+                  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
+                  -sink_clustering_buffer sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN      = 0.05
@@ -106,9 +113,12 @@ export TNS_END_PERCENT        = 100
 # Routing
 # ============================================================================
 # Routing capacity and the diodes beside the tiles' pins are set before
-# global routing (global_route.tcl). Timing is repaired after the tree, so
-# global routing only routes.
+# global routing (global_route.tcl). Slew, load and timing are repaired again
+# on the global routes (grt_repair.tcl), before detailed routing: the flow's
+# own repair there legalizes with the default search, which fails on
+# buffers placed over a tile.
 export PRE_GLOBAL_ROUTE_TCL    = $(BLOCK_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL   = $(BLOCK_DIR)/grt_repair.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export FILL_CELLS              = sg13g2_fill_1 sg13g2_fill_2
 

@@ -1,0 +1,79 @@
+# ============================================================================
+# grt_repair.tcl   Top timing repair on global-route parasitics
+# ============================================================================
+# Sourced after global routing, before the guides go to the detailed
+# router. Routes between the south band and the channels between the spine
+# SRAMs run around the SRAMs, up to three times the placement estimate that
+# the repair after the tree saw, so slew, load, setup and hold are repaired
+# again here, on the global routes. Setup is repaired under the func
+# constraints and hold under func and shift. Changed nets are routed again
+# incrementally, and the flow's own constraints are read back at the end,
+# since the stage writes them out with its database.
+
+proc read_mode {mode} {
+  set ::clock_tree_built 1
+  read_sdc [file dirname $::env(BLOCK_SDC)]/$::env(DESIGN_NAME)_$mode.sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+}
+
+proc report_state {label} {
+  puts "grt_repair: $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -violators -format end
+}
+
+# Buffers on long nets can land over a tile, up to 490 um from a row.
+proc legalize {} {
+  detailed_placement -max_displacement {2000 400}
+  check_placement -verbose
+}
+
+read_mode func
+report_state "func before repair"
+
+# ============================================================================
+# Slew and load
+# ============================================================================
+# repair_design legalizes its buffers with the default search, which can
+# stop on a buffer placed over a tile (DPL-0036). Its buffers are then in
+# place and the wider legalization below places them.
+global_route -start_incremental
+if { [catch { repair_design -slew_margin 10 -cap_margin 10 -verbose } message] } {
+  puts "grt_repair: repair_design stopped in its legalization: $message"
+}
+legalize
+global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_design.rpt
+estimate_parasitics -global_routing
+report_state "func after slew and load repair"
+
+# ============================================================================
+# Setup and hold
+# ============================================================================
+# Hold repair stops after 1,500 iterations a mode: single endpoints that it
+# cannot mend held an earlier repair for most of an hour.
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.03 -max_iterations 1500 -verbose
+read_mode shift
+repair_timing -hold -hold_margin 0.03 -max_iterations 1500 -verbose
+legalize
+global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_timing.rpt
+
+read_mode shift
+report_state "shift after repair"
+read_mode func
+report_state "func after repair"
+
+# ============================================================================
+# Flow constraints and guides
+# ============================================================================
+unset_case_analysis [get_ports {scan_en test_mode}]
+read_sdc $::env(BLOCK_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+write_guides $::env(RESULTS_DIR)/route.guide
