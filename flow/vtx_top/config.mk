@@ -114,15 +114,17 @@ export TNS_END_PERCENT        = 100
 # ============================================================================
 # Routing capacity and the diodes beside the tiles' pins are set before
 # global routing (global_route.tcl). Slew, load and timing are repaired again
-# on the global routes (grt_repair.tcl), before detailed routing: the flow's
-# own repair there legalizes with the default search, which fails on
-# buffers placed over a tile.
+# on the global routes as detailed routing opens (grt_repair.tcl): the
+# flow's own repair after global routing legalizes with the default search,
+# which fails on buffers placed over a tile.
 export PRE_GLOBAL_ROUTE_TCL    = $(BLOCK_DIR)/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL   = $(BLOCK_DIR)/grt_repair.tcl
+export PRE_DETAIL_ROUTE_TCL    = $(BLOCK_DIR)/grt_repair.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export FILL_CELLS              = sg13g2_fill_1 sg13g2_fill_2
 
 # ============================================================================
 # Finishing
 # ============================================================================
-export SKIP_REPORT_METRICS = 0
+# The metrics reports took about eight minutes a stage at the top and are
+# not read.
+export SKIP_REPORT_METRICS = 1

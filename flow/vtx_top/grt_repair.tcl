@@ -1,8 +1,8 @@
 # ============================================================================
 # grt_repair.tcl   Top timing repair on global-route parasitics
 # ============================================================================
-# Sourced after global routing, before the guides go to the detailed
-# router. Routes between the south band and the channels between the spine
+# Sourced as the detailed routing stage opens the globally routed database.
+# Routes between the south band and the channels between the spine
 # SRAMs run around the SRAMs, up to three times the placement estimate that
 # the repair after the tree saw, so slew, load, setup and hold are repaired
 # again here, on the global routes. Setup is repaired under the func
@@ -25,41 +25,63 @@ proc report_state {label} {
   report_check_types -max_slew -max_capacitance -violators -format end
 }
 
+# Only a stop in legalization is carried on from
+proc stopped {command message} {
+  puts "grt_repair: $command stopped: $message"
+  if { ![string match "*DPL-0036*" $message] } {
+    utl::error FLW 971 "grt_repair: $command failed"
+  }
+}
+
 # Buffers on long nets can land over a tile, up to 490 um from a row.
 proc legalize {} {
   detailed_placement -max_displacement {2000 400}
   check_placement -verbose
 }
 
-read_mode func
-report_state "func before repair"
-
 # ============================================================================
 # Slew and load
 # ============================================================================
-# repair_design legalizes its buffers with the default search, which can
-# stop on a buffer placed over a tile (DPL-0036). Its buffers are then in
-# place and the wider legalization below places them.
-global_route -start_incremental
+# The repair runs on the database as loaded. At the end of the global
+# routing stage, after its diodes and jumpers, every repair stopped on the
+# parasitics (EST-0104). The resizer routes the nets that it changes by
+# itself, so only the legalization runs inside an incremental global
+# route. repair_design legalizes
+# its buffers with the default search, which can stop on a buffer placed
+# over a tile (DPL-0036). Its buffers are then in place and the wider
+# legalization below places them.
+read_mode func
+report_state "func before repair"
 if { [catch { repair_design -slew_margin 10 -cap_margin 10 -verbose } message] } {
-  puts "grt_repair: repair_design stopped in its legalization: $message"
+  stopped repair_design $message
 }
+global_route -start_incremental
 legalize
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_design.rpt
-estimate_parasitics -global_routing
-report_state "func after slew and load repair"
 
 # ============================================================================
 # Setup and hold
 # ============================================================================
 # Hold repair stops after 1,500 iterations a mode: single endpoints that it
-# cannot mend held an earlier repair for most of an hour.
-global_route -start_incremental
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.03 -max_iterations 1500 -verbose
+# cannot mend held an earlier repair for most of an hour. The repair
+# legalizes as it goes with the same default search as repair_design, so a
+# stop there is caught and the legalization below finishes the work.
+proc repair {args} {
+  if { [catch { repair_timing {*}$args -verbose } message] } {
+    stopped "repair_timing $args" $message
+    legalize
+  }
+}
+
+read_mode func
+report_state "func after slew and load repair"
+repair -setup -setup_margin 0.05 -repair_tns 100
+read_mode func
+repair -hold -hold_margin 0.03 -max_iterations 1500
 read_mode shift
-repair_timing -hold -hold_margin 0.03 -max_iterations 1500 -verbose
+repair -hold -hold_margin 0.03 -max_iterations 1500
+global_route -start_incremental
 legalize
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_timing.rpt
@@ -70,10 +92,9 @@ read_mode func
 report_state "func after repair"
 
 # ============================================================================
-# Flow constraints and guides
+# Flow constraints and snapshot
 # ============================================================================
 unset_case_analysis [get_ports {scan_en test_mode}]
 read_sdc $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-write_guides $::env(RESULTS_DIR)/route.guide
+write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb

@@ -1,0 +1,60 @@
+.. ============================================================================
+.. top_route_b.rst   Top timing repair on global-route parasitics
+.. ============================================================================
+
+##########################
+Run top_route_b
+##########################
+
+1 Cause
+=======
+
+In top_signoff_base setup failed by 5.555 ns and 672 pins broke the slew
+limit. The routes between the south band and the channels between the
+spine SRAMs run around the SRAMs, up to three times the placement
+estimate, and the only repair after the tree had seen the estimate. The
+ECO stage that repaired on the routed database (top_eco) rerouted 4,042
+nets and had not converged after its diode round.
+
+2 Fix
+=====
+
+Slew, load, setup and hold are now repaired on global-route parasitics as
+the detailed routing stage opens (grt_repair.tcl), on the tree of
+top_cts_f. Three placements of the repair were tried.
+
+- After global routing, in the stage's own hook: every repair stopped
+  at once with EST-0104 (inconsistent parasitics state), both with the
+  repair inside an incremental global route and without. The stage had
+  just run its diode round with jumpers, and the same commands on the
+  database saved there and loaded again ran clean.
+- As the detailed routing stage opens, on the loaded database: it runs.
+  repair_design still stops in its own legalization on buffers placed
+  over a tile (DPL-0036), so its buffers are legalized with a wider search
+  afterwards and the stop is logged.
+
+3 Result
+========
+
+The following table gives the func slow figures of the flow's corners on
+global-route parasitics, from the stage log.
+
+=================================== ============ ============ ==========
+Step                                Setup WNS    Setup TNS    Hold WNS
+=================================== ============ ============ ==========
+Before repair                       -3.02 ns     -1,218.1 ns  -1.29 ns
+After repair_design                 -2.16 ns     -1,177.2 ns  -1.29 ns
+After setup repair                  -0.817 ns    -77.6 ns
+=================================== ============ ============ ==========
+
+Setup repair inserted 576 buffers, resized 1,030 cells and swapped pins on
+242, and stopped at u_collector.num_x[33] (RSZ-0062). Hold repair found
+3,012 endpoints under func and could not mend all of them (RSZ-0064). The
+worst is a scan path between two gated branches of the road builder::
+
+    launch  g_stage_1[7].edge_clk   position_e[3]/CLK   4.889 ns
+    capture g_centre[0].centre_clk  centre_q[1][3]/CLK  6.617 ns
+    hold slack at centre_q[1][3]/SCD                    -0.668 ns
+
+The capturing clock gate drives 288 registers over about 1.4 mm, and its
+branch has eight levels below the gate against two for the launching one.

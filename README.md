@@ -24,21 +24,33 @@ level (`signoff run signoff/vtx_tile.toml`: 29 checks passed, DRC and LVS
 included; run tile_rebuild, which rebuilt the tile from the committed files
 and repeated the figures of tile_signoff_pass). The top is placed, clocked,
 routed with no router violations and finished to GDS, and has had its
-first whole sign-off run (top_signoff_base, on the routed top without the
-ECO stage, verdict SIGNOFF FAIL). In that run DRC, LVS, placement,
-routing, antennas, grid, macros, structure, crossings, corners, levels,
-gatesim, bench, coverage and mutants pass; they are listed as failed only
-because the pending list of that run still held rows for them, which have
-since been removed.
+first whole sign-off run (top_signoff_base, verdict SIGNOFF FAIL). In that
+run DRC, LVS, placement, routing, antennas, grid, macros, structure,
+crossings, corners, levels, gatesim, bench, coverage and mutants pass;
+they are listed as failed only because the pending list of that run still
+held rows for them, which have since been removed.
 Setup (-5.555 ns at func, slow), hold (-0.632 ns), the slew, load and
 clock limits fail on long routes around the spine SRAMs; power, IR drop
-and the parasitics check stop on the names of the tile-edge diodes; the
-equivalence and RTL checks do not pair the tiles' scan inputs and the
-road builder's register copies. The ECO stage that repairs timing on the
-routed top was tried on the tile, and on the top it took setup from -3.70
-to -1.23 ns on global-route parasitics; its rerouting had not ended when
-these figures were taken (runs/top_eco.rst). The block as a whole is not
-signed off and the RTL is not frozen.
+and the parasitics check stop on the names of the tile-edge diodes.
+
+Since that run the top's flow has changed, and the top is being rebuilt
+from its placement with these changes (runs top_cts_f and top_route_b):
+
+- The clock tree is built from sg13g2_buf_8 trunks every 200 um and
+  sg13g2_buf_4 leaves in place of sg13g2_buf_16 every 100 um, which halves
+  its estimated power and cuts its depth from 15-16 to 10-11 levels
+  (runs/top_clock_tree.rst).
+- Slew, load, setup and hold are repaired on global-route parasitics
+  before detailed routing. On global routes this took setup from -3.02 to
+  -0.817 ns at func, slow (runs/top_route_b.rst). The ECO stage after
+  routing now runs only with `TOP_ECO=1`.
+- The tile-edge diodes are named without bus brackets, which stopped
+  power, IR drop and parasitics.
+- The equivalence check holds the tiles' scan_in pins at their RTL tie in
+  functional mode: `signoff run --only equiv,rtl` on the layout of
+  top_signoff_base (run top_formal) then passes equiv. rtl stays open on
+  a tool row, because its name pairing joins the wrong registers where
+  Yosys widens the road builder's dist_q memories.
 
 Unless a row names another run, the figures come from these runs: bench
 figures from `signoff run --only lock,design,bench,coverage,mutants`, the
@@ -108,10 +120,11 @@ Open, each with a row in `signoff/pending`:
   up to 224 ps from their capture registers.
 - Power, IR drop and parasitics of the top, which sign-off could not judge
   because its SPEF and netlist spell the tile-edge diode names differently;
-  the ECO stage renames them.
-- Equivalence and RTL checks of the top: the tiles' scan inputs behind
-  lockup latches, and 663 road-builder registers that the RTL check does
-  not pair.
+  the diodes are now named without brackets, not yet through sign-off.
+- The RTL check of the top (tool row): 663 road-builder registers and four
+  tile inputs are not paired, because Yosys widens the dist_q memories by
+  four and ties no-reset index bits that only ever load 1; equiv proves
+  every register of the final netlist against synthesis (top_formal).
 - Idle and quarter-rate power of the top (33.8% and 50.1% of 101.0 mW on
   the final netlist), most of it in the clock tree: 31.0 of the 34.1 mW at
   idle. On the tree database the tree's 600 delay buffers and 1,471
@@ -164,7 +177,7 @@ Other targets:
 | `make final-B`           | a block through routing, fill and GDS                      |
 | `make abstract-vtx_tile` | the tile's LEF and Liberty views for the top               |
 | `make check-floorplan-B` | the floorplan and scan check of a placed block             |
-| `make eco-vtx_top`       | timing repair on the routed top, then fill                 |
+| `make eco-vtx_top`       | timing repair on the routed top (`TOP_ECO=1` puts it before finishing) |
 | `make cells-check`       | the scripts' cell models against the kit's own             |
 | `make scan-sim-B`        | scan shift simulation through every chain                  |
 | `make power-B`           | power of a netlist from the three activity runs            |
