@@ -55,3 +55,21 @@ its estimated power is half that of the stock tree. The tree step's
 latency balancing still adds its delay buffers (now buf_8), and the tree
 to the clock gates still runs at full rate at idle. Idle and quarter-rate
 power are measured again on the final netlist of the next layout.
+
+The clock report on the tree database (``make clock-report FLAT_DEBUG=1``
+with FLAT_TOP_ODB set to its 4_cts.odb, placement estimates) compares it
+with the stock tree of top_cts as follows.
+
+=========================================== ================ ================
+Figure at func, slow                        top_cts          top_cts_f
+=========================================== ================ ================
+Top register insertion, min to max          2.95 to 3.84 ns  2.27 to 3.44 ns
+Tile mean against top mean                  -111 to +67 ps   -53 to +151 ps
+SRAM clock pins beyond 150 ps of capture    4 of 20          7 of 20
+Worst SRAM clock pin                        224 ps           384 ps
+=========================================== ================ ================
+
+The shallower tree shortens insertion, but it spreads the register
+arrivals over 1,170 ps against 885 ps and balances the SRAM clock pins
+worse, because the tree builder still hangs them on its macro tree beside
+the tiles and clock gates.

@@ -3,7 +3,7 @@
 .. ============================================================================
 
 ##########################
-Run top_route_b
+Runs top_route_b, top_route_c
 ##########################
 
 1 Cause
@@ -49,8 +49,11 @@ After setup repair                  -0.817 ns    -77.6 ns
 
 Setup repair inserted 576 buffers, resized 1,030 cells and swapped pins on
 242, and stopped at u_collector.num_x[33] (RSZ-0062). Hold repair found
-3,012 endpoints under func and could not mend all of them (RSZ-0064). The
-worst is a scan path between two gated branches of the road builder::
+3,012 endpoints under func at the slow and fast corners and 421 under
+shift, took about 50 minutes, and stopped on 42 endpoints (RSZ-0064) at
+-0.937 ns, the worst a scan path between two gated branches of the road
+builder. On the database saved after global routing, at the slow corner
+alone, that path reads as follows::
 
     launch  g_stage_1[7].edge_clk   position_e[3]/CLK   4.889 ns
     capture g_centre[0].centre_clk  centre_q[1][3]/CLK  6.617 ns
@@ -58,3 +61,14 @@ worst is a scan path between two gated branches of the road builder::
 
 The capturing clock gate drives 288 registers over about 1.4 mm, and its
 branch has eight levels below the gate against two for the launching one.
+Hold at the CTS step had read +0.04 ns on placement parasitics, so the
+clock routes around the SRAMs move the branches apart as well.
+
+4 Failure and next run
+======================
+
+Run top_route_b stopped after 72 minutes: the incremental global route of
+the repaired nets, about 3,600 new cells, ended with overflow (GRT-0116),
+and no database was kept. Run top_route_c repeats it with the repaired
+database saved before that route and with the overflow left to the
+detailed router (-allow_congestion). Its result is recorded when it ends.

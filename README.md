@@ -42,8 +42,13 @@ from its placement with these changes (runs top_cts_f and top_route_b):
   (runs/top_clock_tree.rst).
 - Slew, load, setup and hold are repaired on global-route parasitics
   before detailed routing. On global routes this took setup from -3.02 to
-  -0.817 ns at func, slow (runs/top_route_b.rst). The ECO stage after
-  routing now runs only with `TOP_ECO=1`.
+  -0.817 ns at func, slow, while hold repair stopped at -0.937 ns on
+  scan paths between gated branches (runs/top_route_b.rst). That run then
+  stopped in the incremental route of its 3,600 repair cells (GRT-0116).
+  Its repeat, with the overflow left to the detailed router (run
+  top_route_c), had not ended at this commit, so the current flow has not
+  yet built a routed top. The ECO stage after routing now runs only with
+  `TOP_ECO=1`.
 - The tile-edge diodes are named without bus brackets, which stopped
   power, IR drop and parasitics.
 - The equivalence check holds the tiles' scan_in pins at their RTL tie in
