@@ -47,6 +47,14 @@ repair_timing -hold -hold_margin 0.03 -max_iterations 1500 -match_cell_footprint
 
 # Buffers on long nets can land over a tile, up to 490 um from a row
 detailed_placement -max_displacement {2000 400}
+
+# Endpoints that hold repair leaves get a delay cell at the load pin
+source $::env(BLOCK_DIR)/hold_fix.tcl
+foreach mode {func shift} {
+  read_mode $mode
+  puts "eco: [fix_hold_loads sg13g2_dlygate4sd3_1 3 1.0] delay cells under $mode"
+}
+detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 
 # ============================================================================
@@ -91,24 +99,6 @@ if {[check_antennas]} {
     -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-
-# ============================================================================
-# Diode names
-# ============================================================================
-# The tile-edge diodes are named after the tile pin, so a bus bit's brackets
-# land inside a plain instance name (antenna_out_u_tile_0_result_out_slope[9]_0).
-# The SPEF and the netlist then spell it differently, and sign-off cannot
-# join 1,760 such diodes to their nets. They take underscores instead.
-set renamed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![string match antenna_* $name] || ![regexp {[][]} $name]} { continue }
-  set plain [string map {"\\" "" "\[" "_" "\]" "_"} $name]
-  if {[$block findInst $plain] ne "NULL"} { continue }
-  $inst rename $plain
-  incr renamed
-}
-puts "eco: $renamed diodes renamed"
 
 read_mode func
 report_worst_slack -max
