@@ -72,3 +72,15 @@ the repaired nets, about 3,600 new cells, ended with overflow (GRT-0116),
 and no database was kept. Run top_route_c repeats it with the repaired
 database saved before that route and with the overflow left to the
 detailed router (-allow_congestion). Its result is recorded when it ends.
+
+5 Delay cells for the remaining hold endpoints
+==============================================
+
+On the repaired database of a trial of the same repair at the slow corner
+alone, 30 endpoints still missed hold. A delay cell in front of each load
+pin alone (hold_fix.tcl, insert_buffer of sg13g2_dlygate4sd3_1) left one.
+The worst path went from -0.668 to +0.224 ns, with 5.588 ns of setup
+slack. The one left, u_hit_buffer.g_port[3].b_addr[4]/D at -0.144 ns, had
+0.80 ns of setup slack, under the 1.0 ns that a delay cell needs. Setup
+WNS stayed at -1.11 ns. The ECO stage runs this after its hold repair; it
+has not yet run in the flow.
