@@ -61,11 +61,14 @@ Unless a row names another run, the figures come from these runs: bench
 figures from `signoff run --only lock,design,bench,coverage,mutants`, the
 tile from run tile_rebuild, and the top from runs top_place_e, top_cts,
 top_route and top_signoff_base (`runs/top_signoff.rst`). The top's layout
-was built by `make final-vtx_top` at commit `51abda7`, the last before the
-ECO stage, whose RTL, constraints and flow up to routing are those of the
-current commit. Its sign-off run used the configuration of commit
-`5af3770` and the pending list from before that run, whose stale rows it
-reported; the pending list has since been brought up to date. Every run is in
+was built by `make final-vtx_top` at commit `51abda7`, whose RTL and
+constraints are those of the current commit; its clock tree and routing
+steps have changed since. Its sign-off run used the configuration of
+commit `5af3770` and the pending list from before that run, whose stale
+rows it reported; the pending list has since been brought up to date. The
+tree runs top_cts_b to top_cts_f used the flow of commit `6ef8f3e`, the
+repair run top_route_b that of commit `b7beb3f`, and the equiv run
+top_formal the configuration of commit `6ef8f3e`. Every run is in
 `runs/runs.csv`, with records of the runs that decided something.
 
 The following table gives the targets of the specification against what
