@@ -66,7 +66,9 @@ constraints are those of the current commit; its clock tree and routing
 steps have changed since. Its sign-off run used the configuration of
 commit `5af3770` and the pending list from before that run, whose stale
 rows it reported; the pending list has since been brought up to date. The
-tree runs top_cts_b to top_cts_f used the flow of commit `6ef8f3e`, the
+tree runs top_cts_b to top_cts_e gave their tree settings on the command
+line to the flow of commit `af4775a`, top_cts_f is the flow's own tree
+step at commit `6ef8f3e`, the
 repair run top_route_b that of commit `b7beb3f`, and the equiv run
 top_formal the configuration of commit `6ef8f3e`. Every run is in
 `runs/runs.csv`, with records of the runs that decided something.
