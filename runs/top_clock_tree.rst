@@ -73,3 +73,21 @@ The shallower tree shortens insertion, but it spreads the register
 arrivals over 1,170 ps against 885 ps and balances the SRAM clock pins
 worse, because the tree builder still hangs them on its macro tree beside
 the tiles and clock gates.
+
+The power script on the two tree databases (``make power-vtx_top
+SCRIPTS_STAGE=4_cts``, placement parasitics, the same three bench runs)
+measures the change on the specification's own ratios.
+
+=========================== ================ ================
+Figure                      top_cts          top_cts_f
+=========================== ================ ================
+Full load                   90.3 mW          65.1 mW
+Quarter rate                44.5 mW (49.2%)  27.5 mW (42.2%)
+Idle                        29.4 mW (32.6%)  15.1 mW (23.2%)
+Clock tree at full load     45.7 mW          20.6 mW
+Clock tree at idle          26.3 mW          12.0 mW
+=========================== ================ ================
+
+Both ratios still miss their limits of 15% and 40%. At idle the clock
+tree is 12.0 of the 15.1 mW, in the part of the tree above the 329 clock
+gates, the latency-balancing delay buffers and the ungated registers.
