@@ -94,8 +94,8 @@ has been measured.
 | Flat timing, func, slow / fast           | slack >= 0          | setup -5.754 / +1.934 ns, hold -0.686 / -0.509 ns | flat-timing on top_signoff_base |
 | SRAM clock pins against capture registers | within 150 ps      | 16 of 20 within; worst 224 ps        | clock report on top_cts, placement estimates |
 | Flip-flops behind clock gates            | at least 90%        | tile 94.6%, top 97.2%                | power script on final netlists      |
-| Idle power / full load                   | at most 15%         | tile 3.7%; top 33.8% (34.1 of 101.0 mW) | power script on final netlists, extracted |
-| Quarter rate power / full load           | at most 40%         | tile 29.1%, interpolated; top 50.1% (50.6 mW) | power script on final netlists, extracted |
+| Idle power / full load                   | at most 15%         | tile 3.7%; top 33.8% (34.1 of 101.0 mW); 23.2% on the tree database of top_cts_f | power script on final netlists, extracted; top_cts_power, placement estimates |
+| Quarter rate power / full load           | at most 40%         | tile 29.1%, interpolated; top 50.1% (50.6 mW); 42.2% on the tree database of top_cts_f | power script on final netlists, extracted; top_cts_power, placement estimates |
 | Static IR drop per rail                  | 1.5% per level      | tile: within its 1.5% (signoff ir); top not measured | tile_rebuild                |
 | Mutants caught, top (all / control)      | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20                  | signoff --only mutants              |
 | Mutants caught, tile (all / control)     | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20                  | signoff --only mutants              |
@@ -136,9 +136,10 @@ Open, each with a row in `signoff/pending`:
   four and ties no-reset index bits that only ever load 1; equiv proves
   every register of the final netlist against synthesis (top_formal).
 - Idle and quarter-rate power of the top (33.8% and 50.1% of 101.0 mW on
-  the final netlist), most of it in the clock tree: 31.0 of the 34.1 mW at
-  idle. On the tree database the tree's 600 delay buffers and 1,471
-  ungated buffers took 25 mW.
+  the final netlist of top_signoff_base), most of it in the clock tree:
+  31.0 of the 34.1 mW at idle. The smaller tree of top_cts_f took the
+  ratios to 23.2% and 42.2% on its database (placement estimates); its
+  part above the clock gates still takes 12.0 of 15.1 mW at idle.
 - One top mutant survives: `state == IDLE` in the road builder's `start`
   reduced to the two low state bits. It also asserts `start` in FORM, which
   clocks the event-information and configuration copies once more; the next
