@@ -71,10 +71,11 @@ Run top_route_b stopped after 72 minutes: the incremental global route of
 the repaired nets, about 3,600 new cells, ended with overflow (GRT-0116),
 and no database was kept. Run top_route_c repeats it with the repaired
 database saved before that route and with the overflow left to the
-detailed router (-allow_congestion). Its setup repair, on the same
-database and script as top_route_b up to that point, ended at -1.085 ns
-(485 buffers, 867 resized) against -0.817 ns, so the repair does not
-repeat exactly between runs at eight threads. Its hold repair and
+detailed router (-allow_congestion). Its setup repair, from the same
+tree database and with the same script as top_route_b up to that point,
+ended at -1.085 ns (485 buffers, 867 resized) against -0.817 ns, so the
+routing stage did not repeat exactly at eight threads; where the two runs
+first part was not traced. Its hold repair and
 detailed routing were still running when this record was written.
 
 5 Delay cells for the remaining hold endpoints
