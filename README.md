@@ -46,11 +46,11 @@ from its placement with these changes (runs top_cts_f and top_route_b):
   scan paths between gated branches (runs/top_route_b.rst). That run then
   stopped in the incremental route of its 3,600 repair cells (GRT-0116).
   Its repeat, with the overflow left to the detailed router (run
-  top_route_c), had not ended at this commit, so the current flow has not
-  yet built a routed top. The ECO stage after routing now runs only with
+  top_route_c), reached -1.085 ns after setup repair and had not ended at
+  this commit, so the current flow has not yet built a routed top. The ECO stage after routing now runs only with
   `TOP_ECO=1`.
-- The tile-edge diodes are named without bus brackets, which stopped
-  power, IR drop and parasitics.
+- The tile-edge diodes, whose bracketed names stopped power, IR drop and
+  parasitics, are named without bus brackets.
 - The equivalence check holds the tiles' scan_in pins at their RTL tie in
   functional mode: `signoff run --only equiv,rtl` on the layout of
   top_signoff_base (run top_formal) then passes equiv. rtl stays open on
@@ -68,8 +68,8 @@ commit `5af3770` and the pending list from before that run, whose stale
 rows it reported; the pending list has since been brought up to date. The
 tree runs top_cts_b to top_cts_e gave their tree settings on the command
 line to the flow of commit `af4775a`, top_cts_f is the flow's own tree
-step at commit `6ef8f3e`, the
-repair run top_route_b that of commit `b7beb3f`, and the equiv run
+step at commit `6ef8f3e`, the repair runs top_route_b and top_route_c
+used the flow of commits `b7beb3f` and `8aa73f3`, and the equiv run
 top_formal the configuration of commit `6ef8f3e`. Every run is in
 `runs/runs.csv`, with records of the runs that decided something.
 
