@@ -34,4 +34,4 @@ top_formal,vtx_top,signoff,,,,,,,"signoff --only equiv,rtl on the layout of top_
 top_route_b,vtx_top,route,-0.817,-77.6,-0.937,,,,"repair on global-route parasitics as detailed routing opens (tree of top_cts_f): setup -3.02 to -0.817 ns at func slow; hold repair stuck at -0.937 ns on a scan path between gated branches (42 endpoints); stopped with GRT-0116 in the incremental route of about 3,600 repair cells"
 hold_fix_trial,vtx_top,route,-1.11,,-0.144,,,,"delay cells at load pins on a trial repair at the slow corner alone: 29 of 30 remaining hold endpoints met (worst -0.668 to +0.224 ns), one left for lack of setup room"
 top_cts_power,vtx_top,cts,,,,,,,"power script on the tree databases, placement parasitics: stock tree 90.3 / 44.5 / 29.4 mW (49.2%, 32.6%), tree of top_cts_f 65.1 / 27.5 / 15.1 mW (42.2%, 23.2%); clock at idle 26.3 to 12.0 mW"
-top_route_c,vtx_top,route,-1.085,-84.5,,,,,"repeat of top_route_b with the repaired database saved and the overflow left to the detailed router: setup repair ended at -1.085 ns (485 buffers, 867 resized); hold repair and detailed routing still running at this record"
+top_route_c,vtx_top,route,-1.085,-84.5,-0.937,,,,"repeat of top_route_b with the repaired database saved and the overflow left to the detailed router: setup repair ended at -1.085 ns (485 buffers, 867 resized); func hold repair at both corners to TNS -78.0 ns, held at -0.937 ns (RSZ-0064); shift hold repair and detailed routing still running at this record"

@@ -75,8 +75,11 @@ detailed router (-allow_congestion). Its setup repair, from the same
 tree database and with the same script as top_route_b up to that point,
 ended at -1.085 ns (485 buffers, 867 resized) against -0.817 ns, so the
 routing stage did not repeat exactly at eight threads; where the two runs
-first part was not traced. Its hold repair and
-detailed routing were still running when this record was written.
+first part was not traced. Its hold repair under func took 3,022 endpoints
+at both corners to a TNS of -78.0 ns in about 55 minutes, again held at
+-0.937 ns by the scan input of centre_q[1][3] (RSZ-0064); the repair
+under shift and detailed routing were still running when this record was
+written.
 
 5 Delay cells for the remaining hold endpoints
 ==============================================
