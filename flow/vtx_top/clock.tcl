@@ -10,6 +10,15 @@ read_sdc $::env(BLOCK_SDC)
 
 estimate_parasitics -placement
 
+# Branch arrivals are balanced on the timed tree before any repair
+# (clock_balance.tcl). The delay cells need the legalizer's grid.
+source $::env(BLOCK_DIR)/clock_balance.tcl
+detailed_placement
+balance_clock_tree clk 0.98 0.1 [tile_clock_offsets]
+detailed_placement
+read_sdc $::env(BLOCK_SDC)
+estimate_parasitics -placement
+
 # The tree builder moves clock gates toward their registers, up to 1.4 mm
 # from the logic that drives their enables, and leaves those nets unbuffered
 # (a nor3_1 into 0.25 pF, 4.8 ns of slew). Slew and load are repaired before

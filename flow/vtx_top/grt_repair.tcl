@@ -52,6 +52,23 @@ proc legalize {} {
 # legalization below places them.
 read_mode func
 report_state "func before repair"
+
+# ============================================================================
+# Clock balance
+# ============================================================================
+# The routed clock branches part again from the placement estimate that
+# the tree was balanced on, so delay goes in once more where a branch is
+# early on the global routes (clock_balance.tcl).
+source $::env(BLOCK_DIR)/clock_balance.tcl
+global_route -start_incremental
+# insert_buffer needs the legalizer's grid, which the loaded database lacks
+legalize
+balance_clock_tree clk 0.98 0.1 [tile_clock_offsets]
+legalize
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_clock_balance.rpt
+read_mode func
+report_state "func after clock balance"
 if { [catch { repair_design -slew_margin 10 -cap_margin 10 -verbose } message] } {
   stopped repair_design $message
 }
