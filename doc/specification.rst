@@ -186,6 +186,11 @@ The top's tree drives each tile's clock pin early by the tile's own
 insertion delay, taken from the tile's Liberty, so that tile and top
 registers are clocked within 150 ps of each other. SRAM clock pins are
 balanced to the same 150 ps with the registers that capture their outputs.
+The tree builder's own balance leaves the branches behind the clock gates
+apart, so the flow times the built tree and puts delay cells in front of
+each tree node whose sinks all come early, once on the tree and once on
+the global routes; a tile counts there at its clock pin plus its insertion
+delay.
 
 Clock gates are the wrapper vtx_clock_gate around sg13g2_slgcp_1, whose
 scan enable is ``scan_en``, so every gated register shifts in scan mode. At

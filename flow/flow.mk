@@ -190,8 +190,11 @@ $(foreach block,$(FLOW_BLOCKS),$(eval $(call floorplan_check,$(block))))
 # Layout picture
 # ============================================================================
 # The committed picture doc/img/vtx_top_placed.png is made by
-# make picture-vtx_top from the top's placed database.
+# make picture-vtx_top from the top's placed database, and
+# doc/img/vtx_top_routed.png by make picture-vtx_top PICTURE_STAGE=6_final
+# PICTURE_OUT=doc/img/vtx_top_routed.png from the finished one.
 PICTURE_STAGE ?= 3_place
+PICTURE_OUT   ?= doc/img/vtx_top_placed.png
 PICTURE_LEFS   = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
                  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
                  $(foreach m,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist \
@@ -206,4 +209,4 @@ picture-vtx_top:
 	echo 'write_def $(FLOW_BUILD)/vtx_top/$(PICTURE_STAGE).def' >> $(FLOW_BUILD)/vtx_top/picture.tcl
 	openroad -exit -no_splash $(FLOW_BUILD)/vtx_top/picture.tcl > $(FLOW_BUILD)/vtx_top/picture.log 2>&1
 	klayout -zz -r flow/common/picture.py -rd def_file=$(FLOW_BUILD)/vtx_top/$(PICTURE_STAGE).def \
-	  -rd lefs=$(subst $(space),$(comma),$(strip $(PICTURE_LEFS))) -rd out=doc/img/vtx_top_placed.png -rd width=1500
+	  -rd lefs=$(subst $(space),$(comma),$(strip $(PICTURE_LEFS))) -rd out=$(PICTURE_OUT) -rd width=1500

@@ -35,3 +35,9 @@ top_route_b,vtx_top,route,-0.817,-77.6,-0.937,,,,"repair on global-route parasit
 hold_fix_trial,vtx_top,route,-1.11,,-0.144,,,,"delay cells at load pins on a trial repair at the slow corner alone: 29 of 30 remaining hold endpoints met (worst -0.668 to +0.224 ns), one left for lack of setup room"
 top_cts_power,vtx_top,cts,,,,,,,"power script on the tree databases, placement parasitics: stock tree 90.3 / 44.5 / 29.4 mW (49.2%, 32.6%), tree of top_cts_f 65.1 / 27.5 / 15.1 mW (42.2%, 23.2%); clock at idle 26.3 to 12.0 mW"
 top_route_c,vtx_top,route,-1.085,-84.5,-0.937,,,,"repeat of top_route_b with the repaired database saved and the overflow left to the detailed router: setup repair ended at -1.085 ns (485 buffers, 867 resized); func hold repair at both corners to TNS -78.0 ns, held at -0.937 ns (RSZ-0064); shift hold repair and detailed routing still running at this record"
+clock_skew_study,vtx_top,route,,,,,,,"clock arrivals of the tree of top_cts_f at func slow: registers 2.52-5.00 ns on placement parasitics against 2.64-6.38 ns on the global routes of top_route_b; gate-group means 4.11-5.00 against 4.42-6.31 ns; worst setup path there had 1.77 ns of skew (runs/top_clock_balance.rst)"
+clock_balance_trial,vtx_top,route,-2.84,-1231,-0.39,,,,"clock_balance.tcl once on the global routes of top_route_b before repair: 602 delay cells, sinks 4.114-6.382 to 5.145-6.337 ns, hold -1.29 to -0.39 ns (TNS -242.65 to -18.83, 234 endpoints); setup before repair -3.02 to -2.84 ns"
+top_cts_g,vtx_top,cts,-0.61,,0.04,,,,"flow tree step with clock_balance.tcl before the tree's repair, commit 5264b1b: 672 delay cells, sinks 3.863-5.109 to 4.247-5.091 ns; hold repair 3,089 endpoints, 3,228 buffers (worst the hit SRAMs' write data, -1.104 ns); power script on its database 65.7 / 28.0 / 15.7 mW (42.7%, 23.9%), clock at idle 12.6 mW"
+clock_balance_repair_trial,vtx_top,route,-1.35,-146.78,-0.07,,,,"grt_repair.tcl of commit 5264b1b with its clock balance, at the slow corner alone, on the global routes of top_route_b (tree of top_cts_f): 602 delay cells, then 542 setup buffers and 778 resized; hold repair found 354 endpoints (1,069 without the balance) and left -0.07 ns; setup -1.35 ns (TNS -146.78) after the incremental route, against -1.11 ns (TNS -202.17) without the balance"
+setup_iteration_trial,vtx_top,route,-1.39,-181.9,-0.15,,,,"on the repaired database of top_route_d, slow corner alone: its incremental route took setup from -0.88 to -1.57 ns (TNS -354.0 to -491.9); a second setup repair reached -0.672 ns (361 buffers, 553 resized) and its incremental route -1.39 ns (TNS -181.9)"
+top_route_d,vtx_top,route,-1.56,-417.21,-0.41,,,,"flow of commit 5264b1b from the tree of top_cts_g: second balance 680 delay cells (sinks 4.830-6.941 to 5.462-6.858 ns on global routes); setup repair to -0.724 ns (430 buffers, 568 resized); func hold 1,648 endpoints, left at -0.479 ns; after the incremental route setup -1.56 ns (TNS -417.21), hold -0.41 ns; detailed routing at one violation after 41 iterations and still running at this record"

@@ -86,7 +86,14 @@ setup figures before repair are set by undriven long nets (a nor2_1 into
 a long route, 1.9 ns), which the repair after it mends; the worst path
 there had 0.54 ns of skew left.
 
-In the flow's tree step (the cts stage of top_route_d), on placement
+Run clock_balance_repair_trial ran the routing stage's repair script
+(grt_repair.tcl, with the balance first) on the same database at the slow
+corner alone. The balance put in 602 delay cells; hold repair then found
+354 endpoints, against 1,069 in the same trial without the balance, and
+left -0.07 ns against -0.67 ns. Setup after the incremental route ended at
+-1.35 ns (TNS -146.78 ns), against -1.11 ns (TNS -202.17 ns) without it.
+
+In the flow's tree step (run top_cts_g), on placement
 parasitics, the step put in 672 delay cells and took the sink times from
 3.863 to 5.109 ns (98th percentile 4.842) to 4.247 to 5.091 ns (98th
 percentile 4.850). Hold repair after it still found 3,089 endpoints and put

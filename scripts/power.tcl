@@ -250,8 +250,9 @@ keep_if_same $netlist
 # ============================================================================
 # Clock gating
 # ============================================================================
-# A flop counts as gated when its clock pin is driven, through buffers and
-# inverters of the tree, by the output of a latch-based clock gate.
+# A flop counts as gated when its clock pin is driven, through buffers,
+# inverters and the balancing delay cells of the tree, by the output of a
+# latch-based clock gate.
 set clock_roots [dict create]
 
 proc clock_source {net} {
@@ -266,7 +267,7 @@ proc clock_source {net} {
     set master [[$inst getMaster] getName]
     if {[regexp {^sg13g2_s?lgcp_} $master]} {
       set source gated
-    } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+    } elseif {[regexp {^sg13g2_(buf|inv|dlygate4sd[123])_} $master]} {
       set source [clock_source [[$inst findITerm A] getNet]]
     }
   }

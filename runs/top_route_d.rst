@@ -1,0 +1,99 @@
+.. ============================================================================
+.. top_route_d.rst   Top rebuilt from its placement with the balanced tree
+.. ============================================================================
+
+##########################
+Runs top_cts_g, top_route_d
+##########################
+
+1 Run
+=====
+
+The top was rebuilt from the placement of top_place_e with the flow of
+commit 5264b1b: the tree of top_cts_f, the clock balance on the tree
+and on the global routes (runs/top_clock_balance.rst), and the repair on
+global-route parasitics (runs/top_route_b.rst)::
+
+    make cts-vtx_top route-vtx_top
+
+The tree stage took 7 minutes. In the routing stage the global route
+took 21 minutes and the repair script 85 minutes.
+
+2 Tree stage (top_cts_g)
+========================
+
+=================================== ==================== ====================
+Figure, placement parasitics        top_cts_f            top_cts_g
+=================================== ==================== ====================
+Delay cells of the balance          none                 672
+Sink times at func, slow            3.863 to 5.109 ns    4.247 to 5.091 ns
+Hold endpoints found by the repair  3,877                3,089
+Hold buffers                        3,842                3,228
+Setup WNS after the tree's repair   -0.59 ns             -0.61 ns
+=================================== ==================== ====================
+
+The worst hold endpoints at this stage were the write data and address
+pins of the hit SRAMs (-1.104 ns at slow), whose clock pins the balance
+now puts at the registers' time.
+
+3 Repair on the global routes
+=============================
+
+The following table gives the func slow figures of the stage log
+(grt_repair.tcl), against run top_route_c on the unbalanced tree.
+
+=================================== ================== ==================
+Step                                top_route_c        top_route_d
+=================================== ================== ==================
+Before repair, setup / hold         -3.02 / -1.29 ns   -2.92 / -1.20 ns
+Sink times on the global routes                        4.830 to 6.941 ns
+Delay cells of the second balance                      680
+Sink times after it                                    5.462 to 6.858 ns
+After slew and load repair          -2.16 / -1.29 ns   -2.07 / -0.61 ns
+After setup repair                  -1.085 ns          -0.724 ns
+Func hold endpoints, both corners   3,022              1,648
+Func hold after repair              -0.937 ns          -0.479 ns
+After the incremental route         -3.46 / -0.95 ns   -1.56 / -0.41 ns
+Setup TNS after it                  -1,000.25 ns       -417.21 ns
+=================================== ================== ==================
+
+The hold repair stopped on the same scan input as before,
+u_road_builder.g_centre[0].centre_q[1][3]/SCD, now at -0.479 ns. On the
+unbalanced tree the 280 registers behind that clock gate spread over
+0.98 ns on the global routes (clock_skew_study); the balance delays only
+whole early branches, so a gate whose own branch is that wide keeps its
+spread. The spread on the new tree was not measured.
+
+The incremental route of the repaired nets again cost setup: from
+-0.724 ns (TNS -53.4) to -1.56 ns (TNS -417.21). The repair had timed its
+new nets on their placement estimate. Run setup_iteration_trial loaded
+the repaired database saved before that route, at the slow corner alone,
+and repeated the route and a second setup repair:
+
+=========================================== ============ =============
+Step                                        Setup WNS    Setup TNS
+=========================================== ============ =============
+Repaired, new nets on placement estimate    -0.88 ns     -354.0 ns
+After the incremental route                 -1.57 ns     -491.9 ns
+After a second setup repair                 -0.672 ns    (clk group)
+After its incremental route                 -1.39 ns     -181.9 ns
+=========================================== ============ =============
+
+A second round recovers most of the TNS but each route of new repair
+cells costs about 0.7 ns again. The paths that lose most run from the
+road builder's pair_c registers to the centre registers of all eight
+centre gates (g_centre[*].centre_q[1][5] lost 0.73 to 1.19 ns). The
+worst of them after the route, from pair_c_y[0][19] to
+g_centre[2].centre_q[1][5], passes 35 sg13g2_buf_1 in a row, each driving
+one pin, 4.45 ns in all; they carry the names that the setup repair gives
+its buffers (rebuffer*, 59 in the tree database and 477 after the repair).
+Why the repair builds such chains was not traced.
+
+4 Detailed routing
+==================
+
+Detailed routing started at 56,468 violations after its first iteration
+(40,591 in top_route on the stock tree), was at 356 after the fifth and
+at one after the 41st, about 100 minutes in. It was still running, on
+that one violation, when this record was written, so this run has not
+yet given a finished layout or a sign-off run.

@@ -34,21 +34,20 @@ clock limits fail on long routes around the spine SRAMs; power, IR drop
 and the parasitics check stop on the names of the tile-edge diodes.
 
 Since that run the top's flow has changed, and the top is being rebuilt
-from its placement with these changes (runs top_cts_f and top_route_b):
+from its placement with these changes:
 
 - The clock tree is built from sg13g2_buf_8 trunks every 200 um and
   sg13g2_buf_4 leaves in place of sg13g2_buf_16 every 100 um, which halves
   its estimated power and cuts its depth from 15-16 to 10-11 levels
   (runs/top_clock_tree.rst).
+- The tree's branches are balanced on timed arrivals
+  (`flow/vtx_top/clock_balance.tcl`): delay cells go in front of every
+  tree node whose sinks all come early, once on the tree and once on the
+  global routes. The tree step's own balance had left the registers behind
+  the 329 clock gates up to 1.9 ns apart on the global routes, which set
+  most of the setup and hold misses there (runs/top_clock_balance.rst).
 - Slew, load, setup and hold are repaired on global-route parasitics
-  before detailed routing. On global routes this took setup from -3.02 to
-  -0.817 ns at func, slow, while hold repair stopped at -0.937 ns on
-  scan paths between gated branches (runs/top_route_b.rst). That run then
-  stopped in the incremental route of its 3,600 repair cells (GRT-0116).
-  Its repeat, with the overflow left to the detailed router (run
-  top_route_c), reached -1.085 ns after setup repair and had not ended at
-  this commit, so the current flow has not yet built a routed top. The ECO stage after routing now runs only with
-  `TOP_ECO=1`.
+  before detailed routing (runs/top_route_b.rst), after the balance.
 - The tile-edge diodes, whose bracketed names stopped power, IR drop and
   parasitics, are named without bus brackets.
 - The equivalence check holds the tiles' scan_in pins at their RTL tie in
@@ -57,11 +56,25 @@ from its placement with these changes (runs top_cts_f and top_route_b):
   a tool row, because its name pairing joins the wrong registers where
   Yosys widens the road builder's dist_q memories.
 
+Run top_route_d rebuilt the top with these changes from the placement
+of top_place_e, with the flow of commit `5264b1b`
+(`runs/top_route_d.rst`). On the tree the balance put in 672 delay cells,
+and the tree's hold repair needed 3,228 buffers against 3,842. On the
+global routes it put in 680 more; func hold repair at both corners then
+found 1,648 endpoints against 3,022, and setup repair reached -0.724 ns
+against -1.085 ns on the unbalanced tree. The incremental route of the
+repair cells took setup back to -1.56 ns (TNS -417 ns) and left hold at
+-0.41 ns (func, slow, global routes).
+Its detailed routing came down to one violation after 41 iterations and
+was still running at this commit, so the current flow has still not
+finished a routed top; the sign-off figures below are those of
+top_signoff_base.
+
 Unless a row names another run, the figures come from these runs: bench
 figures from `signoff run --only lock,design,bench,coverage,mutants`, the
 tile from run tile_rebuild, and the top from runs top_place_e, top_cts,
-top_route and top_signoff_base (`runs/top_signoff.rst`). The top's layout
-was built by `make final-vtx_top` at commit `51abda7`, whose RTL and
+top_route and top_signoff_base (`runs/top_signoff.rst`). That layout was
+built by `make final-vtx_top` at commit `51abda7`, whose RTL and
 constraints are those of the current commit; its clock tree and routing
 steps have changed since. Its sign-off run used the configuration of
 commit `5af3770` and the pending list from before that run, whose stale
@@ -69,9 +82,11 @@ rows it reported; the pending list has since been brought up to date. The
 tree runs top_cts_b to top_cts_e gave their tree settings on the command
 line to the flow of commit `af4775a`, top_cts_f is the flow's own tree
 step at commit `6ef8f3e`, the repair runs top_route_b and top_route_c
-used the flow of commits `b7beb3f` and `8aa73f3`, and the equiv run
-top_formal the configuration of commit `6ef8f3e`. Every run is in
-`runs/runs.csv`, with records of the runs that decided something.
+used the flow of commits `b7beb3f` and `8aa73f3`, the equiv run
+top_formal the configuration of commit `6ef8f3e`, and the runs top_cts_g
+and top_route_d and the trials of the clock balance the flow of commit
+`5264b1b`. Every run is in `runs/runs.csv`, with records of the runs
+that decided something.
 
 The following table gives the targets of the specification against what
 has been measured.
@@ -83,8 +98,8 @@ has been measured.
 | Decision latency, empty block            | at most 192 cycles  | 142 cycles                           | bench run workload                  |
 | Tile setup at 7.30 ns, slow corner       | slack >= 0          | +0.508 ns, extracted, every mode     | tile_rebuild                        |
 | Tile hold, fast corner                   | slack >= 0          | +0.0004 ns, extracted                | tile_rebuild                        |
-| Top setup at 7.30 ns, slow corner        | slack >= 0          | -5.555 ns extracted (-0.090 ns after the tree, placement estimate) | top_signoff_base, top_cts |
-| Top hold, fast corner                    | slack >= 0          | -0.632 ns at func slow, extracted; flat -0.509 ns at fast | top_signoff_base |
+| Top setup at 7.30 ns, slow corner        | slack >= 0          | -5.555 ns extracted; -1.56 ns (TNS -417 ns) on global routes after repair | top_signoff_base; top_route_d |
+| Top hold, fast corner                    | slack >= 0          | -0.632 ns at func slow, extracted; flat -0.509 ns at fast; -0.41 ns at func slow on global routes after repair | top_signoff_base; top_route_d |
 | Top placed setup, before repair          | about -0.37 ns      | -0.905 ns (best -0.431 in top_place_b) | top_place_e                       |
 | Tile starting utilization                | 58%                 | 58.0% at floorplan, 59.9% placed     | tile_square, floorplan check        |
 | Top starting utilization                 | 52%                 | 53.4% at floorplan                   | top_place_c, floorplan check        |
@@ -94,8 +109,8 @@ has been measured.
 | Flat timing, func, slow / fast           | slack >= 0          | setup -5.754 / +1.934 ns, hold -0.686 / -0.509 ns | flat-timing on top_signoff_base |
 | SRAM clock pins against capture registers | within 150 ps      | 16 of 20 within; worst 224 ps        | clock report on top_cts, placement estimates |
 | Flip-flops behind clock gates            | at least 90%        | tile 94.6%, top 97.2%                | power script on final netlists      |
-| Idle power / full load                   | at most 15%         | tile 3.7%; top 33.8% (34.1 of 101.0 mW); 23.2% on the tree database of top_cts_f | power script on final netlists, extracted; top_cts_power, placement estimates |
-| Quarter rate power / full load           | at most 40%         | tile 29.1%, interpolated; top 50.1% (50.6 mW); 42.2% on the tree database of top_cts_f | power script on final netlists, extracted; top_cts_power, placement estimates |
+| Idle power / full load                   | at most 15%         | tile 3.7%; top 33.8% (34.1 of 101.0 mW); 23.9% (15.7 of 65.7 mW) on the tree database of top_cts_g | power script on final netlists, extracted; top_cts_g, placement estimates |
+| Quarter rate power / full load           | at most 40%         | tile 29.1%, interpolated; top 50.1% (50.6 mW); 42.7% (28.0 mW) on the tree database of top_cts_g | power script on final netlists, extracted; top_cts_g, placement estimates |
 | Static IR drop per rail                  | 1.5% per level      | tile: within its 1.5% (signoff ir); top not measured | tile_rebuild                |
 | Mutants caught, top (all / control)      | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20                  | signoff --only mutants              |
 | Mutants caught, tile (all / control)     | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20                  | signoff --only mutants              |
@@ -120,11 +135,18 @@ Open, each with a row in `signoff/pending`:
 
 - The top's timing and electrical limits: setup -5.555 ns (2,312
   endpoints), hold -0.632 ns, 672 pins over the slew limit and 306 over
-  the load limit. Routes from the south band to the channels between the
-  spine SRAMs run around the SRAMs, up to three times the placement
-  estimate, and the repair after the tree saw only the estimate. The ECO
-  stage repairs on global-route parasitics (runs/top_route.rst,
-  runs/top_signoff.rst).
+  the load limit on the layout of top_signoff_base (runs/top_signoff.rst).
+  On the global routes of top_route_d, with the balanced tree and the
+  repair there, setup reads -1.56 ns and hold -0.41 ns (func, slow). Three
+  causes remain (runs/top_route_d.rst): each incremental route of repair
+  cells costs about 0.7 ns of setup, because the repair times its new
+  nets on their placement estimate (a second repair round took TNS from
+  -492 to -182 ns but WNS only to -1.39 ns); the setup repair builds
+  chains of up to 35 sg13g2_buf_1 on the road builder's centre paths; and
+  hold repair stops on a scan input behind a centre clock gate whose own
+  branch spreads about 1 ns. The delay-cell step for the last hold
+  endpoints (hold_fix.tcl) runs only in the ECO stage, which this run
+  left out.
 - The top's clocks: port register skew 1.09 ns against 0.5 ns, clock slew
   up to 1,205 ps at the typical corner, and four of twenty SRAM clock pins
   up to 224 ps from their capture registers.
@@ -138,8 +160,9 @@ Open, each with a row in `signoff/pending`:
 - Idle and quarter-rate power of the top (33.8% and 50.1% of 101.0 mW on
   the final netlist of top_signoff_base), most of it in the clock tree:
   31.0 of the 34.1 mW at idle. The smaller tree of top_cts_f took the
-  ratios to 23.2% and 42.2% on its database (placement estimates); its
-  part above the clock gates still takes 12.0 of 15.1 mW at idle.
+  ratios to 23.2% and 42.2% on its database (placement estimates); with
+  the balance's 672 delay cells (top_cts_g) they read 23.9% and 42.7%, the
+  tree above the clock gates taking 12.6 of 15.7 mW at idle.
 - One top mutant survives: `state == IDLE` in the road builder's `start`
   reduced to the two low state bits. It also asserts `start` in FORM, which
   clocks the event-information and configuration copies once more; the next
