@@ -87,7 +87,15 @@ worst of them after the route, from pair_c_y[0][19] to
 g_centre[2].centre_q[1][5], passes 35 sg13g2_buf_1 in a row, each driving
 one pin, 4.45 ns in all; they carry the names that the setup repair gives
 its buffers (rebuffer*, 59 in the tree database and 477 after the repair).
-Why the repair builds such chains was not traced.
+Why the repair builds such chains was not traced. A trial that repeated
+the repair with and without sg13g2_buf_1 from the globally routed and
+balanced database (run buf1_trial) ended before its first setup repair
+in both arms: repair_design stopped in its own legalization on buffers
+over a tile (DPL-0036) during a parasitics update (EST-0165), and every
+repair_timing after it in that session stopped with EST-0104. In
+top_route_c the same stop had not blocked the repair after it, and in
+top_route_d repair_design did not stop; the flow's repair script has no
+remedy for that state yet.
 
 4 Detailed routing
 ==================

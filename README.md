@@ -105,9 +105,9 @@ has been measured.
 | Top starting utilization                 | 52%                 | 53.4% at floorplan                   | top_place_c, floorplan check        |
 | Plain channels between tiles             | at most 40 um       | 30.24 um                             | floorplan check                     |
 | Scan chains, top                         | 8, within 10% of the mean | 8 x 4,009-4,010 bits through 16 tile chains, 32 lockup latches; shift simulation passes on the final netlist | scan-sim on top_signoff_base's layout |
-| Tile registers against top registers     | within 150 ps       | -111 to +67 ps (mean arrivals)       | clock report on top_cts, placement estimates |
+| Tile registers against top registers     | within 150 ps       | -34 to +63 ps (mean arrivals)        | clock report on top_cts_g, placement estimates |
 | Flat timing, func, slow / fast           | slack >= 0          | setup -5.754 / +1.934 ns, hold -0.686 / -0.509 ns | flat-timing on top_signoff_base |
-| SRAM clock pins against capture registers | within 150 ps      | 16 of 20 within; worst 224 ps        | clock report on top_cts, placement estimates |
+| SRAM clock pins against capture registers | within 150 ps      | 17 of 20 within; worst 323 ps        | clock report on top_cts_g, placement estimates |
 | Flip-flops behind clock gates            | at least 90%        | tile 94.6%, top 97.2%                | power script on final netlists      |
 | Idle power / full load                   | at most 15%         | tile 3.7%; top 33.8% (34.1 of 101.0 mW); 23.9% (15.7 of 65.7 mW) on the tree database of top_cts_g | power script on final netlists, extracted; top_cts_g, placement estimates |
 | Quarter rate power / full load           | at most 40%         | tile 29.1%, interpolated; top 50.1% (50.6 mW); 42.7% (28.0 mW) on the tree database of top_cts_g | power script on final netlists, extracted; top_cts_g, placement estimates |
@@ -147,9 +147,10 @@ Open, each with a row in `signoff/pending`:
   branch spreads about 1 ns. The delay-cell step for the last hold
   endpoints (hold_fix.tcl) runs only in the ECO stage, which this run
   left out.
-- The top's clocks: port register skew 1.09 ns against 0.5 ns, clock slew
-  up to 1,205 ps at the typical corner, and four of twenty SRAM clock pins
-  up to 224 ps from their capture registers.
+- The top's clocks: port register skew 1.09 ns against 0.5 ns and clock
+  slew up to 1,205 ps at the typical corner (top_signoff_base), and on the
+  balanced tree of top_cts_g three of twenty SRAM clock pins up to 323 ps
+  from their capture registers (placement estimates).
 - Power, IR drop and parasitics of the top, which sign-off could not judge
   because its SPEF and netlist spell the tile-edge diode names differently;
   the diodes are now named without brackets, not yet through sign-off.
