@@ -97,11 +97,64 @@ top_route_c the same stop had not blocked the repair after it, and in
 top_route_d repair_design did not stop; the flow's repair script has no
 remedy for that state yet.
 
-4 Detailed routing
-==================
+4 Detailed routing and finishing
+================================
 
 Detailed routing started at 56,468 violations after its first iteration
 (40,591 in top_route on the stock tree), was at 356 after the fifth and
-at one after the 41st, about 100 minutes in. It was still running, on
-that one violation, when this record was written, so this run has not
-yet given a finished layout or a sign-off run.
+at one after the 41st; it held that one through its last iterations
+(2 hours 32 minutes in all), and three antenna rounds with diodes (486,
+then smaller) ended with no violation. ``make final-vtx_top`` (commit
+9c80f26, the same flow) finished it to GDS in 5 minutes.
+
+5 Checks on the finished layout (top_signoff_d)
+===============================================
+
+The layout and timing checks of the sign-off tool ran on it::
+
+    signoff run signoff/vtx_top.toml -j 11 --out build/signoff_d/vtx_top \
+      --only parasitics,slack,clocks,electrical,power,ir,placement,routing,antenna
+
+The following table gives the tool's lines against top_signoff_base.
+
+============ ===================================== =============================
+Check        top_signoff_d                         top_signoff_base
+============ ===================================== =============================
+placement    pass                                  pass
+routing      pass                                  pass
+antenna      pass                                  pass
+power        371.1 mW on the workload, pass        stopped on diode names
+ir           VDD 0.747%, VSS 0.692%, pass          stopped on diode names
+parasitics   pass                                  1,653 nets partial
+slack        setup/func/slow -2.3016 ns, 2,072     -5.555 ns, 2,312 endpoints;
+             endpoints; hold/func/slow -0.31801,   hold -0.632 / -0.459 ns;
+             fast -0.22869 ns; recovery -0.67641   recovery -0.022 ns
+clocks       port_skew 0.30709 ns, pass; slew      port_skew 1.0904 ns; slew
+             868.28 ps on 138 pins at typ          1,205 ps on 135 pins
+electrical   151 slew pins (worst 4.115 ns), 129   672 slew pins, 306 load
+             load pins (worst 453.6 fF), 21 clock  pins, 2 clock buffers at 16
+             buffers with fanout up to 32
+============ ===================================== =============================
+
+power, ir and parasitics were reported as failed only because their
+pending rows had nothing left to hold; the rows are removed. DRC, LVS and
+the logic and function checks were not run on this layout.
+
+The worst setup path runs from u_ingest.p6_arm_projection[0][2] to
+u_hit_buffer.g_port[5].b_addr[1]; the worst hold path at slow from
+u_road_builder.g_centre[2].exists_q[1] to ev_p_valid[2], at fast from
+conv_y[3] to u_hit_buffer.read_stage[3]/SCD. The worst of the clock buffers
+over the fanout limit, at 32, are clkbuf_0_u_feeder.g_tile[0].electron_clk
+and g_tile[1].electron_clk, the first buffers below two of the feeder's
+clock gates; why the tree step left them so was not traced.
+
+The project's scripts on the same layout:
+
+- flat-timing (both levels' sign-off netlists and SPEF, the tile's from a
+  parasitics run of its own level): func slow setup -2.427 ns (TNS
+  -1,325.8 ns), hold -0.386 ns; func fast setup +1.995 ns, hold -0.273 ns;
+  shift setup +17.353 / +18.850 ns; tile edges setup +1.003 ns, hold
+  -0.039 ns at fast.
+- power (final netlist, flow extraction): 76.9 mW full load, 34.5 mW
+  quarter rate (44.9%), 20.6 mW idle (26.8%); the clock tree 30.4, 20.7
+  and 17.5 mW of them; 97.2% of flip-flops behind clock gates.

@@ -10,11 +10,12 @@ and applies residual, agreement and opening-angle cuts. The top level
 (vtx_top) keeps each event's best vertex and sends one 64-bit trigger
 primitive per event.
 
-![vtx_top after placement](doc/img/vtx_top_placed.png)
+![vtx_top after routing](doc/img/vtx_top_routed.png)
 
-The picture shows vtx_top after detailed placement (run top_place_e): the
+The picture shows vtx_top after routing and fill (run top_route_d): the
 four tiles in two columns, the spine of eight hit SRAMs between them, and
-the south band with the four table SRAMs and the stream pins.
+the south band with the four table SRAMs and the stream pins. The placed
+layout of run top_place_e is in `doc/img/vtx_top_placed.png`.
 
 ## Status
 
@@ -33,7 +34,7 @@ Setup (-5.555 ns at func, slow), hold (-0.632 ns), the slew, load and
 clock limits fail on long routes around the spine SRAMs; power, IR drop
 and the parasitics check stop on the names of the tile-edge diodes.
 
-Since that run the top's flow has changed, and the top is being rebuilt
+Since that run the top's flow has changed, and the top has been rebuilt
 from its placement with these changes:
 
 - The clock tree is built from sg13g2_buf_8 trunks every 200 um and
@@ -65,10 +66,16 @@ found 1,648 endpoints against 3,022, and setup repair reached -0.724 ns
 against -1.085 ns on the unbalanced tree. The incremental route of the
 repair cells took setup back to -1.56 ns (TNS -417 ns) and left hold at
 -0.41 ns (func, slow, global routes).
-Its detailed routing came down to one violation after 41 iterations and
-was still running at this commit, so the current flow has still not
-finished a routed top; the sign-off figures below are those of
-top_signoff_base.
+Detailed routing ended with no violation after three antenna rounds,
+and the layout was finished to GDS (`make final-vtx_top`). Its sign-off
+run so far covers the layout and timing checks
+(`signoff run signoff/vtx_top.toml --only parasitics,slack,clocks,electrical,power,ir,placement,routing,antenna`,
+run top_signoff_d): placement, routing, antenna, power (371.1 mW on the
+workload, tiles included), IR drop (0.75% on VDD, 0.69% on VSS) and
+parasitics pass; setup reads -2.302 ns and hold -0.318 ns at func slow
+(-0.229 ns fast), clock slew and the electrical limits still fail, and
+the port register skew now passes (0.307 ns). DRC, LVS and the logic and
+function checks have not been run on this layout.
 
 Unless a row names another run, the figures come from these runs: bench
 figures from `signoff run --only lock,design,bench,coverage,mutants`, the
@@ -85,7 +92,10 @@ step at commit `6ef8f3e`, the repair runs top_route_b and top_route_c
 used the flow of commits `b7beb3f` and `8aa73f3`, the equiv run
 top_formal the configuration of commit `6ef8f3e`, and the runs top_cts_g
 and top_route_d and the trials of the clock balance the flow of commit
-`5264b1b`. Every run is in `runs/runs.csv`, with records of the runs
+`5264b1b`. The layout of top_route_d was finished with `make
+final-vtx_top` at commit `9c80f26` (the same flow), and its partial
+sign-off run top_signoff_d, its flat timing and its power script used
+the configuration and scripts of that commit. Every run is in `runs/runs.csv`, with records of the runs
 that decided something.
 
 The following table gives the targets of the specification against what
@@ -98,20 +108,20 @@ has been measured.
 | Decision latency, empty block            | at most 192 cycles  | 142 cycles                           | bench run workload                  |
 | Tile setup at 7.30 ns, slow corner       | slack >= 0          | +0.508 ns, extracted, every mode     | tile_rebuild                        |
 | Tile hold, fast corner                   | slack >= 0          | +0.0004 ns, extracted                | tile_rebuild                        |
-| Top setup at 7.30 ns, slow corner        | slack >= 0          | -5.555 ns extracted; -1.56 ns (TNS -417 ns) on global routes after repair | top_signoff_base; top_route_d |
-| Top hold, fast corner                    | slack >= 0          | -0.632 ns at func slow, extracted; flat -0.509 ns at fast; -0.41 ns at func slow on global routes after repair | top_signoff_base; top_route_d |
+| Top setup at 7.30 ns, slow corner        | slack >= 0          | -2.302 ns extracted (2,072 endpoints); -5.555 ns on the earlier layout | top_signoff_d; top_signoff_base |
+| Top hold, fast corner                    | slack >= 0          | -0.229 ns fast, -0.318 ns slow, extracted; -0.459 / -0.632 ns on the earlier layout | top_signoff_d; top_signoff_base |
 | Top placed setup, before repair          | about -0.37 ns      | -0.905 ns (best -0.431 in top_place_b) | top_place_e                       |
 | Tile starting utilization                | 58%                 | 58.0% at floorplan, 59.9% placed     | tile_square, floorplan check        |
 | Top starting utilization                 | 52%                 | 53.4% at floorplan                   | top_place_c, floorplan check        |
 | Plain channels between tiles             | at most 40 um       | 30.24 um                             | floorplan check                     |
 | Scan chains, top                         | 8, within 10% of the mean | 8 x 4,009-4,010 bits through 16 tile chains, 32 lockup latches; shift simulation passes on the final netlist | scan-sim on top_signoff_base's layout |
 | Tile registers against top registers     | within 150 ps       | -34 to +63 ps (mean arrivals)        | clock report on top_cts_g, placement estimates |
-| Flat timing, func, slow / fast           | slack >= 0          | setup -5.754 / +1.934 ns, hold -0.686 / -0.509 ns | flat-timing on top_signoff_base |
+| Flat timing, func, slow / fast           | slack >= 0          | setup -2.427 / +1.995 ns, hold -0.386 / -0.273 ns | flat-timing on top_signoff_d |
 | SRAM clock pins against capture registers | within 150 ps      | 17 of 20 within; worst 323 ps        | clock report on top_cts_g, placement estimates |
 | Flip-flops behind clock gates            | at least 90%        | tile 94.6%, top 97.2%                | power script on final netlists      |
-| Idle power / full load                   | at most 15%         | tile 3.7%; top 33.8% (34.1 of 101.0 mW); 23.9% (15.7 of 65.7 mW) on the tree database of top_cts_g | power script on final netlists, extracted; top_cts_g, placement estimates |
-| Quarter rate power / full load           | at most 40%         | tile 29.1%, interpolated; top 50.1% (50.6 mW); 42.7% (28.0 mW) on the tree database of top_cts_g | power script on final netlists, extracted; top_cts_g, placement estimates |
-| Static IR drop per rail                  | 1.5% per level      | tile: within its 1.5% (signoff ir); top not measured | tile_rebuild                |
+| Idle power / full load                   | at most 15%         | tile 3.7%; top 26.8% (20.6 of 76.9 mW) | power script on final netlists, extracted (top: top_route_d) |
+| Quarter rate power / full load           | at most 40%         | tile 29.1%, interpolated; top 44.9% (34.5 of 76.9 mW) | power script on final netlists, extracted (top: top_route_d) |
+| Static IR drop per rail                  | 1.5% per level      | tile within its 1.5%; top 0.75% VDD, 0.69% VSS | tile_rebuild; top_signoff_d (signoff ir) |
 | Mutants caught, top (all / control)      | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20                  | signoff --only mutants              |
 | Mutants caught, tile (all / control)     | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20                  | signoff --only mutants              |
 | Line and branch coverage                 | 90%                 | pass on both levels                  | signoff --only coverage             |
@@ -130,40 +140,43 @@ Closed:
 - The top through placement, clock tree, routing (no overflow, no router
   violations), finishing and GDS, with its first whole sign-off run, and
   the project's scan shift, power, flat timing and clock scripts.
+- The top's clock tree balanced on timed arrivals, and the top rebuilt
+  with it to GDS (top_route_d); on that layout placement, routing,
+  antennas, power, IR drop, parasitics and the port register skew pass
+  (top_signoff_d, a run of those checks and the timing checks only).
 
 Open, each with a row in `signoff/pending`:
 
-- The top's timing and electrical limits: setup -5.555 ns (2,312
-  endpoints), hold -0.632 ns, 672 pins over the slew limit and 306 over
-  the load limit on the layout of top_signoff_base (runs/top_signoff.rst).
-  On the global routes of top_route_d, with the balanced tree and the
-  repair there, setup reads -1.56 ns and hold -0.41 ns (func, slow). Three
-  causes remain (runs/top_route_d.rst): each incremental route of repair
-  cells costs about 0.7 ns of setup, because the repair times its new
-  nets on their placement estimate (a second repair round took TNS from
-  -492 to -182 ns but WNS only to -1.39 ns); the setup repair builds
-  chains of up to 35 sg13g2_buf_1 on the road builder's centre paths; and
-  hold repair stops on a scan input behind a centre clock gate whose own
-  branch spreads about 1 ns. The delay-cell step for the last hold
-  endpoints (hold_fix.tcl) runs only in the ECO stage, which this run
-  left out.
-- The top's clocks: port register skew 1.09 ns against 0.5 ns and clock
-  slew up to 1,205 ps at the typical corner (top_signoff_base), and on the
-  balanced tree of top_cts_g three of twenty SRAM clock pins up to 323 ps
-  from their capture registers (placement estimates).
-- Power, IR drop and parasitics of the top, which sign-off could not judge
-  because its SPEF and netlist spell the tile-edge diode names differently;
-  the diodes are now named without brackets, not yet through sign-off.
+- The top's timing and electrical limits on the layout of top_route_d
+  (run top_signoff_d): setup -2.302 ns at func slow (2,072 endpoints),
+  hold -0.318 ns slow and -0.229 ns fast, recovery -0.676 ns on the reset
+  tree, 151 pins over the slew limit and 129 over the load limit, and 21
+  clock buffers with fanout up to 32; flat timing across both levels
+  gives setup -2.427 ns and hold -0.386 / -0.273 ns. The earlier layout
+  had setup -5.555 ns and 672 slew pins. Three causes remain
+  (runs/top_route_d.rst): each incremental route of repair cells costs
+  about 0.7 ns of setup, because the repair times its new nets on their
+  placement estimate (a second repair round took TNS from -492 to -182 ns
+  in a trial); the setup repair builds chains of up to 35 sg13g2_buf_1 on
+  the road builder's centre paths; and hold repair stops behind a centre
+  clock gate whose own branch spreads about 1 ns. The routing stage's
+  repair now adds a second setup round and the delay-cell step for the
+  last hold endpoints (hold_fix.tcl); that script has not yet run in the
+  flow.
+- The top's clocks: clock slew up to 868 ps on 138 clock pins at the
+  typical corner against 150 ps (top_signoff_d; the port register skew
+  now passes at 0.307 ns), and on the balanced tree of top_cts_g three of
+  twenty SRAM clock pins up to 323 ps from their capture registers
+  (placement estimates).
 - The RTL check of the top (tool row): 663 road-builder registers and four
   tile inputs are not paired, because Yosys widens the dist_q memories by
   four and ties no-reset index bits that only ever load 1; equiv proves
   every register of the final netlist against synthesis (top_formal).
-- Idle and quarter-rate power of the top (33.8% and 50.1% of 101.0 mW on
-  the final netlist of top_signoff_base), most of it in the clock tree:
-  31.0 of the 34.1 mW at idle. The smaller tree of top_cts_f took the
-  ratios to 23.2% and 42.2% on its database (placement estimates); with
-  the balance's 672 delay cells (top_cts_g) they read 23.9% and 42.7%, the
-  tree above the clock gates taking 12.6 of 15.7 mW at idle.
+- Idle and quarter-rate power of the top: 26.8% and 44.9% of 76.9 mW on
+  the final netlist of top_route_d (33.8% and 50.1% of 101.0 mW on the
+  earlier layout), against 15% and 40%. The clock tree takes 17.5 of the
+  20.6 mW at idle: the part above the 329 clock gates, the tree step's
+  latency-balancing buffers and the balance's delay cells run at full rate.
 - One top mutant survives: `state == IDLE` in the road builder's `start`
   reduced to the two low state bits. It also asserts `start` in FORM, which
   clocks the event-information and configuration copies once more; the next
