@@ -231,7 +231,7 @@ Other targets:
 | `make power-B`           | power of a netlist from the three activity runs            |
 | `make flat-timing`       | timing across both levels from the sign-off netlists       |
 | `make clock-report`      | utilization, insertion delay, skew and clock balance       |
-| `make picture-vtx_top`   | the layout picture above                                   |
+| `make picture-vtx_top`   | the layout pictures (PICTURE_STAGE, PICTURE_OUT)           |
 | `make gate-B`            | constraints, macros and supplies of a placed block         |
 
 Keep `build/` as a link to a folder under `/var/cache` on a development
