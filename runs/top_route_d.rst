@@ -137,8 +137,15 @@ electrical   151 slew pins (worst 4.115 ns), 129   672 slew pins, 306 load
 ============ ===================================== =============================
 
 power, ir and parasitics were reported as failed only because their
-pending rows had nothing left to hold; the rows are removed. DRC, LVS and
-the logic and function checks were not run on this layout.
+pending rows had nothing left to hold; the rows are removed.
+
+A second run on the same layout (top_signoff_d2, ``--only
+lvs,equiv,structure,crossings,gatesim,macros,grid,corners,sdc,constrained,exceptions``,
+-j 10) passed all eleven: lvs 13 of 13 items (964 s), equiv 6 of 6,
+structure 7 of 7, crossings 2 of 2, gatesim 20 of 20, macros 19 of 19,
+grid 7 of 7, corners 12 of 12, sdc 20 of 20, constrained 19 of 19,
+exceptions 3 of 3. DRC, the bench-side checks, size and rtl were not run
+on this layout.
 
 The worst setup path runs from u_ingest.p6_arm_projection[0][2] to
 u_hit_buffer.g_port[5].b_addr[1]; the worst hold path at slow from

@@ -74,8 +74,11 @@ run top_signoff_d): placement, routing, antenna, power (371.1 mW on the
 workload, tiles included), IR drop (0.75% on VDD, 0.69% on VSS) and
 parasitics pass; setup reads -2.302 ns and hold -0.318 ns at func slow
 (-0.229 ns fast), clock slew and the electrical limits still fail, and
-the port register skew now passes (0.307 ns). DRC, LVS and the logic and
-function checks have not been run on this layout.
+the port register skew now passes (0.307 ns). A second partial run on
+the same layout (`--only lvs,equiv,structure,crossings,gatesim,macros,grid,corners,sdc,constrained,exceptions`,
+run top_signoff_d2) passed all eleven checks, LVS and equiv included.
+DRC (about 2 h 40 min on the earlier layout), the bench-side checks, size
+and rtl have not been run on this layout.
 
 Unless a row names another run, the figures come from these runs: bench
 figures from `signoff run --only lock,design,bench,coverage,mutants`, the
@@ -93,9 +96,10 @@ used the flow of commits `b7beb3f` and `8aa73f3`, the equiv run
 top_formal the configuration of commit `6ef8f3e`, and the runs top_cts_g
 and top_route_d and the trials of the clock balance the flow of commit
 `5264b1b`. The layout of top_route_d was finished with `make
-final-vtx_top` at commit `9c80f26` (the same flow), and its partial
+final-vtx_top` at commit `9c80f26` (the same flow); its partial
 sign-off run top_signoff_d, its flat timing and its power script used
-the configuration and scripts of that commit. Every run is in `runs/runs.csv`, with records of the runs
+the configuration and scripts of that commit, and top_signoff_d2 those
+of commit `26efa1d`, which differ only in the routing stage's repair. Every run is in `runs/runs.csv`, with records of the runs
 that decided something.
 
 The following table gives the targets of the specification against what
@@ -142,8 +146,10 @@ Closed:
   the project's scan shift, power, flat timing and clock scripts.
 - The top's clock tree balanced on timed arrivals, and the top rebuilt
   with it to GDS (top_route_d); on that layout placement, routing,
-  antennas, power, IR drop, parasitics and the port register skew pass
-  (top_signoff_d, a run of those checks and the timing checks only).
+  antennas, power, IR drop, parasitics, the port register skew, LVS,
+  equiv, structure, crossings, gatesim, macros, grid, corners and the
+  constraint checks pass (top_signoff_d and top_signoff_d2, runs of
+  those checks and the timing checks; no DRC run yet on it).
 
 Open, each with a row in `signoff/pending`:
 
