@@ -40,7 +40,7 @@ clock_balance_trial,vtx_top,route,-2.84,-1231,-0.39,,,,"clock_balance.tcl once o
 top_cts_g,vtx_top,cts,-0.61,,0.04,,,,"flow tree step with clock_balance.tcl before the tree's repair, commit 5264b1b: 672 delay cells, sinks 3.863-5.109 to 4.247-5.091 ns; hold repair 3,089 endpoints, 3,228 buffers (worst the hit SRAMs' write data, -1.104 ns); power script on its database 65.7 / 28.0 / 15.7 mW (42.7%, 23.9%), clock at idle 12.6 mW"
 clock_balance_repair_trial,vtx_top,route,-1.35,-146.78,-0.07,,,,"grt_repair.tcl of commit 5264b1b with its clock balance, at the slow corner alone, on the global routes of top_route_b (tree of top_cts_f): 602 delay cells, then 542 setup buffers and 778 resized; hold repair found 354 endpoints (1,069 without the balance) and left -0.07 ns; setup -1.35 ns (TNS -146.78) after the incremental route, against -1.11 ns (TNS -202.17) without the balance"
 setup_iteration_trial,vtx_top,route,-1.39,-181.9,-0.15,,,,"on the repaired database of top_route_d, slow corner alone: its incremental route took setup from -0.88 to -1.57 ns (TNS -354.0 to -491.9); a second setup repair reached -0.672 ns (361 buffers, 553 resized) and its incremental route -1.39 ns (TNS -181.9)"
-top_route_d,vtx_top,route,-1.56,-417.21,-0.41,,,,"flow of commit 5264b1b from the tree of top_cts_g: second balance 680 delay cells (sinks 4.830-6.941 to 5.462-6.858 ns on global routes); setup repair to -0.724 ns (430 buffers, 568 resized); func hold 1,648 endpoints, left at -0.479 ns; after the incremental route setup -1.56 ns (TNS -417.21), hold -0.41 ns; detailed routing at one violation after 41 iterations and still running at this record"
+top_route_d,vtx_top,route,-1.56,-417.21,-0.41,,,,"flow of commit 5264b1b from the tree of top_cts_g: second balance 680 delay cells (sinks 4.830-6.941 to 5.462-6.858 ns on global routes); setup repair to -0.724 ns (430 buffers, 568 resized); func hold 1,648 endpoints, left at -0.479 ns; after the incremental route setup -1.56 ns (TNS -417.21), hold -0.41 ns; detailed routing at one violation from the 41st iteration, no violation after three antenna rounds; finished to GDS at commit 9c80f26"
 clock_report_g,vtx_top,cts,,,,,,,"make clock-report FLAT_DEBUG=1 on the tree database of top_cts_g, func slow, placement estimates: top registers 2.333-3.702 ns from the port; tile mean arrivals -34 to +63 ps from the top's; 17 of 20 SRAM clock pins within 150 ps of their capture registers, worst -323 ps (u_hit_buffer_0x B_CLK)"
 buf1_trial,vtx_top,route,,,,,,,"repair on the balanced global routes of top_route_d's database with and without sg13g2_buf_1, slow corner: both arms stopped before setup repair; repair_design hit DPL-0036 during a parasitics update (EST-0165) and every later repair_timing stopped with EST-0104; no figures"
 top_signoff_d,vtx_top,signoff,-2.302,-820,-0.318,,0,2156600,"signoff --only parasitics,slack,clocks,electrical,power,ir,placement,routing,antenna on the finished layout of top_route_d (make final-vtx_top at commit 9c80f26): placement, routing, antenna pass; power 371.1 mW (tiles included), IR 0.75% VDD / 0.69% VSS and parasitics pass (their pending rows removed); hold -0.318 slow / -0.229 fast; recovery -0.676; clock slew 868 ps on 138 pins at typ; port skew 0.307 ns met; 151 slew, 129 load, 21 fanout pins over; flat timing func slow -2.427 / -0.386, fast hold -0.273; power script 76.9 / 34.5 / 20.6 mW (44.9%, 26.8%), 97.2% gated"
