@@ -108,28 +108,6 @@ legalize
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_timing.rpt
 
-read_mode func
-report_state "func after the route of the repair"
-
-# ============================================================================
-# Second round
-# ============================================================================
-# The repair times its new nets on their placement estimate, and their
-# route then cost about 0.7 ns of setup; a second setup repair on the routed
-# nets took TNS from -492 to -182 ns in a trial (setup_iteration_trial).
-# The endpoints that hold repair leaves get a delay cell at the load pin
-# (hold_fix.tcl) where setup leaves room for one.
-repair -setup -setup_margin 0.05 -repair_tns 100
-source $::env(BLOCK_DIR)/hold_fix.tcl
-foreach mode {func shift} {
-  read_mode $mode
-  puts "grt_repair: [fix_hold_loads sg13g2_dlygate4sd3_1 3 1.0] delay cells under $mode"
-}
-global_route -start_incremental
-legalize
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair_second.rpt
-
 read_mode shift
 report_state "shift after repair"
 read_mode func
