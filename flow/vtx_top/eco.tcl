@@ -1,18 +1,50 @@
 # ============================================================================
-# eco.tcl   Timing repair on the detailed-routed top
+# eco.tcl   Timing and electrical repair on the detailed-routed top
 # ============================================================================
-# Sourced before the fill cells go in, on the routed database, whose global
-# routes are still stored. Setup is repaired under the func constraints and
-# hold under func and shift, on global-route parasitics, which read slower
-# than extraction and so leave margin. Nets of changed or moved instances
-# lose their wires and are routed again from the updated guides. So do the
-# nets on ports and on macro and tile pins, because the router cannot read
-# back its own segments at those off-grid pins (DRT-1010).
+# Sourced before the fill cells go in, on the routed database. The routed
+# wires are extracted, and the repair times every net that it leaves alone
+# on that extraction; the nets that it changes are timed on placement
+# estimates until they are routed again. Capacitance is read at 1.12 times
+# the extraction, the scale of the sign-off tool's own parasitics (the
+# C_UNIT of its SPEF): on the layout of top_route_d both then read the same
+# setup slack, -2.302 ns at func slow (run eco_trial).
+#
+# Order: clock buffers over the fanout limit are split (clock_fanout.tcl);
+# slew, load and fanout are repaired; then setup under func, hold under
+# func at both corners and under shift; endpoints that hold repair leaves
+# get a delay cell at the load pin (hold_fix.tcl). Only new and changed
+# cells are legalized: every other cell is locked meanwhile, so that no
+# cell moves under existing wires. Nets whose pins changed, or whose cells
+# were added, moved or resized, lose their wires and are routed again from
+# the updated guides, and so do the nets on ports and on macro and tile
+# pins, because the router cannot read back its own segments at those
+# off-grid pins (DRT-1010).
+#
+# Nets on tile pins are not repaired: each carries a diode beside its tile
+# pin or beside its loads (antenna.tcl), which a buffer would part from
+# the pin that it protects.
 
-proc snapshot {block} {
+source $::env(BLOCK_DIR)/clock_fanout.tcl
+source $::env(BLOCK_DIR)/hold_fix.tcl
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# Snapshots
+# ============================================================================
+proc instance_state {block} {
   set state {}
   foreach inst [$block getInsts] {
     dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+proc net_state {block} {
+  set state {}
+  foreach net [$block getNets] {
+    set pins [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+    dict set state [$net getName] [lsort $pins]
   }
   return $state
 }
@@ -21,85 +53,264 @@ proc read_mode {mode} {
   set ::clock_tree_built 1
   read_sdc $::env(ECO_SDC_DIR)/$::env(DESIGN_NAME)_$mode.sdc
   set_propagated_clock [all_clocks]
-  estimate_parasitics -global_routing
 }
 
-set block  [ord::get_db_block]
-set before [snapshot $block]
-global_route -start_incremental
+proc report_state {label} {
+  puts "eco: $label"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 2
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
+}
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+set spef $::env(RESULTS_DIR)/5_eco_extracted.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+write_spef $spef
+exec sed -i {s/^\*C_UNIT 1 PF$/*C_UNIT 1.12 PF/} $spef
+if { [exec grep -c {^\*C_UNIT 1.12 PF$} $spef] != 1 } {
+  utl::error FLW 981 "eco: capacitance scale not set in $spef"
+}
 
 # ============================================================================
 # Repair
 # ============================================================================
-# Hold repair stops after 1,500 iterations a mode, because single
-# endpoints that it cannot mend held it for most of an hour. Slew and load
-# are left to timing repair here: repair_design legalizes its buffers as it
-# goes, with the default search, and stops on those that land over a tile
-# (DPL-0036).
-read_mode func
-report_worst_slack -max
-report_worst_slack -min
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -match_cell_footprint -verbose
-repair_timing -hold -hold_margin 0.03 -max_iterations 1500 -match_cell_footprint -verbose
+set tile_nets {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "vtx_tile" } { continue }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} } {
+      $net setDoNotTouch 1
+      lappend tile_nets $net
+    }
+  }
+}
+puts "eco: [llength $tile_nets] nets on tile pins left as they are"
 
+set instances_before [instance_state $block]
+set nets_before      [net_state $block]
+
+# Clock buffers are split by database edits, with the parasitics set up
+# again after each round: the estimator loses track of nets made behind its
+# back (EST-0104). Split nets keep their old extracted wires until they are
+# routed again. First the buffers over the fanout limit; then, on the
+# routed wires, the buffers whose sinks' slew at slow is above 0.17 ns
+# (150 ps at typ, which the sign-off tool holds clock pins to, is about
+# 185 ps at slow on these nets), into groups of at most 100 um.
+proc set_up_parasitics {spef} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  # Changed nets: placement estimates with the same scale on capacitance
+  set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {1.12 * 1.73072E-04}]
+  set_wire_rc -clock  -resistance 2.48603E-03 -capacitance [expr {1.12 * 1.44812E-04}]
+  read_mode func
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+puts "eco: [llength [clock_fanout::split [clock_fanout::over_limit] 1e6]] clock buffers added for fanout"
+set_up_parasitics $spef
+report_state "func as routed, clock buffers over the fanout limit split"
+puts "eco: [llength [clock_fanout::split [clock_fanout::slow_sinks 0.17] 100.0]] clock buffers added for slew"
+set_up_parasitics $spef
+report_state "func as routed, clock buffers split"
+
+# Only a stop in its own legalization, on a buffer over a tile (DPL-0036),
+# is carried on from: the legalization below places such buffers.
+if { [catch { repair_design -slew_margin 10 -cap_margin 10 -verbose } message] } {
+  puts "eco: repair_design stopped: $message"
+  if { ![string match "*DPL-0036*" $message] } {
+    utl::error FLW 982 "eco: repair_design failed"
+  }
+}
+report_state "func after slew, load and fanout repair"
+
+# repair_design buffers a net along its placement estimate, which misses
+# the routed detours around the spine SRAMs: an o21ai_1 whose load 386 um
+# away is joined by 279 fF of wire stays at 4.1 ns of slew. Each net still
+# over the slew or load limit on its extracted wires gets a buffer at its
+# driver that takes over every load.
+proc drive_routed_loads {cell} {
+  set report [file join $::env(REPORTS_DIR) eco_electrical.rpt]
+  report_check_types -max_slew -max_capacitance -violators -format end > $report
+  set stream [open $report]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set nets {}
+  foreach line $lines {
+    if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} $line -> name] } {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if { [llength $pin] == 0 } {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if { [llength $net] == 0 } {
+      continue
+    }
+    dict set nets [get_full_name $net] $net
+  }
+  set inserted 0
+  set resized 0
+  dict for {name net} $nets {
+    set db_net [sta::sta_to_db_net $net]
+    if { [$db_net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set driver [$db_net getFirstOutput]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    # A clock net, or a net on a tile pin, keeps its wiring: a buffer
+    # driver is sized up
+    if { [$db_net isDoNotTouch] || [$db_net getSigType] eq "CLOCK" } {
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if { [regexp {^sg13g2_buf_(\d+)$} $master -> size] && $size < 8 } {
+        set bigger [expr {$size == 1 ? 4 : 8}]
+        foreach pin [get_pins -of_objects $net] {
+          if { [get_property $pin direction] eq "output" } {
+            replace_cell [$pin instance] sg13g2_buf_$bigger
+          }
+        }
+        incr resized
+      }
+      continue
+    }
+    lassign [$driver getAvgXY] ok x y
+    if { !$ok } {
+      continue
+    }
+    incr inserted
+    insert_buffer -buffer_cell $cell -net $name -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_drive_$inserted -net_name eco_drive_net_$inserted
+  }
+  puts "eco: $resized buffers on clock and tile nets sized up"
+  return $inserted
+}
+puts "eco: [drive_routed_loads sg13g2_buf_8] nets driven by a buffer at their driver"
+report_state "func after driver buffers"
+
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+report_state "func after setup repair"
+repair_timing -hold -hold_margin 0.05 -max_iterations 1500 -verbose
 read_mode shift
-repair_timing -hold -hold_margin 0.03 -max_iterations 1500 -match_cell_footprint -verbose
-
-# Buffers on long nets can land over a tile, up to 490 um from a row
-detailed_placement -max_displacement {2000 400}
-
-# Endpoints that hold repair leaves get a delay cell at the load pin
-source $::env(BLOCK_DIR)/hold_fix.tcl
+repair_timing -hold -hold_margin 0.05 -max_iterations 1500 -verbose
+# Delay cells may go before the loads of tile outputs, whose diodes stay
+# beside them, but not before tile inputs (hold_fix.tcl)
+foreach net $tile_nets {
+  $net setDoNotTouch 0
+}
 foreach mode {func shift} {
   read_mode $mode
-  puts "eco: [fix_hold_loads sg13g2_dlygate4sd3_1 3 1.0] delay cells under $mode"
+  puts "eco: [fix_hold_loads sg13g2_dlygate4sd3_1 3 0.5] delay cells under $mode"
 }
+
+# ============================================================================
+# Legalization of new and changed cells
+# ============================================================================
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] ne "PLACED" } { continue }
+  set name [$inst getName]
+  if { [dict exists $instances_before $name]
+       && [dict get $instances_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: [llength $locked] cells locked during legalization"
+# Buffers on long nets can land over a tile, up to 490 um from a row
 detailed_placement -max_displacement {2000 400}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
+global_connect
 
 # ============================================================================
 # Routing
 # ============================================================================
-global_route -end_incremental
+# The whole design is routed globally again, with the routing stage's
+# layers and adjustments (global_route.tcl), for guides to the new and
+# changed nets: with the incremental global route open during the repair,
+# the repair stopped on the split clock nets (GRT-0703), and opened only
+# around the legalization it left 427 new nets without guides. Nets that
+# keep their wires keep their detailed routes.
+source [file dirname $::env(BLOCK_DIR)]/common/fastroute.tcl
+foreach {layer adjustment} {Metal2 0.65  Metal3 0.30  Metal4 0.15  Metal5 0.15} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-set after  [snapshot $block]
+set instances_after [instance_state $block]
+set nets_after      [net_state $block]
 set reroute {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set moved [expr {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]}]
-  if {!$moved && ![[$inst getMaster] isBlock]} { continue }
+  set changed [expr {![dict exists $instances_before $name]
+                     || [dict get $instances_before $name] ne [dict get $instances_after $name]}]
+  if { !$changed && ![[$inst getMaster] isBlock] } { continue }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL"} { dict set reroute [$net getName] $net }
+    if { $net ne "NULL" } { dict set reroute [$net getName] $net }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { ![dict exists $nets_before $name] || [dict get $nets_before $name] ne [dict get $nets_after $name] } {
+    dict set reroute $name $net
   }
 }
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net ne "NULL"} { dict set reroute [$net getName] $net }
+  if { $net ne "NULL" } { dict set reroute [$net getName] $net }
+}
+
+# Every net to be routed again needs guides from the global route
+set unguided {}
+dict for {name net} $reroute {
+  if { [$net getSigType] in {POWER GROUND} } { continue }
+  if { [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } { continue }
+  if { [llength [$net getGuides]] == 0 } { lappend unguided $name }
+}
+if { [llength $unguided] > 0 } {
+  utl::error FLW 983 "eco: [llength $unguided] nets without guides, first [lrange $unguided 0 4]"
 }
 
 set removed 0
 dict for {name net} $reroute {
-  if {[$net getSigType] in {POWER GROUND}} { continue }
+  if { [$net getSigType] in {POWER GROUND} } { continue }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
     incr removed
   }
 }
 puts "eco: wires of $removed nets removed"
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1
-
-# New wires can break the antenna rule, so one round of diodes follows
-if {[check_antennas]} {
-  repair_antennas
+proc route {} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1
 }
+route
+# New wires can break the antenna rule: diodes, then routing again
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  route
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
+estimate_parasitics -placement
 read_mode func
-report_worst_slack -max
-report_worst_slack -min
+report_state "func after the ECO route, changed nets on placement estimates"
+
+# The stage's database goes on under the flow's constraints
+unset_case_analysis [get_ports {scan_en test_mode}]
+read_sdc $::env(BLOCK_SDC)
+set_propagated_clock [all_clocks]

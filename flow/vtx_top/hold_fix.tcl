@@ -31,10 +31,19 @@ proc fix_hold_loads {cell rounds setup_room} {
       if { [llength $net] == 0 } {
         continue
       }
+      # A tile's input keeps its diode beside it (antenna.tcl)
+      if { ![$pin is_top_level_port] && [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
+        puts "hold_fix: $name left, a macro pin"
+        continue
+      }
+      if { [catch { insert_buffer -buffer_cell $cell -net [get_full_name $net] -load_pins [list $pin] \
+                      -buffer_name hold_delay_[expr {$inserted + 1}] \
+                      -net_name hold_delay_net_[expr {$inserted + 1}] } message] } {
+        puts "hold_fix: $name left: $message"
+        continue
+      }
       incr inserted
       incr done
-      insert_buffer -buffer_cell $cell -net [get_full_name $net] -load_pins [list $pin] \
-        -buffer_name hold_delay_$inserted -net_name hold_delay_net_$inserted
     }
     puts "hold_fix: round $round, [llength $paths] endpoints, $done delay cells"
     if { $done == 0 } {
