@@ -46,3 +46,4 @@ buf1_trial,vtx_top,route,,,,,,,"repair on the balanced global routes of top_rout
 top_signoff_d,vtx_top,signoff,-2.302,-820,-0.318,,0,2156600,"signoff --only parasitics,slack,clocks,electrical,power,ir,placement,routing,antenna on the finished layout of top_route_d (make final-vtx_top at commit 9c80f26): placement, routing, antenna pass; power 371.1 mW (tiles included), IR 0.75% VDD / 0.69% VSS and parasitics pass (their pending rows removed); hold -0.318 slow / -0.229 fast; recovery -0.676; clock slew 868 ps on 138 pins at typ; port skew 0.307 ns met; 151 slew, 129 load, 21 fanout pins over; flat timing func slow -2.427 / -0.386, fast hold -0.273; power script 76.9 / 34.5 / 20.6 mW (44.9%, 26.8%), 97.2% gated"
 top_signoff_d2,vtx_top,signoff,,,,,,,"signoff --only lvs,equiv,structure,crossings,gatesim,macros,grid,corners,sdc,constrained,exceptions on the layout of top_route_d (configuration of commit 26efa1d): all 11 pass, lvs 13 of 13 items, equiv 6 of 6"
 eco_trial,vtx_top,eco,-0.915,-121.5,0.050,,,,"repair on the routed top of top_route_d timed on its own extraction, capacitance at the sign-off scale of 1.12, changed nets on placement estimates, both corners: before repair -2.302 ns (equal to top_signoff_d); repair_design left the detoured nets (4.1 ns of slew); setup repair -2.372 to -0.915 ns in 12 min (TNS -82.6); hold 1,601 endpoints, 87 buffers, to +0.050 ns; global-route estimates of the same layout read -1.421 ns"
+top_drc_d,vtx_top,signoff,,,,,0,,"signoff --only drc -j 4 on the finished layout of top_route_d (configuration of commit 7234927): pass, 3 of 3 items, 6,709 s; tiles and SRAMs black boxes (the tile's own run passes)"
