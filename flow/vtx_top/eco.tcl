@@ -66,10 +66,14 @@ proc report_state {label} {
 # ============================================================================
 # Parasitics
 # ============================================================================
+# Extraction runs in a session of its own: in this one it left the wires
+# so that the detailed router read 1.28 million violations after its first
+# pass, against 56,468 when the layout was first routed.
 set spef $::env(RESULTS_DIR)/5_eco_extracted.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-write_spef $spef
+exec env EXTRACT_ODB=$::env(RESULTS_DIR)/5_2_route.odb EXTRACT_SPEF=$spef \
+  EXTRACT_RULES=$::env(PLATFORM_DIR)/IHP_rcx_patterns.rules \
+  openroad -no_splash -exit -threads 4 $::env(BLOCK_DIR)/extract.tcl \
+  > $::env(LOG_DIR)/5_eco_extract.log 2>@1
 exec sed -i {s/^\*C_UNIT 1 PF$/*C_UNIT 1.12 PF/} $spef
 if { [exec grep -c {^\*C_UNIT 1.12 PF$} $spef] != 1 } {
   utl::error FLW 981 "eco: capacitance scale not set in $spef"
@@ -293,10 +297,11 @@ dict for {name net} $reroute {
   }
 }
 puts "eco: wires of $removed nets removed"
+write_db $::env(RESULTS_DIR)/5_eco_unrouted.odb
 
 proc route {} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1
+    -output_maze $::env(RESULTS_DIR)/maze_eco.log -drc_report_iter_step 5 -verbose 1
 }
 route
 # New wires can break the antenna rule: diodes, then routing again

@@ -22,85 +22,49 @@ layout of run top_place_e is in `doc/img/vtx_top_placed.png`.
 The design is **not signed off**. The RTL and the testbench are complete
 and pass. The fit tile is routed and gives **SIGNOFF PASS** at its own
 level (`signoff run signoff/vtx_tile.toml`: 29 checks passed, DRC and LVS
-included; run tile_rebuild, which rebuilt the tile from the committed files
-and repeated the figures of tile_signoff_pass). The top is placed, clocked,
-routed with no router violations and finished to GDS, and has had its
-first whole sign-off run (top_signoff_base, verdict SIGNOFF FAIL). In that
-run DRC, LVS, placement, routing, antennas, grid, macros, structure,
-crossings, corners, levels, gatesim, bench, coverage and mutants pass;
-they are listed as failed only because the pending list of that run still
-held rows for them, which have since been removed.
-Setup (-5.555 ns at func, slow), hold (-0.632 ns), the slew, load and
-clock limits fail on long routes around the spine SRAMs; power, IR drop
-and the parasitics check stop on the names of the tile-edge diodes.
+included; run tile_rebuild, which rebuilt the tile from the committed
+files).
 
-Since that run the top's flow has changed, and the top has been rebuilt
-from its placement with these changes:
+The top is placed, clocked, routed and finished to GDS. Its current
+layout is that of run top_route_d (`runs/top_route_d.rst`): the tree of
+sg13g2_buf_8 trunks and sg13g2_buf_4 leaves, balanced on timed arrivals
+by delay cells (`flow/vtx_top/clock_balance.tcl`), and repaired on
+global-route parasitics before detailed routing. On that layout every
+check of the sign-off tool has run except the bench-side checks, size and
+rtl, in three partial runs: DRC passes (run top_drc_d, 1 h 52 min), and so
+do LVS, equiv, placement, routing, antennas, power, IR drop, parasitics,
+grid, macros, structure, crossings, gatesim, corners and the constraint
+checks (top_signoff_d, top_signoff_d2). Setup (-2.302 ns at func slow),
+hold (-0.318 ns slow, -0.229 ns fast), the clock pins' slew and the
+electrical limits fail. The bench-side checks (lock, design, bench,
+coverage and mutants) pass in CI on the current commit.
 
-- The clock tree is built from sg13g2_buf_8 trunks every 200 um and
-  sg13g2_buf_4 leaves in place of sg13g2_buf_16 every 100 um, which halves
-  its estimated power and cuts its depth from 15-16 to 10-11 levels
-  (runs/top_clock_tree.rst).
-- The tree's branches are balanced on timed arrivals
-  (`flow/vtx_top/clock_balance.tcl`): delay cells go in front of every
-  tree node whose sinks all come early, once on the tree and once on the
-  global routes. The tree step's own balance had left the registers behind
-  the 329 clock gates up to 1.9 ns apart on the global routes, which set
-  most of the setup and hold misses there (runs/top_clock_balance.rst).
-- Slew, load, setup and hold are repaired on global-route parasitics
-  before detailed routing (runs/top_route_b.rst), after the balance.
-- The tile-edge diodes, whose bracketed names stopped power, IR drop and
-  parasitics, are named without bus brackets.
-- The equivalence check holds the tiles' scan_in pins at their RTL tie in
-  functional mode: `signoff run --only equiv,rtl` on the layout of
-  top_signoff_base (run top_formal) then passes equiv. rtl stays open on
-  a tool row, because its name pairing joins the wrong registers where
-  Yosys widens the road builder's dist_q memories.
-
-Run top_route_d rebuilt the top with these changes from the placement
-of top_place_e, with the flow of commit `5264b1b`
-(`runs/top_route_d.rst`). On the tree the balance put in 672 delay cells,
-and the tree's hold repair needed 3,228 buffers against 3,842. On the
-global routes it put in 680 more; func hold repair at both corners then
-found 1,648 endpoints against 3,022, and setup repair reached -0.724 ns
-against -1.085 ns on the unbalanced tree. The incremental route of the
-repair cells took setup back to -1.56 ns (TNS -417 ns) and left hold at
--0.41 ns (func, slow, global routes).
-Detailed routing ended with no violation after three antenna rounds,
-and the layout was finished to GDS (`make final-vtx_top`). Its sign-off
-run so far covers the layout and timing checks
-(`signoff run signoff/vtx_top.toml --only parasitics,slack,clocks,electrical,power,ir,placement,routing,antenna`,
-run top_signoff_d): placement, routing, antenna, power (371.1 mW on the
-workload, tiles included), IR drop (0.75% on VDD, 0.69% on VSS) and
-parasitics pass; setup reads -2.302 ns and hold -0.318 ns at func slow
-(-0.229 ns fast), clock slew and the electrical limits still fail, and
-the port register skew now passes (0.307 ns). A second partial run on
-the same layout (`--only lvs,equiv,structure,crossings,gatesim,macros,grid,corners,sdc,constrained,exceptions`,
-run top_signoff_d2) passed all eleven checks, LVS and equiv included.
-DRC (about 2 h 40 min on the earlier layout), the bench-side checks, size
-and rtl have not been run on this layout.
+The ECO stage now repairs the routed top on its own extraction
+(`flow/vtx_top/eco.tcl`, `runs/top_eco_b.rst`). On the layout of
+top_route_d the extraction, read at the sign-off tool's capacitance
+scale, gives the sign-off setup slack exactly (-2.302 ns); global-route
+estimates there read -1.421 ns, which is why the repair before detailed
+routing fell short. The stage splits clock buffers over the fanout limit
+or with slow sinks into copies near their loads (`clock_fanout.tcl`),
+buffers at their drivers the nets whose routed detours break the slew
+and load limits, and repairs setup and hold; on the extraction, before
+the new wires are routed, setup reaches -0.851 ns (TNS -81.9 ns, from
+-836.6 ns). In its first run on the layout of top_route_d (top_eco_b)
+the detailed router came down from 45,513 violations to 2,231 after 14
+passes, by about 1% a pass, and was still running when these figures
+were written; the repaired layout has no sign-off figures yet.
 
 Unless a row names another run, the figures come from these runs: bench
 figures from `signoff run --only lock,design,bench,coverage,mutants`, the
-tile from run tile_rebuild, and the top from runs top_place_e, top_cts,
-top_route and top_signoff_base (`runs/top_signoff.rst`). That layout was
-built by `make final-vtx_top` at commit `51abda7`, whose RTL and
-constraints are those of the current commit; its clock tree and routing
-steps have changed since. Its sign-off run used the configuration of
-commit `5af3770` and the pending list from before that run, whose stale
-rows it reported; the pending list has since been brought up to date. The
-tree runs top_cts_b to top_cts_e gave their tree settings on the command
-line to the flow of commit `af4775a`, top_cts_f is the flow's own tree
-step at commit `6ef8f3e`, the repair runs top_route_b and top_route_c
-used the flow of commits `b7beb3f` and `8aa73f3`, the equiv run
-top_formal the configuration of commit `6ef8f3e`, and the runs top_cts_g
-and top_route_d and the trials of the clock balance the flow of commit
-`5264b1b`. The layout of top_route_d was finished with `make
-final-vtx_top` at commit `9c80f26` (the same flow); its partial
-sign-off run top_signoff_d, its flat timing and its power script used
-the configuration and scripts of that commit, and top_signoff_d2 those
-of commit `26efa1d`, which differ only in the routing stage's repair. Every run is in `runs/runs.csv`, with records of the runs
-that decided something.
+tile from run tile_rebuild, and the top from the runs named in the rows.
+The layout of top_route_d was built by the flow of commit `5264b1b`
+(the routing stage of the current commit is the same) and finished with
+`make final-vtx_top` at commit `9c80f26`; its partial sign-off runs used
+the configuration of commits `9c80f26` (top_signoff_d), `26efa1d`
+(top_signoff_d2) and `7234927` (top_drc_d), whose RTL, constraints and
+limits are those of the current commit. Earlier layouts and runs are
+described in their records. Every run is in `runs/runs.csv`, with
+records of the runs that decided something.
 
 The following table gives the targets of the specification against what
 has been measured.
@@ -141,61 +105,59 @@ Closed:
   four-state check passes.
 - Constraints by mode, the flow library, the tile through routing, GDS and
   a whole sign-off run with every applicable check passing.
-- The top through placement, clock tree, routing (no overflow, no router
-  violations), finishing and GDS, with its first whole sign-off run, and
-  the project's scan shift, power, flat timing and clock scripts.
-- The top's clock tree balanced on timed arrivals, and the top rebuilt
-  with it to GDS (top_route_d); on that layout placement, routing,
-  antennas, power, IR drop, parasitics, the port register skew, LVS,
-  equiv, structure, crossings, gatesim, macros, grid, corners and the
-  constraint checks pass (top_signoff_d and top_signoff_d2, runs of
-  those checks and the timing checks; no DRC run yet on it).
+- The top through placement, clock tree, routing, finishing and GDS, and
+  the project's scan shift, power, flat timing and clock scripts. On the
+  layout of top_route_d, DRC, LVS, equiv, placement, routing, antennas,
+  power, IR drop, parasitics, the port register skew, grid, macros,
+  structure, crossings, gatesim, corners and the constraint checks pass.
 
 Open, each with a row in `signoff/pending`:
 
-- The top's timing and electrical limits on the layout of top_route_d
-  (run top_signoff_d): setup -2.302 ns at func slow (2,072 endpoints),
-  hold -0.318 ns slow and -0.229 ns fast, recovery -0.676 ns on the reset
-  tree, 151 pins over the slew limit and 129 over the load limit, and 21
-  clock buffers with fanout up to 32; flat timing across both levels
-  gives setup -2.427 ns and hold -0.386 / -0.273 ns. The earlier layout
-  had setup -5.555 ns and 672 slew pins. Three causes remain
-  (runs/top_route_d.rst): each incremental route of repair cells costs
-  about 0.7 ns of setup, because the repair times its new nets on their
-  placement estimate (a second repair round took TNS from -492 to -182 ns
-  in a trial); the setup repair builds chains of up to 35 sg13g2_buf_1 on
-  the road builder's centre paths; and hold repair stops behind a centre
-  clock gate whose own branch spreads about 1 ns. The routing stage's
-  repair now adds a second setup round and the delay-cell step for the
-  last hold endpoints (hold_fix.tcl); that script has not yet run in the
-  flow.
-- The top's clocks: clock slew up to 868 ps on 138 clock pins at the
-  typical corner against 150 ps (top_signoff_d; the port register skew
-  now passes at 0.307 ns), and on the balanced tree of top_cts_g three of
-  twenty SRAM clock pins up to 323 ps from their capture registers
-  (placement estimates).
-- The RTL check of the top (tool row): 663 road-builder registers and four
+- The top's timing on the layout of top_route_d (top_signoff_d): setup
+  -2.302 ns at func slow (2,072 endpoints, TNS -820 ns), hold -0.318 ns
+  slow and -0.229 ns fast, recovery -0.676 ns on the reset tree; flat
+  timing across both levels gives setup -2.427 ns and hold -0.386 / -0.273
+  ns. The worst paths run through weak cells on routed detours around the
+  spine SRAMs, which the ECO stage now repairs on the extraction
+  (top_eco_b, `runs/top_eco_b.rst`). What remains after that repair is
+  set by the clock tree: the registers' clock arrives 5.4 ns after the
+  port, so the 5% derate costs about 0.5 ns where launch and capture part
+  near the root, and the clock gates' enables are timed against a clock
+  up to 2 ns earlier than their registers'. A study of the tree step
+  (`runs/top_clock_latency.rst`) cut the mean register latency from 4.56
+  to 3.41 ns at placement with a tile clock feed and a trim of the tree
+  step's balancing buffers; it is not yet in the flow.
+- The top's electrical limits and clocks on the layout of top_route_d:
+  151 pins over the slew limit, 129 over the load limit, 21 clock buffers
+  with fanout up to 32, and clock slew up to 868 ps on 138 clock pins at
+  the typical corner against 150 ps; the ECO stage splits those clock
+  buffers and drives the detoured nets. On the balanced tree of top_cts_g
+  three of twenty SRAM clock pins lie up to 323 ps from their capture
+  registers (placement estimates).
+- The RTL check of the top (tool row, tried again with the tool's
+  version 1.6d with the same result): 663 road-builder registers and four
   tile inputs are not paired, because Yosys widens the dist_q memories by
   four and ties no-reset index bits that only ever load 1; equiv proves
-  every register of the final netlist against synthesis (top_formal).
+  every register of the final netlist against synthesis.
 - Idle and quarter-rate power of the top: 26.8% and 44.9% of 76.9 mW on
-  the final netlist of top_route_d (33.8% and 50.1% of 101.0 mW on the
-  earlier layout), against 15% and 40%. The clock tree takes 17.5 of the
-  20.6 mW at idle: the part above the 329 clock gates, the tree step's
-  latency-balancing buffers and the balance's delay cells run at full rate.
+  the final netlist of top_route_d, against 15% and 40%. The clock tree
+  takes 17.5 of the 20.6 mW at idle, in the part above the 329 clock
+  gates, the tree step's latency-balancing buffers and the balance's delay
+  cells, which the latency study would shorten.
 - One top mutant survives: `state == IDLE` in the road builder's `start`
   reduced to the two low state bits. It also asserts `start` in FORM, which
   clocks the event-information and configuration copies once more; the next
   event's `start` overwrites both before any read. It is judged equivalent
   by this reasoning, which was not proved.
-- The top's own cell count: about 97,000 cells without synthesis buffers
-  against the planned 14,000 (sign-off check size), because the road
-  builder compares every buffered hit with eight roads in every cycle to
-  keep 64 cycles an event.
-- RTL freeze and the final outline are not declared, because the idle and
-  quarter-rate power call for changes to the top's clock tree or its gating
-  first. The outline in use is the die of 3,568.80 x 2,379.26 um (core
-  20.16, 22.68 to 3,548.64, 2,370.06) with tiles of 926.88 x 979.02 um.
+- The top's own cell count: 76,832 cells without buffers and ties against
+  the planned 42,000 (sign-off check size), because the road builder
+  compares every buffered hit with eight roads in every cycle to keep 64
+  cycles an event.
+- RTL freeze and the final outline are not declared, because the timing
+  and the idle and quarter-rate power still call for changes to the top's
+  clock tree first. The outline in use is the die of 3,568.80 x 2,379.26
+  um (core 20.16, 22.68 to 3,548.64, 2,370.06) with tiles of 926.88 x
+  979.02 um.
 
 ## Tools
 
@@ -231,7 +193,7 @@ Other targets:
 | `make final-B`           | a block through routing, fill and GDS                      |
 | `make abstract-vtx_tile` | the tile's LEF and Liberty views for the top               |
 | `make check-floorplan-B` | the floorplan and scan check of a placed block             |
-| `make eco-vtx_top`       | timing repair on the routed top (`TOP_ECO=1` puts it before finishing) |
+| `make eco-vtx_top`       | repair of the routed top on its own extraction (`TOP_ECO=1` puts it before finishing) |
 | `make cells-check`       | the scripts' cell models against the kit's own             |
 | `make scan-sim-B`        | scan shift simulation through every chain                  |
 | `make power-B`           | power of a netlist from the three activity runs            |
