@@ -106,12 +106,13 @@ Pass         Violations  Pass         Violations
 4            2,715       12           2,288
 5            2,600       13           2,277
 6            2,531       14           2,231
-7            2,461
+7            2,461       15           2,228
 ============ =========== ============ ===========
 
 After the third pass the count falls by about 1% a pass, each pass taking
 about four minutes, where the first routing of top_route_d fell from 356
-after five passes to one after 41. The kind and place of the violations
+after five passes to one after 41. The stage was stopped during its
+16th pass, 1 h 18 min into detailed routing. The kind and place of the violations
 are not known: the router writes its report only at the end, and the
 stage kept no database before routing. A likely cause, not checked, is
 that the new cells were placed in free sites under the wires of nets that

@@ -50,9 +50,9 @@ buffers at their drivers the nets whose routed detours break the slew
 and load limits, and repairs setup and hold; on the extraction, before
 the new wires are routed, setup reaches -0.851 ns (TNS -81.9 ns, from
 -836.6 ns). In its first run on the layout of top_route_d (top_eco_b)
-the detailed router came down from 45,513 violations to 2,231 after 14
-passes, by about 1% a pass, and was still running when these figures
-were written; the repaired layout has no sign-off figures yet.
+the detailed router came down from 45,513 violations to 2,228 after 16
+passes, by about 1% a pass at the end, and was stopped; the repaired
+layout has no sign-off figures yet.
 
 Unless a row names another run, the figures come from these runs: bench
 figures from `signoff run --only lock,design,bench,coverage,mutants`, the
