@@ -112,12 +112,30 @@ Pass         Violations  Pass         Violations
 After the third pass the count falls by about 1% a pass, each pass taking
 about four minutes, where the first routing of top_route_d fell from 356
 after five passes to one after 41. The stage was stopped during its
-16th pass, 1 h 18 min into detailed routing. The kind and place of the violations
-are not known: the router writes its report only at the end, and the
-stage kept no database before routing. A likely cause, not checked, is
-that the new cells were placed in free sites under the wires of nets that
-kept their routes, so the router must rip up wires of nets that it was
-not asked to route before it can reach the new pins. The stage now writes
-its database before routing (5_eco_unrouted.odb) and the router's report
-every five passes. The routed database, the sign-off run and the flat
-timing of the repaired layout are therefore not available from this run.
+16th pass, 1 h 18 min into detailed routing, so the routed database, the
+sign-off run and the flat timing of the repaired layout are not available
+from this run.
+
+The stage now writes its database before routing (5_eco_unrouted.odb)
+and the router's report every five passes. A repeat of the stage outside
+the flow (same database, same figures, 45,513 and then 13,730
+violations) wrote the router's report after its second pass:
+
+=========================================== ============
+Violations after the second pass            Count
+=========================================== ============
+With a clock net, not the grid              5,865
+With a clock net and VDD or VSS             3,303
+With neither                                3,968
+With the grid only                          335
+At SRAM or tile pins, with or without clock 259
+Metal spacing / shorts / cut spacing        8,314 / 5,307 / 109
+=========================================== ============
+
+Two thirds of the violations touch clock nets (the tree's clknet and
+delaynet nets and the split buffers' nets): the 278 buffer copies and
+the buffers that they were split from sit in dense register rows, and
+their nets, 42 of them with the tree's non-default spacing rules, are
+routed again through finished routing. The next step is to split the
+clock buffers in the tree stage, before any routing, and to leave the
+clock tree alone in the ECO stage.
