@@ -30,8 +30,8 @@ layout is that of run top_route_d (`runs/top_route_d.rst`): the tree of
 sg13g2_buf_8 trunks and sg13g2_buf_4 leaves, balanced on timed arrivals
 by delay cells (`flow/vtx_top/clock_balance.tcl`), and repaired on
 global-route parasitics before detailed routing. On that layout every
-check of the sign-off tool has run except the bench-side checks, size and
-rtl, in three partial runs: DRC passes (run top_drc_d, 1 h 52 min), and so
+check of the sign-off tool has run except the bench-side checks and size,
+in partial runs: rtl stays open on its tool row (top_rtl_d), DRC passes (run top_drc_d, 1 h 52 min), and so
 do LVS, equiv, placement, routing, antennas, power, IR drop, parasitics,
 grid, macros, structure, crossings, gatesim, corners and the constraint
 checks (top_signoff_d, top_signoff_d2). Setup (-2.302 ns at func slow),
