@@ -50,3 +50,4 @@ top_drc_d,vtx_top,signoff,,,,,0,,"signoff --only drc -j 4 on the finished layout
 clock_latency_study,vtx_top,cts,-1.10,,-1.05,,,,"tree step alone on the placement of top_place_e, placement estimates, func slow, before repair: flow's tree registers mean 4.56 ns (591 delaybuf); 400 um between buffers with a tile clock feed and a delay trim 3.41 ns (294 delaybuf), clock power 28.0 to 23.3 mW; not routed (runs/top_clock_latency.rst)"
 top_rtl_d,vtx_top,signoff,,,,,,,"signoff --only rtl with the tool's version 1.6d on the layout of top_route_d: open as before, 4 of 6 items; 663 of 18,612 registers and 4 of 4,428 macro inputs differ (the tool row's cause)"
 top_eco_b,vtx_top,eco,-0.851,-81.86,,,2228,,"ECO stage on the routed top of top_route_d, extraction in a session of its own: setup -2.302 to -0.851 ns before the new wires (278 clock buffer copies, 92 driver buffers, 177 setup and 83 hold buffers, 7 delay cells); 7,570 nets rerouted; detailed router 45,513 violations after the first pass, 2,228 after the 16th, about 1% a pass; stopped by hand"
+eco_noclock_trial,vtx_top,eco,-1.039,-98.59,,,162,,"ECO stage repeated outside the flow on the layout of top_route_d with the clock tree left alone (no split, no clock buffer sizing): setup -1.039 ns on the extraction before the new wires; detailed router 32,239, 11,016, 10,557, 298, 186, 166, 162 violations after its first seven passes, against 45,513 to 2,531 with the splits"

@@ -139,3 +139,27 @@ their nets, 42 of them with the tree's non-default spacing rules, are
 routed again through finished routing. The next step is to split the
 clock buffers in the tree stage, before any routing, and to leave the
 clock tree alone in the ECO stage.
+
+5 Repeat without the clock splits (eco_noclock_trial)
+=====================================================
+
+The stage was repeated outside the flow with the clock tree left as it
+is: no split, and no sizing of buffers on clock nets. The repair reached
+-1.039 ns (TNS -98.6 ns) on the extraction before the new wires, against
+-0.851 ns with the splits; 7,083 nets lost their wires. The detailed
+router then came down much faster:
+
+============ ==================== ====================
+Pass         With clock splits    Without
+============ ==================== ====================
+0            45,513               32,239
+1            13,730               11,016
+2            13,004               10,557
+3            2,979                298
+4            2,715                186
+5            2,600                166
+6            2,531                162
+============ ==================== ====================
+
+So the clock buffer splits belong in the tree stage, before routing, and
+the ECO stage should leave the clock tree alone.
