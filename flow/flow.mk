@@ -11,8 +11,13 @@
 FLOW_BLOCKS := vtx_tile vtx_top
 FLOW_BUILD  ?= build/flow
 
+# Threads per block, and per stage where a stage has its own. A stage's
+# result repeats exactly only at the same thread count.
 NUM_CORES_vtx_tile := 4
 NUM_CORES_vtx_top  := 8
+NUM_CORES_vtx_top_place := 6
+NUM_CORES_vtx_top_cts   := 6
+NUM_CORES_vtx_top_route := 12
 
 SCAN_CHAINS_vtx_tile := 4
 SCAN_CHAINS_vtx_top  := 8
@@ -45,10 +50,10 @@ INPUTS_synth     = $(RTL_$1) constraints/$1_flow.sdc $(wildcard constraints/$1_c
 INPUTS_floorplan = flow/$1/floorplan.tcl flow/$1/pdn.tcl flow/common/scan_replace.tcl \
                    flow/common/tracks.tcl flow/common/fastroute.tcl
 INPUTS_place     = flow/common/scan_stitch.tcl
-INPUTS_cts       = flow/$1/clock.tcl $(wildcard flow/$1/clock_balance.tcl)
+INPUTS_cts       = flow/$1/clock.tcl $(wildcard flow/$1/clock_balance.tcl flow/$1/clock_tiles.tcl flow/$1/clock_fanout.tcl)
 INPUTS_route     = $(wildcard flow/$1/global_route.tcl flow/$1/antenna.tcl flow/$1/grt_repair.tcl flow/$1/clock_balance.tcl) \
                    $(if $(filter vtx_top,$1),constraints/$1_func.sdc constraints/$1_shift.sdc)
-INPUTS_eco       = flow/$1/eco.tcl flow/$1/hold_fix.tcl flow/$1/clock_fanout.tcl flow/$1/extract.tcl flow/common/fastroute.tcl constraints/$1_func.sdc constraints/$1_shift.sdc
+INPUTS_eco       = flow/$1/eco.tcl flow/$1/hold_fix.tcl flow/$1/extract.tcl flow/common/fastroute.tcl constraints/$1_func.sdc constraints/$1_shift.sdc
 INPUTS_final     = $(if $(filter vtx_top,$1),$(wildcard $(TILE_GDS)))
 
 PREVIOUS_floorplan := synth
@@ -82,7 +87,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=flow/$1/config.mk \
        WORK_HOME=$(FLOW_BUILD)/$1 \
        FLOW_VARIANT=base \
-       NUM_CORES=$(NUM_CORES_$1) \
+       NUM_CORES=$(or $(NUM_CORES_$1_$2),$(NUM_CORES_$1)) \
        VERILOG_FILES="$(RTL_$1)"
 
 .PHONY: flow-always
@@ -101,7 +106,7 @@ $(FLOW_BUILD)/$1/$2.sum: flow-always
 	@rm -f $$@.new
 
 $(FLOW_BUILD)/$1/$2.done: $(FLOW_BUILD)/$1/$2.sum $(if $(PREVIOUS_$2),$(FLOW_BUILD)/$1/$(or $(PREVIOUS_$2_$1),$(PREVIOUS_$2)).done)
-	$$(call orfs,$1) $(ORFS_$2) > $(FLOW_BUILD)/$1/$2.log 2>&1 \
+	$$(call orfs,$1,$2) $(ORFS_$2) > $(FLOW_BUILD)/$1/$2.log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/$1/$2.log ; exit 1 ; }
 	@touch $$@
 

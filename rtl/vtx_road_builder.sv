@@ -497,6 +497,44 @@ module vtx_road_builder (
     end
   end
 
+  // Stage D: the centres are registered once before they are copied to
+  // the road slots, which keeps the sums and their clamp apart from the
+  // fanout to eight slots. The last pair's centres reach their slot at the
+  // end of the fourth cycle after the reads open; a read granted in cycle
+  // g returns in cycle g + 3 and meets the centres one cycle after that,
+  // so no read granted after the reads open can meet a centre that is
+  // still being written.
+  logic               pair_d_valid;
+  logic               pair_d_clk;
+  logic [2:0]         pair_d_index;
+  logic [1:0]         pair_d_exists;
+  logic signed [17:0] pair_d_centre [2][8];
+
+  vtx_clock_gate u_pair_d_gate (
+    .clk       (clk),
+    .enable    (pair_c_valid),
+    .scan_en   (scan_en),
+    .gated_clk (pair_d_clk)
+  );
+
+  always_ff @(posedge pair_d_clk) begin
+    pair_d_index  <= pair_c_index;
+    pair_d_exists <= pair_c_exists;
+    for (int a = 0; a < 2; a++) begin
+      for (int lp = 0; lp < 8; lp++) begin
+        pair_d_centre[a][lp] <= new_centre[a][lp];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_d_valid <= 1'b0;
+    end else begin
+      pair_d_valid <= pair_c_valid;
+    end
+  end
+
   for (genvar i = 0; i < 8; i++) begin : g_centre
     logic               centre_clk;
     logic [1:0]         exists_q;
@@ -504,16 +542,16 @@ module vtx_road_builder (
 
     vtx_clock_gate u_gate (
       .clk       (clk),
-      .enable    (pair_c_valid && (pair_c_index == 3'(i))),
+      .enable    (pair_d_valid && (pair_d_index == 3'(i))),
       .scan_en   (scan_en),
       .gated_clk (centre_clk)
     );
 
     always_ff @(posedge centre_clk) begin
-      exists_q <= pair_c_exists;
+      exists_q <= pair_d_exists;
       for (int a = 0; a < 2; a++) begin
         for (int lp = 0; lp < 8; lp++) begin
-          centre_q[a][lp] <= new_centre[a][lp];
+          centre_q[a][lp] <= pair_d_centre[a][lp];
         end
       end
     end
@@ -541,6 +579,13 @@ module vtx_road_builder (
   logic [16:0] hit_dist [8][8];
 
   assign edge_busy = (edge_valid != 8'd0);
+
+  // Compare stage 1 never meets a centre that is written in the same cycle.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(edge_busy && pair_d_valid));
+    end
+  end
 
   for (genvar lp = 0; lp < 8; lp++) begin : g_stage_1
     logic        edge_clk;

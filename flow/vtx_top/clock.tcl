@@ -1,23 +1,74 @@
 # ============================================================================
-# clock.tcl   Port budgets on the built tree, then timing repair
+# clock.tcl   Tree edits, port budgets on the built tree, then timing repair
 # ============================================================================
-# The tree step runs with its own repair switched off. The port budgets
-# count from the mean clock arrival, which exists only now, so the top's
-# SDC is read again before setup and hold are repaired.
+# The tree step runs with its own repair switched off. Its tree is then
+# edited by database: each tile gets a clock feed of its own from beside
+# the root buffer, and the latency buffers that the tiles no longer need
+# are taken out (clock_tiles.tcl); clock buffers over the fanout limit, and
+# those whose loads lie far apart, are split into copies near their loads
+# (clock_fanout.tcl). Branch arrivals are then balanced by delay cells
+# (clock_balance.tcl). The port budgets count from the mean clock arrival,
+# which exists only now, so the top's SDC is read again before setup and
+# hold are repaired.
 
 set ::clock_tree_built 1
-read_sdc $::env(BLOCK_SDC)
-
-estimate_parasitics -placement
-
-# Branch arrivals are balanced on the timed tree before any repair
-# (clock_balance.tcl). The delay cells need the legalizer's grid.
+source $::env(BLOCK_DIR)/clock_tiles.tcl
+source $::env(BLOCK_DIR)/clock_fanout.tcl
 source $::env(BLOCK_DIR)/clock_balance.tcl
+
+# Hook scripts run inside a procedure: shared values are global
+set ::tile_offsets   [tile_clock_offsets]
+set ::tile_insertion [dict get $::tile_offsets vtx_tile]
+
+proc clock_state {label} {
+  read_sdc $::env(BLOCK_SDC)
+  estimate_parasitics -placement
+  set counts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [regexp {^(delaybuf|clkbuf|clkload|clock_split|clock_delay)} [$inst getName] -> kind] } {
+      dict incr counts $kind
+    }
+  }
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if { ![string match "*dfrbp*" [get_property [get_cells -of_objects $pin] ref_name]] } { continue }
+    set a [get_property $pin arrival_max_rise]
+    if { $a eq "" || ![string is double $a] || $a < -1e9 } { continue }
+    lappend arrivals $a
+  }
+  set n [llength $arrivals]
+  set sorted [lsort -real $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / $n}]
+  puts [format "clock: %s: registers %d, mean %.3f, earliest %.3f, 98%% %.3f ns; %s" $label $n $mean \
+    [lindex $sorted 0] [lindex $sorted [expr {int(0.98 * ($n - 1))}]] $counts]
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name==vtx_tile"] -filter "lib_pin_name==clk"] {
+    puts [format "clock: %s: %s at %.3f ns, registers at %.3f ns" $label [get_full_name $pin] \
+      [get_property $pin arrival_max_rise] [expr {[get_property $pin arrival_max_rise] + $::tile_insertion}]]
+  }
+}
+
+# Tile feeds, one sg13g2_buf_8 every 600 um
+clock_tiles::feed clkbuf_0_clk vtx_tile 600.0
 detailed_placement
-balance_clock_tree clk 0.98 0.1 [tile_clock_offsets]
+clock_state "tree with tile feeds"
+
+# Latency buffers above registers that the tiles no longer hold late
+clock_tiles::trim clk vtx_tile $::tile_insertion 0.05
+clock_state "latency buffers trimmed"
+
+# Buffers over the fanout limit are split. A split of every net whose
+# loads span more than 200 um, into groups of 100 um, added 1,897 buffers
+# and took the registers' 98th percentile from 3.74 to 6.31 ns (run
+# top_cts_h), so spread-out leaves are left as they are.
+puts "clock: [llength [clock_fanout::split [clock_fanout::over_limit] 1e6]] buffers added for fanout"
 detailed_placement
-read_sdc $::env(BLOCK_SDC)
-estimate_parasitics -placement
+clock_state "buffers split"
+
+# Branch arrivals are balanced on the timed tree before any repair. The
+# delay cells need the legalizer's grid.
+balance_clock_tree clk 0.98 0.1 $::tile_offsets
+detailed_placement
+clock_state "balanced"
 
 # The tree builder moves clock gates toward their registers, up to 1.4 mm
 # from the logic that drives their enables, and leaves those nets unbuffered
@@ -32,3 +83,4 @@ estimate_parasitics -placement
 
 report_worst_slack -max
 report_worst_slack -min
+report_check_types -max_fanout -violators

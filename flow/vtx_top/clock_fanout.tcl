@@ -14,10 +14,11 @@
 #
 # The same split serves clock nets whose loads lie far apart: a buf_8 whose
 # eight loads spread over several hundred microns gave its sinks up to
-# 868 ps of slew at typ (run top_signoff_d), against 150 ps. Once the
-# routed wires are timed, each buffer-driven net with a clock pin over a
-# given slew is split until each group's bounding box has a half perimeter
-# of at most a given span.
+# 868 ps of slew at typ (run top_signoff_d), against 150 ps. Each
+# buffer-driven net whose loads span more than a given half perimeter
+# (wide), or, once routed wires are timed, with a clock pin over a given
+# slew (slow_sinks), is split until each group's bounding box has a half
+# perimeter of at most a given span.
 
 namespace eval clock_fanout {
   variable limit 8
@@ -80,6 +81,26 @@ proc clock_fanout::over_limit {} {
     set master [[$driver getInst] getMaster]
     if { ![string match "sg13g2_buf_*" [$master getName]] } { continue }
     if { [llength [loads $net]] > $limit } {
+      lappend found $driver
+    }
+  }
+  return $found
+}
+
+# Buffers on clock nets whose loads span a half perimeter above span_um
+proc clock_fanout::wide {span_um} {
+  set block [ord::get_db_block]
+  set max_dbu [expr {int($span_um * [$block getDbUnitsPerMicron])}]
+  set found {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } { continue }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } { continue }
+    if { ![string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]] } { continue }
+    set loads [loads $net]
+    if { [llength $loads] < 2 } { continue }
+    lassign [span $loads] dx dy
+    if { $dx + $dy > $max_dbu } {
       lappend found $driver
     }
   }

@@ -98,10 +98,13 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 200}
 # with 7,174 buffers and 15 to 17 levels. Trunks of sg13g2_buf_8 every
 # 200 um and leaves of sg13g2_buf_4 halve its estimated power, with 10 to
 # 11 levels. Setup after the tree's repair spread from -0.02 to -0.86 ns
-# over the trees tried, and is repaired again on the global routes. The
-# flags replace CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE.
+# over the trees tried, and is repaired again on the global routes. With
+# 400 um between buffers, tile feeds of their own and the latency buffers
+# trimmed (clock.tcl), the registers' mean arrival fell from 4.56 to
+# 3.41 ns on placement estimates (run clock_latency_study). The flags
+# replace CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-                  -sink_clustering_size 8 -distance_between_buffers 200 \
+                  -sink_clustering_size 8 -distance_between_buffers 400 \
                   -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
                   -sink_clustering_buffer sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1

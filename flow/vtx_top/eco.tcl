@@ -9,8 +9,8 @@
 # C_UNIT of its SPEF): on the layout of top_route_d both then read the same
 # setup slack, -2.302 ns at func slow (run eco_trial).
 #
-# Order: clock buffers over the fanout limit are split (clock_fanout.tcl);
-# slew, load and fanout are repaired; then setup under func, hold under
+# Order: slew, load and fanout of signal nets are repaired; then setup
+# under func, hold under
 # func at both corners and under shift; endpoints that hold repair leaves
 # get a delay cell at the load pin (hold_fix.tcl). Only new and changed
 # cells are legalized: every other cell is locked meanwhile, so that no
@@ -23,8 +23,13 @@
 # Nets on tile pins are not repaired: each carries a diode beside its tile
 # pin or beside its loads (antenna.tcl), which a buffer would part from
 # the pin that it protects.
+#
+# The clock tree is left as it is. Clock buffers split here, with their
+# new nets, made two thirds of the router's violations in run top_eco_b
+# (2,228 after 16 passes); without them the router came down to 151
+# after nine passes (run eco_noclock_trial). Fanout and slew of the clock
+# tree belong in the tree stage.
 
-source $::env(BLOCK_DIR)/clock_fanout.tcl
 source $::env(BLOCK_DIR)/hold_fix.tcl
 
 set block [ord::get_db_block]
@@ -98,13 +103,8 @@ puts "eco: [llength $tile_nets] nets on tile pins left as they are"
 set instances_before [instance_state $block]
 set nets_before      [net_state $block]
 
-# Clock buffers are split by database edits, with the parasitics set up
-# again after each round: the estimator loses track of nets made behind its
-# back (EST-0104). Split nets keep their old extracted wires until they are
-# routed again. First the buffers over the fanout limit; then, on the
-# routed wires, the buffers whose sinks' slew at slow is above 0.17 ns
-# (150 ps at typ, which the sign-off tool holds clock pins to, is about
-# 185 ps at slow on these nets), into groups of at most 100 um.
+# Routed nets are timed on the extraction, changed nets on placement
+# estimates with the same scale on capacitance.
 proc set_up_parasitics {spef} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   # Changed nets: placement estimates with the same scale on capacitance
@@ -116,12 +116,8 @@ proc set_up_parasitics {spef} {
     read_spef -corner $corner $spef
   }
 }
-puts "eco: [llength [clock_fanout::split [clock_fanout::over_limit] 1e6]] clock buffers added for fanout"
 set_up_parasitics $spef
-report_state "func as routed, clock buffers over the fanout limit split"
-puts "eco: [llength [clock_fanout::split [clock_fanout::slow_sinks 0.17] 100.0]] clock buffers added for slew"
-set_up_parasitics $spef
-report_state "func as routed, clock buffers split"
+report_state "func as routed"
 
 # Only a stop in its own legalization, on a buffer over a tile (DPL-0036),
 # is carried on from: the legalization below places such buffers.
@@ -163,16 +159,15 @@ proc drive_routed_loads {cell} {
   set resized 0
   dict for {name net} $nets {
     set db_net [sta::sta_to_db_net $net]
-    if { [$db_net getSigType] in {POWER GROUND} } {
+    if { [$db_net getSigType] in {POWER GROUND CLOCK} } {
       continue
     }
     set driver [$db_net getFirstOutput]
     if { $driver eq "NULL" } {
       continue
     }
-    # A clock net, or a net on a tile pin, keeps its wiring: a buffer
-    # driver is sized up
-    if { [$db_net isDoNotTouch] || [$db_net getSigType] eq "CLOCK" } {
+    # A net on a tile pin keeps its wiring: a buffer driver is sized up
+    if { [$db_net isDoNotTouch] } {
       set inst [$driver getInst]
       set master [[$inst getMaster] getName]
       if { [regexp {^sg13g2_buf_(\d+)$} $master -> size] && $size < 8 } {
@@ -194,7 +189,7 @@ proc drive_routed_loads {cell} {
     insert_buffer -buffer_cell $cell -net $name -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name eco_drive_$inserted -net_name eco_drive_net_$inserted
   }
-  puts "eco: $resized buffers on clock and tile nets sized up"
+  puts "eco: $resized buffers on tile nets sized up"
   return $inserted
 }
 puts "eco: [drive_routed_loads sg13g2_buf_8] nets driven by a buffer at their driver"
@@ -304,6 +299,7 @@ proc route {} {
     -output_maze $::env(RESULTS_DIR)/maze_eco.log -drc_report_iter_step 5 -verbose 1
 }
 route
+write_db $::env(RESULTS_DIR)/5_eco_routed.odb
 # New wires can break the antenna rule: diodes, then routing again
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   repair_antennas
