@@ -51,3 +51,7 @@ clock_latency_study,vtx_top,cts,-1.10,,-1.05,,,,"tree step alone on the placemen
 top_rtl_d,vtx_top,signoff,,,,,,,"signoff --only rtl with the tool's version 1.6d on the layout of top_route_d: open as before, 4 of 6 items; 663 of 18,612 registers and 4 of 4,428 macro inputs differ (the tool row's cause)"
 top_eco_b,vtx_top,eco,-0.851,-81.86,,,2228,,"ECO stage on the routed top of top_route_d, extraction in a session of its own: setup -2.302 to -0.851 ns before the new wires (278 clock buffer copies, 92 driver buffers, 177 setup and 83 hold buffers, 7 delay cells); 7,570 nets rerouted; detailed router 45,513 violations after the first pass, 2,228 after the 16th, about 1% a pass; stopped by hand"
 eco_noclock_trial,vtx_top,eco,-1.039,-98.59,,,162,,"ECO stage repeated outside the flow on the layout of top_route_d with the clock tree left alone (no split, no clock buffer sizing): setup -1.039 ns on the extraction before the new wires; detailed router 32,239, 11,016, 10,557, 298, 186, 166, 162 violations after its first seven passes, against 45,513 to 2,531 with the splits"
+top_place_f,vtx_top,place,-0.443,-3.934,-0.592,,,6514661,"road centres registered in a stage of their own (commit 5fd3a38), 6 threads; func at slow, ideal clocks, before repair (-0.905 / -187.6 in top_place_e); worst the hand-off's beat select through eight buf_1; 108,907 cells (97,169 without buffers), 18,286 flip-flops, area counts macros and tiles (runs/top_place_f.rst)"
+top_cts_h,vtx_top,cts,,,,,,,"tree stage with tile feeds, latency trim, fanout split and a split of every clock net spanning over 200 um, on the placement of top_place_e: 1,897 span buffers took the registers' 98th percentile from 4.00 to 6.31 ns, mean 5.91 after the balance; stopped, span split left out (runs/top_cts_i.rst)"
+top_cts_i,vtx_top,cts,-0.02,,0.02,,,,"tree stage of commit 5fd3a38 on the placement of top_place_e, 4 threads: 275 latency buffers trimmed, 88 fanout splits, 593 delay cells; balanced sinks 3.411 / 3.851 / 3.980 / 4.274 ns (earliest, mean, 98%, latest), 2,596 hold buffers; flow constraints, placement estimates (runs/top_cts_i.rst)"
+top_cts_j,vtx_top,cts,-0.13,,0.03,,,,"tree stage of commit 5fd3a38 on the placement of top_place_f, 6 threads: 246 latency buffers trimmed, 79 fanout splits, 616 delay cells; balanced sinks 3.432 / 3.931 / 4.037 / 4.069 ns, tile registers 3.81-3.88 ns, 2,659 hold buffers; flow constraints, placement estimates (runs/top_cts_i.rst)"
