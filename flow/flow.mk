@@ -18,6 +18,7 @@ NUM_CORES_vtx_top  := 8
 NUM_CORES_vtx_top_place := 6
 NUM_CORES_vtx_top_cts   := 6
 NUM_CORES_vtx_top_route := 12
+NUM_CORES_vtx_top_eco   := 12
 
 SCAN_CHAINS_vtx_tile := 4
 SCAN_CHAINS_vtx_top  := 8

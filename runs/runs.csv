@@ -55,3 +55,5 @@ top_place_f,vtx_top,place,-0.443,-3.934,-0.592,,,6514661,"road centres registere
 top_cts_h,vtx_top,cts,,,,,,,"tree stage with tile feeds, latency trim, fanout split and a split of every clock net spanning over 200 um, on the placement of top_place_e: 1,897 span buffers took the registers' 98th percentile from 4.00 to 6.31 ns, mean 5.91 after the balance; stopped, span split left out (runs/top_cts_i.rst)"
 top_cts_i,vtx_top,cts,-0.02,,0.02,,,,"tree stage of commit 5fd3a38 on the placement of top_place_e, 4 threads: 275 latency buffers trimmed, 88 fanout splits, 593 delay cells; balanced sinks 3.411 / 3.851 / 3.980 / 4.274 ns (earliest, mean, 98%, latest), 2,596 hold buffers; flow constraints, placement estimates (runs/top_cts_i.rst)"
 top_cts_j,vtx_top,cts,-0.13,,0.03,,,,"tree stage of commit 5fd3a38 on the placement of top_place_f, 6 threads: 246 latency buffers trimmed, 79 fanout splits, 616 delay cells; balanced sinks 3.432 / 3.931 / 4.037 / 4.069 ns, tile registers 3.81-3.88 ns, 2,659 hold buffers; flow constraints, placement estimates (runs/top_cts_i.rst)"
+top_cts_j_power,vtx_top,cts,,,,,,,"power script on the tree database of top_cts_j, placement estimates: 61.98 / 24.47 / 12.19 mW, quarter 39.5% (40%), idle 19.7% (15%), clock at idle 9.09 mW, 97.3% gated (top_cts_g: 65.7 / 28.0 / 15.7 mW) (runs/top_idle_power.rst)"
+idle_clock_study,vtx_top,cts,,,,,,,"per-instance idle power of the tree database of top_cts_j: no gate opens at idle; latency buffers 4.01 mW, tree buffers above gates 2.93, ungated flip-flops 2.99 (499) behind a branch of their own (2.20 mW), closed gates 0.69; clock wire left out on a tree database (15.16 mW idle with it) (runs/top_idle_power.rst)"
