@@ -235,18 +235,16 @@ global_connect
 # ============================================================================
 # Routing
 # ============================================================================
-# The whole design is routed globally again, with the routing stage's
-# layers and adjustments (global_route.tcl), for guides to the new and
-# changed nets: with the incremental global route open during the repair,
-# the repair stopped on the split clock nets (GRT-0703), and opened only
-# around the legalization it left 427 new nets without guides. Nets that
-# keep their wires keep their detailed routes.
-source [file dirname $::env(BLOCK_DIR)]/common/fastroute.tcl
-foreach {layer adjustment} {Metal2 0.65  Metal3 0.30  Metal4 0.15  Metal5 0.15} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
+# Nets whose pins changed, or whose cells were added, moved or resized,
+# lose their wires before the whole design is routed globally again with
+# the routing stage's layers and adjustments (global_route.tcl). A net
+# that still holds its wire keeps its old guides in the global route: in
+# run top_eco_c, two nets whose far loads had gone to a new buffer in the
+# spine channel kept guides over the SRAMs to the old loads, and the
+# router held about 100 shorts with the SRAMs' supply pins for 30 passes.
+# With the incremental global route open during the repair, the repair
+# stopped on the split clock nets (GRT-0703), and opened only around the
+# legalization it left 427 new nets without guides.
 set instances_after [instance_state $block]
 set nets_after      [net_state $block]
 set reroute {}
@@ -271,17 +269,6 @@ foreach bterm [$block getBTerms] {
   if { $net ne "NULL" } { dict set reroute [$net getName] $net }
 }
 
-# Every net to be routed again needs guides from the global route
-set unguided {}
-dict for {name net} $reroute {
-  if { [$net getSigType] in {POWER GROUND} } { continue }
-  if { [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } { continue }
-  if { [llength [$net getGuides]] == 0 } { lappend unguided $name }
-}
-if { [llength $unguided] > 0 } {
-  utl::error FLW 983 "eco: [llength $unguided] nets without guides, first [lrange $unguided 0 4]"
-}
-
 set removed 0
 dict for {name net} $reroute {
   if { [$net getSigType] in {POWER GROUND} } { continue }
@@ -292,6 +279,23 @@ dict for {name net} $reroute {
   }
 }
 puts "eco: wires of $removed nets removed"
+
+source [file dirname $::env(BLOCK_DIR)]/common/fastroute.tcl
+foreach {layer adjustment} {Metal2 0.65  Metal3 0.30  Metal4 0.15  Metal5 0.15} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Every net to be routed again needs guides from the global route
+set unguided {}
+dict for {name net} $reroute {
+  if { [$net getSigType] in {POWER GROUND} } { continue }
+  if { [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } { continue }
+  if { [llength [$net getGuides]] == 0 } { lappend unguided $name }
+}
+if { [llength $unguided] > 0 } {
+  utl::error FLW 983 "eco: [llength $unguided] nets without guides, first [lrange $unguided 0 4]"
+}
 write_db $::env(RESULTS_DIR)/5_eco_unrouted.odb
 
 proc route {} {
