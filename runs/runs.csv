@@ -58,3 +58,4 @@ top_cts_j,vtx_top,cts,-0.13,,0.03,,,,"tree stage of commit 5fd3a38 on the placem
 top_cts_j_power,vtx_top,cts,,,,,,,"power script on the tree database of top_cts_j, placement estimates: 61.98 / 24.47 / 12.19 mW, quarter 39.5% (40%), idle 19.7% (15%), clock at idle 9.09 mW, 97.3% gated (top_cts_g: 65.7 / 28.0 / 15.7 mW) (runs/top_idle_power.rst)"
 idle_clock_study,vtx_top,cts,,,,,,,"per-instance idle power of the tree database of top_cts_j: no gate opens at idle; latency buffers 4.01 mW, tree buffers above gates 2.93, ungated flip-flops 2.99 (499) behind a branch of their own (2.20 mW), closed gates 0.69; clock wire left out on a tree database (15.16 mW idle with it) (runs/top_idle_power.rst)"
 top_eco_c,vtx_top,eco,-1.039,-98.5,,,69,,"ECO stage of commit 5fd3a38 in the flow on the layout of top_route_d, 8 threads: repair as in eco_noclock_trial; detailed routing 32,675 to 83 violations after 13 passes, then 69 to 117 up to the 32nd, stopped; 112 of 114 on two nets with stale guides over the spine SRAMs (runs/top_eco_c.rst)"
+top_route_e,vtx_top,route,-2.08,-37.67,-0.31,0,0,,"routing stage of commit 5fd3a38 from the tree of top_cts_j, 12 threads, 1 h 55 min: setup repair on global routes to -0.163 ns (250 buffers, 684 resized), second balance 648 delay cells (sinks mean 5.10 to 5.36 ns), after the incremental route -2.08 ns (TNS -37.67, -417.21 in top_route_d); detailed routing 0 violations after 12 passes and four antenna rounds (506 diodes); 8.96 m of wire (runs/top_route_e.rst)"
