@@ -70,6 +70,14 @@ module vtx_road_builder (
   logic [7:0] hit_count [8];
   logic [7:0] read_count [8];
   logic [2:0] in_flight [8];
+  logic       pair_a_valid;
+  logic       pair_b_valid;
+  logic       pair_c_valid;
+  logic       pair_d_valid;
+  logic [7:0] edge_valid;
+  logic [7:0] hit_valid;
+  logic       control_clk;
+  logic       read_clk;
 
   always_comb begin
     for (int lp = 0; lp < 8; lp++) begin
@@ -89,7 +97,19 @@ module vtx_road_builder (
                     && (in_flight[4] == 3'd0) && (in_flight[5] == 3'd0)
                     && (in_flight[6] == 3'd0) && (in_flight[7] == 3'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Control clock
+  // The sequencer, hand-off, pairing valid and candidate flags are all
+  // still while the block is idle with step 0 and nothing is offered.
+  vtx_clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (!rst_n || (state != IDLE) || (step != 3'd0) || (region_full != 2'b00) || release_valid
+                || offer || take_q || ev_ready || handing || ev_beat
+                || pair_a_valid || pair_b_valid || pair_c_valid || pair_d_valid),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       state          <= IDLE;
       step           <= 3'd0;
@@ -138,7 +158,7 @@ module vtx_road_builder (
   // Hand-off, one road of each arm a cycle
   // The event is offered, and its eight beats leave the output registers
   // once the take pulse of the feeder has come back.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       offer   <= 1'b0;
       take_q  <= 1'b0;
@@ -208,13 +228,23 @@ module vtx_road_builder (
   // Hit buffer reads
   // ==========================================================================
 
+  // Read clock
+  // Requests, counts, returns, hit flags and match flags only move while
+  // a lane has a read, a return or a hit in progress, or as the reads open.
+  vtx_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (!rst_n || clear || (rd_req != 8'd0) || (rd_valid != 8'd0) || edge_busy || (hit_valid != 8'd0)),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
   for (genvar lp = 0; lp < 8; lp++) begin : g_read
     logic [7:0] next_count;
 
     assign next_count = read_count[lp] + 8'd1;
     assign rd_addr[8 * lp +: 8] = {region, read_count[lp][6:0]};
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge read_clk or negedge rst_n) begin
       if (!rst_n) begin
         rd_req[lp] <= 1'b0;
         read_count[lp] <= 8'd0;
@@ -228,7 +258,7 @@ module vtx_road_builder (
     end
 
     // Reads granted but not yet returned
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge read_clk or negedge rst_n) begin
       if (!rst_n) begin
         in_flight[lp] <= 3'd0;
       end else if ((rd_req[lp] && rd_grant[lp]) && !rd_valid[lp]) begin
@@ -264,7 +294,6 @@ module vtx_road_builder (
   end
 
   // Stage A: energy gap from x seed number step to every y seed
-  logic        pair_a_valid;
   logic        pair_a_clk;
   logic [2:0]  pair_a_index;
   logic [1:0]  pair_a_exists;
@@ -311,7 +340,7 @@ module vtx_road_builder (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_a_valid <= 1'b0;
     end else begin
@@ -320,7 +349,6 @@ module vtx_road_builder (
   end
 
   // Stage B: nearest y seed, first level of the tree
-  logic        pair_b_valid;
   logic        pair_b_clk;
   logic [2:0]  pair_b_index;
   logic [1:0]  pair_b_exists;
@@ -363,7 +391,7 @@ module vtx_road_builder (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_b_valid <= 1'b0;
     end else begin
@@ -372,7 +400,6 @@ module vtx_road_builder (
   end
 
   // Stage C: rest of the tree, lower index kept on a tie
-  logic        pair_c_valid;
   logic        pair_c_clk;
   logic [2:0]  pair_c_index;
   logic [1:0]  pair_c_exists;
@@ -415,7 +442,7 @@ module vtx_road_builder (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_c_valid <= 1'b0;
     end else begin
@@ -504,7 +531,6 @@ module vtx_road_builder (
   // g returns in cycle g + 3 and meets the centres one cycle after that,
   // so no read granted after the reads open can meet a centre that is
   // still being written.
-  logic               pair_d_valid;
   logic               pair_d_clk;
   logic [2:0]         pair_d_index;
   logic [1:0]         pair_d_exists;
@@ -527,7 +553,7 @@ module vtx_road_builder (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_d_valid <= 1'b0;
     end else begin
@@ -572,8 +598,6 @@ module vtx_road_builder (
 
   // Read data is registered as it arrives from the buffers. Bit 16 flags a
   // distance above 65535, which never lies inside the window.
-  logic [7:0]  edge_valid;
-  logic [7:0]  hit_valid;
   logic        hit_arm [8];
   logic [15:0] hit_pos [8];
   logic [16:0] hit_dist [8][8];
@@ -620,7 +644,7 @@ module vtx_road_builder (
       assign position[c] = position_e;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge read_clk or negedge rst_n) begin
       if (!rst_n) begin
         edge_valid[lp] <= 1'b0;
       end else begin
@@ -671,7 +695,7 @@ module vtx_road_builder (
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge read_clk or negedge rst_n) begin
       if (!rst_n) begin
         hit_valid[lp] <= 1'b0;
       end else begin
@@ -728,7 +752,7 @@ module vtx_road_builder (
         pos_q  <= hit_pos[lp];
       end
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
           found_q <= 1'b0;
         end else if (clear) begin
@@ -756,7 +780,7 @@ module vtx_road_builder (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       ev_e_valid <= 8'd0;
       ev_p_valid <= 8'd0;
