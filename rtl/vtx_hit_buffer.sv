@@ -35,6 +35,18 @@ module vtx_hit_buffer (
   logic [31:0] b_dout [8];
   logic [31:0] a_dout_unused [8];
   logic [7:0]  read_stage;
+  logic        control_clk;
+
+  // Control clock
+  // The macro enables and read flags are all low, and stay low, unless a
+  // write or read request is present or one of them is still high.
+  vtx_clock_gate u_gate_control (
+    .clk       (clk),
+    .enable    (!rst_n_early || !rst_n_clear || (wr_valid != 2'b00) || (rd_req != 8'd0)
+                || (a_men_q != 8'd0) || (b_men_q != 8'd0) || (read_stage != 8'd0) || (rd_valid != 8'd0)),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
 
   for (genvar lp = 0; lp < 8; lp++) begin : g_port
     logic lane_0;
@@ -61,7 +73,7 @@ module vtx_hit_buffer (
 
     // Macro inputs
     // Registers without reset, forced idle while rst_n_early is low.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
       a_men_q[lp] <= rst_n_early && a_write;
       a_wen_q[lp] <= rst_n_early && a_write;
       b_men_q[lp] <= rst_n_early && (b_write || b_read);
@@ -118,7 +130,7 @@ module vtx_hit_buffer (
     assign rd_data[32 * lp +: 32] = read_data;
   end
 
-  always_ff @(posedge clk or negedge rst_n_clear) begin
+  always_ff @(posedge control_clk or negedge rst_n_clear) begin
     if (!rst_n_clear) begin
       read_stage <= 8'd0;
       rd_valid   <= 8'd0;

@@ -74,6 +74,7 @@ module vtx_ingest (
   logic [1:0]  queue_count_next;
   logic        push;
   logic        pop;
+  logic        front_clk;
 
   assign push = hit_in_valid && hit_in_ready;
 
@@ -114,7 +115,7 @@ module vtx_ingest (
 
   assign queue_count_next = queue_count + {1'b0, push} - {1'b0, pop};
 
-  always_ff @(posedge clk or negedge rst_n_clear) begin
+  always_ff @(posedge front_clk or negedge rst_n_clear) begin
     if (!rst_n_clear) begin
       queue_write_ptr <= 1'b0;
       queue_read_ptr  <= 1'b0;
@@ -141,13 +142,21 @@ module vtx_ingest (
   assign register_words_in     = {1'b0, port_flags[5]} + {1'b0, port_flags[11]};
   assign register_pending_next = register_pending + (push ? register_words_in : 2'd0) - {1'b0, register_done};
 
-  always_ff @(posedge clk or negedge rst_n_clear) begin
+  always_ff @(posedge front_clk or negedge rst_n_clear) begin
     if (!rst_n_clear) begin
       register_pending <= 2'd0;
-      hit_in_ready     <= 1'b0;
     end else begin
       register_pending <= register_pending_next;
-      hit_in_ready     <= rst_n && released && queue_count_next != 2'd2 && register_pending_next == 2'd0;
+    end
+  end
+
+  // The ready flag follows the reset pin within a cycle, and the pin
+  // arrives too late for a gate enable, so it keeps the free clock.
+  always_ff @(posedge clk or negedge rst_n_clear) begin
+    if (!rst_n_clear) begin
+      hit_in_ready <= 1'b0;
+    end else begin
+      hit_in_ready <= rst_n && released && queue_count_next != 2'd2 && register_pending_next == 2'd0;
     end
   end
 
@@ -225,7 +234,7 @@ module vtx_ingest (
   assign load_p1 = issue && |slot_mask;
   assign pop     = issue && !implied_close && !split;
 
-  always_ff @(posedge clk or negedge rst_n_clear) begin
+  always_ff @(posedge front_clk or negedge rst_n_clear) begin
     if (!rst_n_clear) begin
       word_phase <= 1'b0;
     end else if (issue && !implied_close) begin
@@ -246,7 +255,7 @@ module vtx_ingest (
     assign release_now[r] = release_valid && release_region == 1'(r);
   end
 
-  always_ff @(posedge clk or negedge rst_n_clear) begin
+  always_ff @(posedge front_clk or negedge rst_n_clear) begin
     if (!rst_n_clear) begin
       event_open   <= 1'b0;
       event_number <= 8'd0;
@@ -265,7 +274,7 @@ module vtx_ingest (
   // The record counters of a claimed region are cleared one cycle later, to
   // keep the wide clear off the issue path. The event's first slot needs
   // four more cycles to reach them.
-  always_ff @(posedge clk or negedge rst_n_clear) begin
+  always_ff @(posedge front_clk or negedge rst_n_clear) begin
     if (!rst_n_clear) begin
       clear <= 2'b00;
     end else begin
@@ -287,6 +296,7 @@ module vtx_ingest (
   logic [31:0] p1_word [2];
   logic        p1_advance;
   logic        p1_clk;
+  logic        table_clk;
 
   assign p1_advance = !(p1_control && ctl_stall);
   assign p1_free    = !p1_valid || p1_advance;
@@ -304,7 +314,7 @@ module vtx_ingest (
     p1_word[1] <= head_word[1];
   end
 
-  always_ff @(posedge clk or negedge rst_n_clear) begin
+  always_ff @(posedge front_clk or negedge rst_n_clear) begin
     if (!rst_n_clear) begin
       p1_valid   <= 1'b0;
       p1_control <= 1'b0;
@@ -330,13 +340,27 @@ module vtx_ingest (
 
   assign register_done = ctl_valid && !ctl_stall && is_register_access(p1_word[0][31:26]);
 
-  always_ff @(posedge clk or negedge rst_n_clear) begin
+  // The pulse equals p2_close, and sits on the same clock so that synthesis
+  // can merge the two.
+  always_ff @(posedge table_clk or negedge rst_n_clear) begin
     if (!rst_n_clear) begin
       event_end_pulse <= 1'b0;
     end else begin
       event_end_pulse <= p1_valid && p1_close && p1_advance;
     end
   end
+
+  // Front clock
+  // The queue, issue, event and P1 registers move only on a beat taken,
+  // with a word queued or a register access pending, on a region release,
+  // or while P1 or the claim flags hold something.
+  vtx_clock_gate u_gate_front (
+    .clk       (clk),
+    .enable    (!rst_n_clear || push || queue_count != 2'd0 || register_pending != 2'd0 || release_valid
+                || clear != 2'b00 || p1_valid || p1_control || p1_hit != 2'b00 || p1_close),
+    .scan_en   (scan_en),
+    .gated_clk (front_clk)
+  );
 
   // Lane fields
   localparam int LANE_BITS = 27;
@@ -409,7 +433,7 @@ module vtx_ingest (
 
     assign table_addr_q[c] = addr_q;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge table_clk) begin
       align_men_q[c] <= rst_n_early && align_access[c];
       align_wen_q[c] <= rst_n_early && !lookup[c] && table_touch[c] && tbl_write && !tbl_sel;
       align_ren_q[c] <= rst_n_early && (lookup[c] || (table_touch[c] && !tbl_write && !tbl_sel));
@@ -506,7 +530,20 @@ module vtx_ingest (
   logic                 p3_clk;
   logic                 p4_clk;
 
-  always_ff @(posedge clk or negedge rst_n_clear) begin
+  // Table clock
+  // Lookups and table accesses only come from P1, and the region flags
+  // only move while they differ along the pipeline.
+  vtx_clock_gate u_gate_table (
+    .clk       (clk),
+    .enable    (!rst_n_early || !rst_n_clear || p1_valid || align_men_q != 2'b00 || gain_men_q != 2'b00
+                || p2_hit != 2'b00 || p2_close || p3_hit != 2'b00 || p3_close || p4_hit != 2'b00 || p4_close
+                || p3_align_read != 2'b00 || p3_gain_read != 2'b00
+                || (p1_region != p2_region) || (p2_region != p3_region) || (p3_region != p4_region)),
+    .scan_en   (scan_en),
+    .gated_clk (table_clk)
+  );
+
+  always_ff @(posedge table_clk or negedge rst_n_clear) begin
     if (!rst_n_clear) begin
       p2_hit        <= 2'b00;
       p2_close      <= 1'b0;
@@ -627,6 +664,7 @@ module vtx_ingest (
   logic [1:0]         p4_accept;
   logic [1:0]         p4_seed;
   logic               p5_clk;
+  logic               record_clk;
 
   for (genvar c = 0; c < 2; c++) begin : g_p4
     logic               in_window;
@@ -678,7 +716,7 @@ module vtx_ingest (
     .gated_clk (p5_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n_clear) begin
+  always_ff @(posedge record_clk or negedge rst_n_clear) begin
     if (!rst_n_clear) begin
       p5_accept <= 2'b00;
       p5_seed   <= 2'b00;
@@ -840,7 +878,7 @@ module vtx_ingest (
     .gated_clk (p6_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n_clear) begin
+  always_ff @(posedge record_clk or negedge rst_n_clear) begin
     if (!rst_n_clear) begin
       p6_accept     <= 2'b00;
       p6_store      <= 2'b00;
@@ -884,7 +922,7 @@ module vtx_ingest (
   logic        p7_clk;
   logic [14:0] p7_increment [2];
 
-  always_ff @(posedge clk or negedge rst_n_clear) begin
+  always_ff @(posedge record_clk or negedge rst_n_clear) begin
     if (!rst_n_clear) begin
       p7_added  <= 1'b0;
       p7_close  <= 1'b0;
@@ -895,6 +933,19 @@ module vtx_ingest (
       p7_region <= p6_region;
     end
   end
+
+  // Record clock
+  // The P5 to P7 flags and the full flags move only with a hit or a close
+  // in P4 to P7, a release, or a region change along the pipeline.
+  vtx_clock_gate u_gate_record (
+    .clk       (clk),
+    .enable    (!rst_n_clear || p4_hit != 2'b00 || p4_close || p5_accept != 2'b00 || p5_seed != 2'b00 || p5_close
+                || p6_accept != 2'b00 || p6_store != 2'b00 || p6_seed_store != 2'b00 || drop_pulse != 2'b00
+                || p6_close || p7_added || p7_close || release_valid
+                || (p4_region != p5_region) || (p5_region != p6_region) || (p6_region != p7_region)),
+    .scan_en   (scan_en),
+    .gated_clk (record_clk)
+  );
 
   vtx_clock_gate u_gate_p7 (
     .clk       (clk),
@@ -1023,7 +1074,7 @@ module vtx_ingest (
 
   // The record is complete at the end of P7, and the buffer writes that a
   // read could meet end in P6.
-  always_ff @(posedge clk or negedge rst_n_clear) begin
+  always_ff @(posedge record_clk or negedge rst_n_clear) begin
     if (!rst_n_clear) begin
       region_full <= 2'b00;
     end else begin
