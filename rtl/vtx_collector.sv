@@ -100,6 +100,7 @@ module vtx_collector #(
   logic [19:0] acc_energy_p [2];
   logic [1:0]  acc_release;
   logic        next_acc;
+  logic        control_clk;
 
   for (genvar k = 0; k < 2; k++) begin : g_acc
     logic        update;
@@ -120,7 +121,7 @@ module vtx_collector #(
                  && (acc_state[k] != CLOSED)
                  && (!acc_found[k] || ({merge_residual, merge_index} < {residual_q, index_q}));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clk or negedge rst_n) begin
       if (!rst_n) begin
         acc_state[k] <= FREE;
         acc_timer[k] <= 5'd0;
@@ -188,7 +189,7 @@ module vtx_collector #(
     assign acc_energy_p[k] = energy_p_q;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_acc <= 1'b0;
     end else if (desc_valid) begin
@@ -262,7 +263,7 @@ module vtx_collector #(
     acc_release[engine_acc] = packed_out;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       engine      <= E_IDLE;
       engine_acc  <= 1'b0;
@@ -468,7 +469,7 @@ module vtx_collector #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       prim_valid <= 1'b0;
     end else if (packed_out) begin
@@ -492,5 +493,19 @@ module vtx_collector #(
   end
 
   assign busy = (acc_state[0] != FREE) || (acc_state[1] != FREE) || (engine != E_IDLE) || prim_valid;
+
+  // ==========================================================================
+  // Control clock
+  // ==========================================================================
+
+  // Accumulator, engine and output flags stand still with both accumulators
+  // free, the engine idle and cleared, and no descriptor or result arriving.
+  vtx_clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (!rst_n || desc_valid || merge_valid || (acc_state[0] != FREE) || (acc_state[1] != FREE)
+                || (engine != E_IDLE) || (engine_step != 4'd0) || engine_y || prim_valid),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
 
 endmodule

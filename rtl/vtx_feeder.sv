@@ -58,6 +58,7 @@ module vtx_feeder #(
   // beats follow on ev_beat in consecutive cycles.
   logic         offer_q;
   logic         beat;
+  logic         control_clk;
   logic         input_clk;
   logic [2:0]   in_road;
   logic [7:0]   in_number;
@@ -68,7 +69,7 @@ module vtx_feeder #(
   logic [7:0]   in_p_valid;
   logic [127:0] in_p_pos;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       offer_q <= 1'b0;
       beat    <= 1'b0;
@@ -132,7 +133,7 @@ module vtx_feeder #(
 
   // A new event waits until the collector has seen the previous descriptor,
   // because coll_free is the only credit between the two blocks.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       active     <= 1'b0;
       waiting    <= 1'b0;
@@ -165,6 +166,18 @@ module vtx_feeder #(
 
   assign busy = active || waiting || ev_ready || (quiet != 3'd0) || desc_valid;
 
+  // Control clock
+  // Without an offer or a beat, nothing here moves once the sequencer is
+  // idle and its pulses are over. The ring copies always equal active or
+  // waiting, and the load-phase copies can only be low while active is high.
+  vtx_clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (!rst_n || ev_valid || offer_q || ev_beat || beat || active || waiting || ev_ready
+                || (quiet != 3'd0) || desc_valid || (pair_valid != '0)),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
+
   // Copies of the load phase for the electron and ring registers, which
   // stand at the tiles
   logic               receiving_next;
@@ -178,7 +191,7 @@ module vtx_feeder #(
 
   // Each copy is a process of its own marked keep, since synthesis would
   // otherwise merge the equal registers into one.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       head_receiving <= 1'b1;
     end else begin
@@ -188,7 +201,7 @@ module vtx_feeder #(
 
   for (genvar t = 0; t < N_TILES; t++) begin : g_receiving
     (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clk or negedge rst_n) begin
       if (!rst_n) begin
         tile_receiving[t] <= 1'b1;
       end else begin
@@ -199,7 +212,7 @@ module vtx_feeder #(
 
   for (genvar r = 0; r < 8; r++) begin : g_ring_run
     (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clk or negedge rst_n) begin
       if (!rst_n) begin
         ring_run[r] <= 1'b0;
       end else begin
@@ -378,7 +391,7 @@ module vtx_feeder #(
     assign window     = (next_tick >= 5'(8 + t))
                      && (next_tick < (((WIDTH == 16) && two_rounds) ? 5'(24 + t) : 5'(16 + t)));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clk or negedge rst_n) begin
       if (!rst_n) begin
         pair_q <= 1'b0;
       end else begin

@@ -37,6 +37,7 @@ module vtx_result_stage (
   // Both inputs arrive over long wires, so each is registered at this stage
   // before the comparison. Failing tile results are dropped here.
   logic        tile_ok;
+  logic        valid_clk;
   logic        up_clk;
   logic        tile_clk;
   logic        up_valid_q;
@@ -54,7 +55,15 @@ module vtx_result_stage (
 
   assign tile_ok = tile_valid && tile_pass;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Valid flags, moving only while a result is on the way
+  vtx_clock_gate u_valid_gate (
+    .clk       (clk),
+    .enable    (!rst_n || up_valid || tile_ok || up_valid_q || tile_valid_q || out_valid),
+    .scan_en   (scan_en),
+    .gated_clk (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk or negedge rst_n) begin
     if (!rst_n) begin
       up_valid_q   <= 1'b0;
       tile_valid_q <= 1'b0;
@@ -104,7 +113,7 @@ module vtx_result_stage (
   assign tile_wins = tile_valid_q
                   && (!up_valid_q || ({tile_residual_q, tile_index_q} < {up_residual_q, up_index_q}));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge valid_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
