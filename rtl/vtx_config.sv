@@ -81,6 +81,8 @@ module vtx_config #(
   logic [19:0] reg_wdata;
   logic        all_idle;
   logic [2:0]  quiet_count;
+  logic [2:0]  read_valid;
+  logic        control_clk;
   logic        drained;
   logic        accept;
   logic [31:0] staging;
@@ -110,7 +112,17 @@ module vtx_config #(
 
   assign drained = all_idle && quiet_count == 3'(QUIET_CYCLES);
 
-  always_ff @(posedge clk or negedge rst_n_clear) begin
+  // The count and the read-back flags share a gate. The idle register
+  // stays on the free clock, because its input comes straight from the
+  // far busy flags and leaves no time for an enable.
+  vtx_clock_gate u_gate_control (
+    .clk       (clk),
+    .enable    (!rst_n_clear || !all_idle || quiet_count != 3'(QUIET_CYCLES) || ctl_valid || read_valid != 3'b000),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n_clear) begin
     if (!rst_n_clear) begin
       quiet_count <= 3'd0;
     end else if (!all_idle) begin
@@ -332,7 +344,6 @@ module vtx_config #(
   // Register reads take the same three cycles as table reads, so replies
   // stay in request order.
   logic        read_accept;
-  logic [2:0]  read_valid;
   logic [1:0]  read_source;
   logic [7:0]  read_addr;
   logic [19:0] read_data;
@@ -342,7 +353,7 @@ module vtx_config #(
   assign read_accept = accept && (op_reg_read || op_table_read);
   assign rb_reserve  = read_accept;
 
-  always_ff @(posedge clk or negedge rst_n_clear) begin
+  always_ff @(posedge control_clk or negedge rst_n_clear) begin
     if (!rst_n_clear) begin
       read_valid <= 3'b000;
     end else begin

@@ -37,6 +37,7 @@ module vtx_output #(
   logic [63:0]         queue_head [2];
   logic [63:0]         queue_in [2];
   logic [PTR_BITS:0]   queue_count [2];
+  logic                control_clk;
 
   // Queue 0 holds trigger primitives, queue 1 read-back words.
   assign prim_ready    = queue_count[0] != (PTR_BITS + 1)'(DEPTH);
@@ -44,6 +45,16 @@ module vtx_output #(
   assign queue_push[1] = rb_push;
   assign queue_in[0]   = prim_data;
   assign queue_in[1]   = rb_data;
+
+  // Pointers, counts, credit and the valid flag only move while a word is
+  // queued, offered, reserved or held at the output.
+  vtx_clock_gate u_gate_control (
+    .clk       (clk),
+    .enable    (!rst_n_clear || prim_valid || rb_reserve || rb_push || queue_count[0] != '0 || queue_count[1] != '0
+                || trig_out_valid),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
 
   for (genvar q = 0; q < 2; q++) begin : g_queue
     logic [63:0]         entry [DEPTH];
@@ -69,7 +80,7 @@ module vtx_output #(
       assign entry[i] = word;
     end
 
-    always_ff @(posedge clk or negedge rst_n_clear) begin
+    always_ff @(posedge control_clk or negedge rst_n_clear) begin
       if (!rst_n_clear) begin
         write_ptr      <= '0;
         read_ptr       <= '0;
@@ -97,7 +108,7 @@ module vtx_output #(
   // pipeline count as taken.
   logic [PTR_BITS:0] reserved;
 
-  always_ff @(posedge clk or negedge rst_n_clear) begin
+  always_ff @(posedge control_clk or negedge rst_n_clear) begin
     if (!rst_n_clear) begin
       reserved <= '0;
     end else begin
@@ -126,7 +137,7 @@ module vtx_output #(
   assign queue_pop[0]  = load && !pick_readback;
   assign queue_pop[1]  = load && pick_readback;
 
-  always_ff @(posedge clk or negedge rst_n_clear) begin
+  always_ff @(posedge control_clk or negedge rst_n_clear) begin
     if (!rst_n_clear) begin
       trig_out_valid <= 1'b0;
       last_readback  <= 1'b0;
