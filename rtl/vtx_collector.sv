@@ -353,8 +353,21 @@ module vtx_collector #(
     end
   end
 
-  assign setup_num = engine_y ? num_y : num_x;
-  assign setup_mag = setup_num[33] ? 34'(-setup_num) : 34'(setup_num);
+  // The numerator of the pass in hand is always num_x: the x pass's store
+  // moves num_y into it, so that no select stands before the magnitude.
+  assign setup_num = num_x;
+
+  // Magnitude without a carry chain: a negative number's bit is inverted
+  // wherever a lower bit is set (two's complement negation).
+  logic [33:0] set_below;
+
+  always_comb begin
+    set_below[0] = 1'b0;
+    for (int i = 1; i < 34; i++) begin
+      set_below[i] = set_below[i-1] || setup_num[i-1];
+    end
+    setup_mag = setup_num ^ ({34{setup_num[33]}} & set_below);
+  end
 
   // A zero divisor gives a zero direction. The test is registered at setup
   // to keep it off the path from the quotient.
@@ -417,6 +430,7 @@ module vtx_collector #(
           dir_y <= signed_quotient;
         end else begin
           dir_x <= signed_quotient;
+          num_x <= num_y;
         end
       end
       default: begin

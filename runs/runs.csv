@@ -59,3 +59,8 @@ top_cts_j_power,vtx_top,cts,,,,,,,"power script on the tree database of top_cts_
 idle_clock_study,vtx_top,cts,,,,,,,"per-instance idle power of the tree database of top_cts_j: no gate opens at idle; latency buffers 4.01 mW, tree buffers above gates 2.93, ungated flip-flops 2.99 (499) behind a branch of their own (2.20 mW), closed gates 0.69; clock wire left out on a tree database (15.16 mW idle with it) (runs/top_idle_power.rst)"
 top_eco_c,vtx_top,eco,-1.039,-98.5,,,69,,"ECO stage of commit 5fd3a38 in the flow on the layout of top_route_d, 8 threads: repair as in eco_noclock_trial; detailed routing 32,675 to 83 violations after 13 passes, then 69 to 117 up to the 32nd, stopped; 112 of 114 on two nets with stale guides over the spine SRAMs (runs/top_eco_c.rst)"
 top_route_e,vtx_top,route,-2.08,-37.67,-0.31,0,0,,"routing stage of commit 5fd3a38 from the tree of top_cts_j, 12 threads, 1 h 55 min: setup repair on global routes to -0.163 ns (250 buffers, 684 resized), second balance 648 delay cells (sinks mean 5.10 to 5.36 ns), after the incremental route -2.08 ns (TNS -37.67, -417.21 in top_route_d); detailed routing 0 violations after 12 passes and four antenna rounds (506 diodes); 8.96 m of wire (runs/top_route_e.rst)"
+top_eco_d,vtx_top,eco,0.069,0.0,,,0,,"ECO stage of commit 65deba8 on the layout of top_route_e, 12 threads, 41 min: as routed -2.776 ns (TNS -166.5) on its own extraction; after setup repair +0.069 ns, 153 hold buffers; 6,587 nets rerouted, detailed routing 36,379 to 0 after 6 passes, two antenna rounds (174 diodes); after the route -1.334 / -0.633 ns with changed nets on placement estimates; five driver buffers over fanout 8 (runs/top_eco_d.rst)"
+top_signoff_f,vtx_top,signoff,-1.755,-30.4,-0.093,,,,"signoff run -j 9, every check but drc, on the finished layout of top_eco_d (RTL of commit 5fd3a38, flow of 65deba8): 24 passed, lvs 13 of 13; open size 76,975, rtl (tool row), slack (setup -1.755 ns on 75 endpoints, hold -0.012 slow / -0.093 fast), clocks (844 ps on 206 pins at typ, port skew 0.507 ns), electrical (26 slew, 42 load pins); drc run separately was cut off with the machine (runs/top_eco_d.rst)"
+top_power_f,vtx_top,final,,,,,,,"power script on the final netlist of top_eco_d, extracted: 73.89 / 30.99 / 16.94 mW, quarter 41.9% (40%), idle 22.9% (15%), clock at idle 13.83 mW, 97.3% gated"
+top_flat_f,vtx_top,final,-1.876,-61.4,-0.239,,,,"make flat-timing on the layout of top_eco_d: func slow setup -1.876 / hold -0.095 ns, func fast hold -0.239 ns (TNS -19.7); tile edges setup +0.452, hold +0.070 slow / -0.239 fast; shift setup +16.8 / +18.5 ns"
+top_cts_k,vtx_top,cts,-17.60,,-23.02,,,,"tree stage on the placement of the clock-gated RTL (merge of 3680ba2; placed func slow -1.098 ns, the collector's engine flag through the numerator select and negation into the divider's remainder): balanced sinks mean 4.005 ns; after the repair a second search found 2 chains of repair buffers (59 buffers, longest 48), and remove_buffers, given STA handles in place of names, stripped all 20,572 buffers, clock tree too; stage failed, script fixed to pass checked names"

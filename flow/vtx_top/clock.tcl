@@ -15,6 +15,7 @@ set ::clock_tree_built 1
 source $::env(BLOCK_DIR)/clock_tiles.tcl
 source $::env(BLOCK_DIR)/clock_fanout.tcl
 source $::env(BLOCK_DIR)/clock_balance.tcl
+source $::env(BLOCK_DIR)/buffer_chains.tcl
 
 # Hook scripts run inside a procedure: shared values are global
 set ::tile_offsets   [tile_clock_offsets]
@@ -74,8 +75,15 @@ clock_state "balanced"
 # from the logic that drives their enables, and leaves those nets unbuffered
 # (a nor3_1 into 0.25 pF, 4.8 ns of slew). Slew and load are repaired before
 # timing.
+puts "clock: [buffer_chains::remove 6] repair buffers in chains removed"
 repair_design_helper
 repair_timing_helper
+# Chains that the repair itself strung are taken out and repaired once more
+if { [buffer_chains::remove 6] > 0 } {
+  detailed_placement
+  repair_design_helper
+  repair_timing_helper
+}
 
 detailed_placement
 check_placement -verbose
@@ -84,3 +92,29 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_fanout -violators
+
+# Clock-pin slew: the sign-off limit is 150 ps at the typical corner,
+# which this stage does not load; the slow corner's figures show where
+# the tree is weakest.
+proc clock_pin_slews {limit} {
+  set over {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max_rise]
+    if { $slew eq "" || ![string is double $slew] } { continue }
+    if { $slew > $limit } {
+      set net [get_nets -of_objects $pin]
+      set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+      if { $driver eq "" } {
+        lappend over [list $slew [get_full_name $pin] [get_full_name $net] port [llength [get_pins -of_objects $net]]]
+        continue
+      }
+      lappend over [list $slew [get_full_name $pin] [get_full_name $driver] \
+        [get_property [get_cells -of_objects $driver] ref_name] [llength [get_pins -of_objects $net]]]
+    }
+  }
+  puts "clock: [llength $over] clock pins over $limit ns of slew at slow"
+  foreach item [lrange [lsort -real -decreasing -index 0 $over] 0 19] {
+    puts [format "clock:   %.3f ns %s from %s (%s, %d pins)" {*}$item]
+  }
+}
+clock_pin_slews 0.25

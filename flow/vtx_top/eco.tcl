@@ -185,9 +185,26 @@ proc drive_routed_loads {cell} {
     if { !$ok } {
       continue
     }
-    incr inserted
-    insert_buffer -buffer_cell $cell -net $name -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name eco_drive_$inserted -net_name eco_drive_net_$inserted
+    # Loads go to the buffers in groups of at most eight, the fanout limit
+    # of the kit's cells: in run top_eco_d one buffer took every load of
+    # its net, and five of them drove up to 13.
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if { [get_property $pin direction] eq "input" } { lappend loads $pin }
+    }
+    # An output port stays on the driver's own net
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    if { [llength $loads] <= 8 } {
+      incr inserted
+      insert_buffer -buffer_cell $cell -net $name -location $location \
+        -buffer_name eco_drive_$inserted -net_name eco_drive_net_$inserted
+      continue
+    }
+    for {set first 0} {$first < [llength $loads]} {incr first 8} {
+      incr inserted
+      insert_buffer -buffer_cell $cell -load_pins [lrange $loads $first [expr {$first + 7}]] -location $location \
+        -buffer_name eco_drive_$inserted -net_name eco_drive_net_$inserted
+    }
   }
   puts "eco: $resized buffers on tile nets sized up"
   return $inserted
