@@ -79,7 +79,7 @@ has been measured.
 | Top hold, fast corner                    | slack >= 0          | -0.093 ns fast (43 endpoints), -0.012 ns slow, extracted | top_signoff_f |
 | Clock-pin slew, typical corner           | at most 150 ps      | 844 ps on 206 of 18,318 pins         | top_signoff_f                       |
 | Port register skew                       | at most 0.5 ns      | 0.507 ns                             | top_signoff_f                       |
-| Top placed setup, before repair          | about -0.37 ns      | -0.443 ns (TNS -3.9 ns)              | top_place_f                         |
+| Top placed setup, before repair          | about -0.37 ns      | -0.462 ns (TNS -26.5 ns) on the current RTL; -0.443 ns in top_place_f | top_place_g; top_place_f |
 | Tile starting utilization                | 58%                 | 58.0% at floorplan, 59.9% placed     | tile_square, floorplan check        |
 | Top starting utilization                 | 52%                 | 53.4% at floorplan                   | top_place_c, floorplan check        |
 | Plain channels between tiles             | at most 40 um       | 30.24 um                             | floorplan check                     |
