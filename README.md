@@ -145,8 +145,11 @@ Open, each with a row in `signoff/pending`:
   was not proved: `state == IDLE` in the road builder's `start` reduced
   to the two low state bits (it also asserts `start` in FORM, which clocks
   the event-information and configuration copies once more; the next
-  event's `start` overwrites both before any read), and the mutants
-  listed in `tb/` for the new clock gates' enables.
+  event's `start` overwrites both before any read), and the feeder's
+  `head_receiving` left without its reset (its gate's enable holds the
+  clock on while reset is low, and the reset synchronizer keeps reset low
+  over at least two clock edges, in which the register loads its reset
+  value of 1 from `receiving_next`).
 - The top's own cell count: 76,975 cells without buffers and ties against
   the planned 42,000 (sign-off check size), because the road builder
   compares every buffered hit with eight roads in every cycle to keep 64
