@@ -63,6 +63,7 @@ top_eco_d,vtx_top,eco,0.069,0.0,,,0,,"ECO stage of commit 65deba8 on the layout 
 top_signoff_f,vtx_top,signoff,-1.755,-30.4,-0.093,,,,"signoff run -j 9, every check but drc, on the finished layout of top_eco_d (RTL of commit 5fd3a38, flow of 65deba8): 24 passed, lvs 13 of 13; open size 76,975, rtl (tool row), slack (setup -1.755 ns on 75 endpoints, hold -0.012 slow / -0.093 fast), clocks (844 ps on 206 pins at typ, port skew 0.507 ns), electrical (26 slew, 42 load pins); drc run separately was cut off with the machine (runs/top_eco_d.rst)"
 top_power_f,vtx_top,final,,,,,,,"power script on the final netlist of top_eco_d, extracted: 73.89 / 30.99 / 16.94 mW, quarter 41.9% (40%), idle 22.9% (15%), clock at idle 13.83 mW, 97.3% gated"
 top_flat_f,vtx_top,final,-1.876,-61.4,-0.239,,,,"make flat-timing on the layout of top_eco_d: func slow setup -1.876 / hold -0.095 ns, func fast hold -0.239 ns (TNS -19.7); tile edges setup +0.452, hold +0.070 slow / -0.239 fast; shift setup +16.8 / +18.5 ns"
-top_cts_k,vtx_top,cts,-17.60,,-23.02,,,,"tree stage on the placement of the clock-gated RTL (merge of 3680ba2; placed func slow -1.098 ns, the collector's engine flag through the numerator select and negation into the divider's remainder): balanced sinks mean 4.005 ns; after the repair a second search found 2 chains of repair buffers (59 buffers, longest 48), and remove_buffers, given STA handles in place of names, stripped all 20,572 buffers, clock tree too; stage failed, script fixed to pass checked names"
+top_cts_k,vtx_top,cts,-17.60,,-23.02,,,,"tree stage on the placement of the clock-gated RTL (merge of 3680ba2; placed func slow -1.098 ns, the collector's engine flag through the numerator select and negation into the divider's remainder): balanced sinks mean 4.005 ns; after the repair a second search found 2 chains of repair buffers (59 buffers, longest 48), and remove_buffers, given STA handles in place of names, stripped all 20,572 buffers, clock tree too; stage failed, script fixed to pass checked names (runs/top_place_g.rst)"
 tile_rebuild_2,vtx_tile,signoff,0.508,0.000,0.000449,0,0,578659,"tile rebuilt on a new machine from commit c6ad8be (make final-vtx_tile abstract-vtx_tile, 4 threads, 23 min) and a whole signoff run -j 4: SIGNOFF PASS vtx_tile, 29 passed, drc 1,017 s"
-top_place_g,vtx_top,place,-0.462,-26.5,-0.664,,,,"synthesis to placement of commit 9dc9179 (clock-gated RTL with the collector's setup without select and carry chain), 6 threads, 17 min: func slow before repair -0.462 ns (TNS -26.5), against -1.098 ns on the gated RTL before the collector change; worst the road builder's region flag into pair_a_dist, then scan_en into the feeder's tile registers"
+top_place_g,vtx_top,place,-0.462,-26.5,-0.664,,,,"synthesis to placement of commit 9dc9179 (clock-gated RTL with the collector's setup without select and carry chain), 6 threads, 17 min: func slow before repair -0.462 ns (TNS -26.5), against -1.098 ns on the gated RTL before the collector change; worst the road builder's region flag into pair_a_dist, then scan_en into the feeder's tile registers (runs/top_place_g.rst)"
+top_cts_l,vtx_top,cts,-0.04,,0.04,,,,"tree stage of commit 9dc9179 on the placement of top_place_g, 6 threads, 9 min: 322 of 666 latency buffers trimmed, 82 fanout splits, 692 delay cells; sinks 3.451 / 3.930 / 4.050 ns, tile registers 3.75-3.84 ns; 2,687 hold buffers, no buffer chain; 71 clock pins over 0.25 ns slew at slow, worst 0.726 ns (runs/top_place_g.rst)"

@@ -1,0 +1,78 @@
+.. ============================================================================
+.. top_place_g.rst   Placement and tree of the clock-gated RTL
+.. ============================================================================
+
+#######################################
+Runs top_place_g, top_cts_k, top_cts_l
+#######################################
+
+1 Gated RTL, first placement
+============================
+
+The RTL that gates 493 of the 499 free-running top registers behind 15
+new clock gates was synthesized and placed on the new machine (6
+threads). Its placement read -1.098 ns at func slow before repair (flow
+constraints, ideal clocks; ``make report-vtx_top``), against -0.443 ns in
+top_place_f. The five worst endpoints were the collector's divider
+remainder::
+
+    u_collector.engine_y$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+      u_collector.remainder[15]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)   -1.10
+
+The path ran from the pass flag through the select of the x or y
+numerator and the 34-bit negation of the magnitude into the remainder:
+the flag's own register took 0.73 ns into 98 fF, and the negation was a
+ripple of nor2 and inverter cells to 7.8 ns.
+
+2 Tree stage on that placement (top_cts_k, failed)
+==================================================
+
+The tree stage balanced the sinks to a mean of 4.005 ns. After its
+repair, the new search for chains of single-load repair buffers found
+two (59 buffers, the longest 48, on the path above). The script passed
+the STA cell handles to ``remove_buffers``, which took none of them as an
+instance name and then stripped all 20,572 buffers of the design, the
+clock tree too (worst slack -17.60 ns). The stage was stopped there. The
+script now passes the instance names, checks that each exists, and stops
+if more buffers go than it named.
+
+3 Collector change and placement (top_place_g)
+==============================================
+
+The x pass's store now moves num_y into num_x, so that the divider
+setup always reads num_x without a select, and the magnitude is formed
+as each bit inverted where a lower bit is set (two's complement
+negation without an adder). The bench gives the same figures (64 cycles
+an event, decision latency 142 cycles). Synthesis to placement at commit
+9dc9179 took 17 minutes:
+
+====================================== ==================== ====================
+Figure                                 gated RTL             top_place_g
+====================================== ==================== ====================
+func slow setup before repair          -1.098 ns             -0.462 ns
+TNS                                    -22.5 ns              -26.5 ns
+worst endpoint                         collector remainder   road builder pair_a_dist
+====================================== ==================== ====================
+
+The worst paths now run from the road builder's region flag into
+``pair_a_dist`` (-0.46 ns) and from the scan enable port into the
+feeder's tile registers (-0.41 ns). The target of about -0.37 ns is not
+met.
+
+4 Tree stage (top_cts_l)
+========================
+
+The tree stage of commit 9dc9179 on the placement of top_place_g, 6
+threads, 9 min 22 s: 666 latency buffers of the tree builder, 322 of
+them trimmed; 82 buffers for fanout; 692 delay cells; balanced sinks
+3.451 / 3.930 / 4.050 ns (earliest, mean, 98th percentile); tile
+registers 3.75 to 3.84 ns. Repair added 2,687 hold buffers and built no
+buffer chain. Setup -0.04 ns and hold +0.04 ns on the flow constraints,
+placement estimates.
+
+71 register clock pins are over 0.25 ns of slew at the slow corner, the
+worst 0.726 ns at the road builder's beat registers (``ev_e_pos``)
+behind a sg13g2_buf_8 with seven loads: leaf buffers whose few loads lie
+far apart. A split of every net spanning over 200 um raised latency
+(top_cts_h); a split of only the nets whose sinks are over the slew
+limit has not yet been tried.
