@@ -57,7 +57,12 @@ and mutants pass on it; its tree database gave idle 12.6% and quarter rate
 without a select and its magnitude without a carry chain (the placed
 worst path of the gated RTL, -1.098 ns), the ECO stage gives each driver
 buffer at most eight loads, and the tree stage removes the repair's
-chains of single-load buffers (up to 48 long) and repairs again.
+chains of single-load buffers (up to 48 long) and repairs again. On
+commit `9dc9179` the top was placed (run top_place_g: func slow -0.462 ns
+before repair) and its tree built (top_cts_l: setup -0.04 ns and hold
++0.04 ns on the flow constraints, placement estimates;
+`runs/top_place_g.rst`); it is not yet routed. CI passed 9 of 9 steps
+on that commit in a fresh clone with an empty HOME (12 min 35 s).
 
 Unless a row names another run, the figures come from these runs: bench
 figures from `signoff run --only lock,design,bench,coverage,mutants`, the
