@@ -67,3 +67,4 @@ top_cts_k,vtx_top,cts,-17.60,,-23.02,,,,"tree stage on the placement of the cloc
 tile_rebuild_2,vtx_tile,signoff,0.508,0.000,0.000449,0,0,578659,"tile rebuilt on a new machine from commit c6ad8be (make final-vtx_tile abstract-vtx_tile, 4 threads, 23 min) and a whole signoff run -j 4: SIGNOFF PASS vtx_tile, 29 passed, drc 1,017 s"
 top_place_g,vtx_top,place,-0.462,-26.5,-0.664,,,,"synthesis to placement of commit 9dc9179 (clock-gated RTL with the collector's setup without select and carry chain), 6 threads, 17 min: func slow before repair -0.462 ns (TNS -26.5), against -1.098 ns on the gated RTL before the collector change; worst the road builder's region flag into pair_a_dist, then scan_en into the feeder's tile registers (runs/top_place_g.rst)"
 top_cts_l,vtx_top,cts,-0.04,,0.04,,,,"tree stage of commit 9dc9179 on the placement of top_place_g, 6 threads, 9 min: 322 of 666 latency buffers trimmed, 82 fanout splits, 692 delay cells; sinks 3.451 / 3.930 / 4.050 ns, tile registers 3.75-3.84 ns; 2,687 hold buffers, no buffer chain; 71 clock pins over 0.25 ns slew at slow, worst 0.726 ns (runs/top_place_g.rst)"
+top_cts_l_power,vtx_top,cts,,,,,,,"power script on the tree database of top_cts_l, placement estimates (SCRIPTS_STAGE=4_cts): 60.47 / 21.09 / 7.90 mW, quarter 34.9% (40%), idle 13.1% (15%), 100.0% of flip-flops gated, POWER PASS; clock at idle 7.75 mW (9.09 on top_cts_j); on top_cts_j the routed layout raised idle from 19.7% to 22.9%"

@@ -76,3 +76,18 @@ behind a sg13g2_buf_8 with seven loads: leaf buffers whose few loads lie
 far apart. A split of every net spanning over 200 um raised latency
 (top_cts_h); a split of only the nets whose sinks are over the slew
 limit has not yet been tried.
+
+The power script on the tree database (``make power-vtx_top
+SCRIPTS_STAGE=4_cts``, placement estimates) read::
+
+    power: workload       6400   1.000      60.4684      42.1924      18.2485       27.502
+    power: quarter        5120   0.250      21.0858      15.3312       5.7270       27.517
+    power: idle           2000   0.000       7.9014       6.2561       1.6184       26.833
+    power: idle / full          13.1%  <=  15.0%  pass
+    power: quarter / full       34.9%  <=  40.0%  pass
+    power: gated flip-flops    100.0%  >=  90.0%  pass
+
+On the tree of top_cts_j the same script read idle 19.7% and quarter
+rate 39.5%, and the final netlist of that layout 22.9% and 41.9%: the
+ratios are met here on placement estimates only, and the routed layout
+has to show them again.

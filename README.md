@@ -61,7 +61,9 @@ chains of single-load buffers (up to 48 long) and repairs again. On
 commit `9dc9179` the top was placed (run top_place_g: func slow -0.462 ns
 before repair) and its tree built (top_cts_l: setup -0.04 ns and hold
 +0.04 ns on the flow constraints, placement estimates;
-`runs/top_place_g.rst`); it is not yet routed. CI passed 9 of 9 steps
+`runs/top_place_g.rst`), and the power script on that tree database
+reads idle 13.1% and quarter rate 34.9% of 60.47 mW (placement
+estimates); it is not yet routed. CI passed 9 of 9 steps
 on that commit in a fresh clone with an empty HOME (12 min 35 s).
 
 Unless a row names another run, the figures come from these runs: bench
