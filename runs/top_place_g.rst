@@ -91,3 +91,27 @@ On the tree of top_cts_j the same script read idle 19.7% and quarter
 rate 39.5%, and the final netlist of that layout 22.9% and 41.9%: the
 ratios are met here on placement estimates only, and the routed layout
 has to show them again.
+
+5 Routing stage (top_route_f, cut off)
+======================================
+
+The routing stage of commit 9dc9179 started from the tree of top_cts_l
+at 12 threads. Its log lines (func slow, global-route parasitics)::
+
+    grt_repair: func before repair
+    worst slack max -3.21
+    worst slack min -0.75
+    tns max -460.87
+    clock_balance: 793 delay cells
+    clock_balance: after: 18310 sinks, earliest 3.593, mean 4.267, 98% 4.415, latest 5.157 ns
+    [INFO RSZ-0040] Inserted 268 buffers.
+    [INFO RSZ-0051] Resized 465 instances: 465 up, 0 up match, 0 down, 0 VT
+    grt_repair: func after repair
+    worst slack max -0.58
+    worst slack min -0.14
+    tns max -5.29
+
+The setup repair's last worst endpoint was the collector's
+``num_x[32]``, whose next-state select now also takes num_y at the x
+pass's store. Detailed routing had not ended when the session did, so
+this layout has no routed or sign-off figures.
