@@ -68,4 +68,4 @@ tile_rebuild_2,vtx_tile,signoff,0.508,0.000,0.000449,0,0,578659,"tile rebuilt on
 top_place_g,vtx_top,place,-0.462,-26.5,-0.664,,,,"synthesis to placement of commit 9dc9179 (clock-gated RTL with the collector's setup without select and carry chain), 6 threads, 17 min: func slow before repair -0.462 ns (TNS -26.5), against -1.098 ns on the gated RTL before the collector change; worst the road builder's region flag into pair_a_dist, then scan_en into the feeder's tile registers (runs/top_place_g.rst)"
 top_cts_l,vtx_top,cts,-0.04,,0.04,,,,"tree stage of commit 9dc9179 on the placement of top_place_g, 6 threads, 9 min: 322 of 666 latency buffers trimmed, 82 fanout splits, 692 delay cells; sinks 3.451 / 3.930 / 4.050 ns, tile registers 3.75-3.84 ns; 2,687 hold buffers, no buffer chain; 71 clock pins over 0.25 ns slew at slow, worst 0.726 ns (runs/top_place_g.rst)"
 top_cts_l_power,vtx_top,cts,,,,,,,"power script on the tree database of top_cts_l, placement estimates (SCRIPTS_STAGE=4_cts): 60.47 / 21.09 / 7.90 mW, quarter 34.9% (40%), idle 13.1% (15%), 100.0% of flip-flops gated, POWER PASS; clock at idle 7.75 mW (9.09 on top_cts_j); on top_cts_j the routed layout raised idle from 19.7% to 22.9%"
-top_route_f,vtx_top,route,-0.58,-5.29,-0.14,,,,"routing stage of commit 9dc9179 from the tree of top_cts_l, 12 threads: global route 709 s, 554 diodes; before repair -3.21 ns (TNS -460.9; -2.50 / -431.5 in top_route_e); second balance 793 delay cells (sinks mean 4.041 to 4.267 ns); setup repair 268 buffers, 465 resized, worst left at the collector's num_x; after repair -0.58 ns (TNS -5.29), hold -0.14 ns, shift met; detailed routing was still running when the session ended, no routed figures"
+top_route_f,vtx_top,route,-0.58,-5.29,-0.14,,,,"routing stage of commit 9dc9179 from the tree of top_cts_l, 12 threads: global route 709 s, 554 diodes; before repair -3.21 ns (TNS -460.9; -2.50 / -431.5 in top_route_e); second balance 793 delay cells (sinks mean 4.041 to 4.267 ns); setup repair 268 buffers, 465 resized, worst left at the collector's num_x; after repair -0.58 ns (TNS -5.29), hold -0.14 ns, shift met; detailed routing 33,412 violations after the first pass, 30 after the 13th, still running when the session ended, no routed figures (runs/top_place_g.rst)"

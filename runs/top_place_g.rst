@@ -113,5 +113,7 @@ at 12 threads. Its log lines (func slow, global-route parasitics)::
 
 The setup repair's last worst endpoint was the collector's
 ``num_x[32]``, whose next-state select now also takes num_y at the x
-pass's store. Detailed routing had not ended when the session did, so
-this layout has no routed or sign-off figures.
+pass's store. Detailed routing read 33,412, 13,329, 12,329, 917, 223, 121, 86, 79,
+78, 78, 38, 30 and 30 violations after its first thirteen passes (about
+40 minutes), and had not ended when the session did, so this layout has
+no routed or sign-off figures.
