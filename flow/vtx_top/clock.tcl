@@ -65,6 +65,16 @@ puts "clock: [llength [clock_fanout::split [clock_fanout::over_limit] 1e6]] buff
 detailed_placement
 clock_state "buffers split"
 
+# Only the leaf nets whose clock pins are over 0.18 ns of slew at slow
+# (about the sign-off limit of 150 ps at typ) are split, into groups of at
+# most 120 um half perimeter: 71 pins were over 0.25 ns on the tree of
+# top_cts_l, the worst 0.726 ns behind a buf_8 with seven loads far apart.
+set slow_drivers [clock_fanout::slow_sinks 0.18]
+puts "clock: [llength $slow_drivers] clock nets with pins over 0.18 ns of slew"
+puts "clock: [llength [clock_fanout::split $slow_drivers 120]] buffers added for slew"
+detailed_placement
+clock_state "slow leaves split"
+
 # Branch arrivals are balanced on the timed tree before any repair. The
 # delay cells need the legalizer's grid.
 balance_clock_tree clk 0.98 0.1 $::tile_offsets

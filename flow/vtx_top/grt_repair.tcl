@@ -60,8 +60,15 @@ report_state "func before repair"
 # the tree was balanced on, so delay goes in once more where a branch is
 # early on the global routes (clock_balance.tcl).
 source $::env(BLOCK_DIR)/clock_balance.tcl
+source $::env(BLOCK_DIR)/clock_fanout.tcl
 global_route -start_incremental
 # insert_buffer needs the legalizer's grid, which the loaded database lacks
+legalize
+# Leaf nets whose clock pins are over 0.18 ns of slew on the global routes
+# are split as in the tree stage, before the balance sees them
+set slow_drivers [clock_fanout::slow_sinks 0.18]
+puts "grt_repair: [llength $slow_drivers] clock nets with pins over 0.18 ns of slew"
+puts "grt_repair: [llength [clock_fanout::split $slow_drivers 120]] buffers added for slew"
 legalize
 balance_clock_tree clk 0.98 0.1 [tile_clock_offsets]
 legalize
