@@ -22,7 +22,8 @@
 #
 # Nets on tile pins are not repaired: each carries a diode beside its tile
 # pin or beside its loads (antenna.tcl), which a buffer would part from
-# the pin that it protects.
+# the pin that it protects. A tile input that misses hold gets its delay
+# cell at the net's driver (hold_fix.tcl).
 #
 # The clock tree is left as it is. Clock buffers split here, with their
 # new nets, made two thirds of the router's violations in run top_eco_b
@@ -225,6 +226,7 @@ foreach net $tile_nets {
 foreach mode {func shift} {
   read_mode $mode
   puts "eco: [fix_hold_loads sg13g2_dlygate4sd3_1 3 0.5] delay cells under $mode"
+  puts "eco: [delay_tile_inputs 2 0.1] delay cells at drivers of tile inputs under $mode"
 }
 
 # ============================================================================
