@@ -150,8 +150,22 @@ proc clock_fanout::split {drivers span_um} {
     set added [expr {[llength $groups] - 1}]
     set in_loads [llength [loads $in]]
     if { $in_loads + $added > $limit } {
-      puts "clock_fanout: $name left: its input net [$in getName] would drive [expr {$in_loads + $added}]"
-      continue
+      # As many groups as the input net can take, in slices along the
+      # longer side of the loads' box, if that is two or more
+      set most [expr {$limit - $in_loads + 1}]
+      set out_loads [loads $out]
+      if { $most < 2 || [llength $out_loads] > $most * $limit } {
+        puts "clock_fanout: $name left: its input net [$in getName] would drive [expr {$in_loads + $added}]"
+        continue
+      }
+      lassign [span $out_loads] dx dy
+      set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $out_loads]
+      set size [expr {([llength $sorted] + $most - 1) / $most}]
+      set groups {}
+      for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+        lappend groups [lrange $sorted $first [expr {$first + $size - 1}]]
+      }
+      puts "clock_fanout: $name in [llength $groups] slices: its input net [$in getName] takes no more"
     }
     set out_term [[$driver getMTerm] getName]
     set count 0
@@ -166,7 +180,13 @@ proc clock_fanout::split {drivers span_um} {
         incr count
         continue
       }
+      # Names go on from the highest that the database holds, since an
+      # earlier stage's splits are in it
       incr serial
+      while { [$block findInst "clock_split_$serial"] ne "NULL"
+              || [$block findNet "clock_split_net_$serial"] ne "NULL" } {
+        incr serial
+      }
       set copy_name "clock_split_$serial"
       set copy [odb::dbInst_create $block $master $copy_name]
       set copy_net [odb::dbNet_create $block "clock_split_net_$serial"]
