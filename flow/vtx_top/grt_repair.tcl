@@ -61,14 +61,21 @@ report_state "func before repair"
 # early on the global routes (clock_balance.tcl).
 source $::env(BLOCK_DIR)/clock_balance.tcl
 source $::env(BLOCK_DIR)/clock_fanout.tcl
-global_route -start_incremental
-# insert_buffer needs the legalizer's grid, which the loaded database lacks
-legalize
 # Leaf nets whose clock pins are over 0.18 ns of slew on the global routes
-# are split as in the tree stage, before the balance sees them
+# are split as in the tree stage, before the balance sees them. The split
+# is routed and timed on its own: the balance's first insert_buffer after
+# it, in the same incremental route, stopped on the parasitics (EST-0104).
+global_route -start_incremental
+legalize
 set slow_drivers [clock_fanout::slow_sinks 0.18]
 puts "grt_repair: [llength $slow_drivers] clock nets with pins over 0.18 ns of slew"
 puts "grt_repair: [llength [clock_fanout::split $slow_drivers 120]] buffers added for slew"
+legalize
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_clock_split.rpt
+read_mode func
+global_route -start_incremental
+# insert_buffer needs the legalizer's grid, which the loaded database lacks
 legalize
 balance_clock_tree clk 0.98 0.1 [tile_clock_offsets]
 legalize
