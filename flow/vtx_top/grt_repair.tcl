@@ -60,20 +60,10 @@ report_state "func before repair"
 # the tree was balanced on, so delay goes in once more where a branch is
 # early on the global routes (clock_balance.tcl).
 source $::env(BLOCK_DIR)/clock_balance.tcl
-source $::env(BLOCK_DIR)/clock_fanout.tcl
-# Leaf nets whose clock pins are over 0.18 ns of slew on the global routes
-# are split as in the tree stage, before the balance sees them. The split
-# is routed and timed on its own: the balance's first insert_buffer after
-# it, in the same incremental route, stopped on the parasitics (EST-0104).
-global_route -start_incremental
-legalize
-set slow_drivers [clock_fanout::slow_sinks 0.18]
-puts "grt_repair: [llength $slow_drivers] clock nets with pins over 0.18 ns of slew"
-puts "grt_repair: [llength [clock_fanout::split $slow_drivers 120]] buffers added for slew"
-legalize
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_clock_split.rpt
-read_mode func
+# A split of the leaf nets whose clock pins were over 0.18 ns of slew on
+# the global routes, as in the tree stage, stopped the balance's first
+# insert_buffer on the parasitics (EST-0104), in the same incremental
+# route and in one of its own alike; the split stays in the tree stage.
 global_route -start_incremental
 # insert_buffer needs the legalizer's grid, which the loaded database lacks
 legalize
