@@ -226,8 +226,12 @@ foreach net $tile_nets {
 foreach mode {func shift} {
   read_mode $mode
   puts "eco: [fix_hold_loads sg13g2_dlygate4sd3_1 3 0.5] delay cells under $mode"
-  puts "eco: [delay_tile_inputs 2 0.1] delay cells at drivers of tile inputs under $mode"
 }
+# Tile inputs under func only: under shift, after 237 cells under func,
+# the first run of this step stopped on a net that it could not find
+# (ODB-0440) before it printed a line
+read_mode func
+puts "eco: [delay_tile_inputs 2 0.1] delay cells at drivers of tile inputs under func"
 
 # ============================================================================
 # Legalization of new and changed cells

@@ -66,6 +66,7 @@ proc fix_hold_loads {cell rounds setup_room} {
 # margin, within the setup slack through the driver less its delay at slow
 # and 0.1 ns. Delays are those of the cells at a light load in the kit's
 # fast and slow Liberty views.
+set ::tile_hold_serial 0
 proc delay_tile_inputs {rounds margin} {
   set cells {
     sg13g2_buf_2         0.08 0.22
@@ -88,8 +89,16 @@ proc delay_tile_inputs {rounds margin} {
     set seen {}
     foreach miss $misses {
       lassign $miss pin slack
-      set sta_net [get_nets -of_objects $pin]
+      set sta_net [get_nets -quiet -of_objects $pin]
+      if { [llength $sta_net] != 1 } {
+        puts "hold_fix: [get_full_name $pin] left: no single net"
+        continue
+      }
       set net [sta::sta_to_db_net $sta_net]
+      if { $net eq "NULL" } {
+        puts "hold_fix: [get_full_name $pin] left: its net is not in the database"
+        continue
+      }
       if { [dict exists $seen [$net getName]] } { continue }
       dict set seen [$net getName] 1
       set driver_pin [lindex [get_pins -quiet -of_objects $sta_net -filter "direction==output"] 0]
@@ -111,10 +120,19 @@ proc delay_tile_inputs {rounds margin} {
         puts "hold_fix: [get_full_name $pin] left, setup slack $room"
         continue
       }
-      incr inserted
+      # Names go on from the highest in the database, over rounds and modes
+      incr ::tile_hold_serial
+      while { [$block findInst tile_hold_$::tile_hold_serial] ne "NULL"
+              || [$block findNet tile_hold_net_$::tile_hold_serial] ne "NULL" } {
+        incr ::tile_hold_serial
+      }
       set master [[ord::get_db] findMaster $chosen]
-      set cell_inst [odb::dbInst_create $block $master tile_hold_$inserted]
-      set cell_net [odb::dbNet_create $block tile_hold_net_$inserted]
+      set cell_inst [odb::dbInst_create $block $master tile_hold_$::tile_hold_serial]
+      set cell_net [odb::dbNet_create $block tile_hold_net_$::tile_hold_serial]
+      if { $cell_inst eq "NULL" || $cell_net eq "NULL" } {
+        utl::error FLW 984 "hold_fix: tile_hold_$::tile_hold_serial could not be made"
+      }
+      incr inserted
       $driver disconnect
       $driver connect $cell_net
       [$cell_inst findITerm A] connect $cell_net
