@@ -69,3 +69,8 @@ top_place_g,vtx_top,place,-0.462,-26.5,-0.664,,,,"synthesis to placement of comm
 top_cts_l,vtx_top,cts,-0.04,,0.04,,,,"tree stage of commit 9dc9179 on the placement of top_place_g, 6 threads, 9 min: 322 of 666 latency buffers trimmed, 82 fanout splits, 692 delay cells; sinks 3.451 / 3.930 / 4.050 ns, tile registers 3.75-3.84 ns; 2,687 hold buffers, no buffer chain; 71 clock pins over 0.25 ns slew at slow, worst 0.726 ns (runs/top_place_g.rst)"
 top_cts_l_power,vtx_top,cts,,,,,,,"power script on the tree database of top_cts_l, placement estimates (SCRIPTS_STAGE=4_cts): 60.47 / 21.09 / 7.90 mW, quarter 34.9% (40%), idle 13.1% (15%), 100.0% of flip-flops gated, POWER PASS; clock at idle 7.75 mW (9.09 on top_cts_j); on top_cts_j the routed layout raised idle from 19.7% to 22.9%"
 top_route_f,vtx_top,route,-0.58,-5.29,-0.14,,,,"routing stage of commit 9dc9179 from the tree of top_cts_l, 12 threads: global route 709 s, 554 diodes; before repair -3.21 ns (TNS -460.9; -2.50 / -431.5 in top_route_e); second balance 793 delay cells (sinks mean 4.041 to 4.267 ns); setup repair 268 buffers, 465 resized, worst left at the collector's num_x; after repair -0.58 ns (TNS -5.29), hold -0.14 ns, shift met; detailed routing 33,412 violations after the first pass, 30 after the 13th, still running when the session ended, no routed figures (runs/top_place_g.rst)"
+tile_rebuild_3,vtx_tile,signoff,,,,,0,,"tile rebuilt from commit fcb8f08 on an empty build folder (make final-vtx_tile abstract-vtx_tile, 4 threads, 30 min) and a whole signoff run -j 4: SIGNOFF PASS vtx_tile, 29 passed, drc 952 s (runs/top_route_g.rst)"
+top_function_g,vtx_top,function,,,,,,,"signoff run --only lock,design,bench,coverage,mutants -j 3 on the RTL of commit 9dc9179: all five pass, mutants 449 s (runs/top_route_g.rst)"
+top_cts_m,vtx_top,cts,-0.03,,0.04,,,,"tree stage of commit 3e96646 on the placement of commit 9dc9179's RTL (same inputs as top_place_g), 6 threads, 6 min: 82 fanout splits, 76 leaf nets over 0.18 ns of slew split by 166 buffers, 762 delay cells, sinks mean 3.950 ns; 3 clock pins over 0.25 ns at slow (71 in top_cts_l), worst 0.598 ns (runs/top_route_g.rst)"
+top_route_g,vtx_top,route,,,,,,,"routing stage with a leaf split on global routes: stopped on a duplicate split net name, then twice on EST-0104 at the balance's first insert_buffer; split on global routes taken out (runs/top_route_g.rst)"
+top_route_h,vtx_top,route,-0.58,-8.99,-0.17,,0,,"routing stage of commit 8177b24 from the global route of top_route_g, 12 threads, 1 h 58 min: before repair -2.27 ns (TNS -466.4; -3.21 in top_route_f), 787 delay cells in the second balance, 314 buffers and 592 resized; after repair -0.58 ns (TNS -8.99), hold -0.17; detailed routing 54,826 to 0 violations, five antenna rounds, one net left over the ratio; 9.14 m of wire (runs/top_route_g.rst)"

@@ -1,0 +1,137 @@
+.. ============================================================================
+.. top_route_g.rst   Rebuild of both levels with the clock leaf split
+.. ============================================================================
+
+################################################################
+Runs tile_rebuild_3, top_cts_m, top_route_g, top_route_h
+################################################################
+
+1 Tile and function checks (tile_rebuild_3, top_function_g)
+===========================================================
+
+The build folder was empty at the start of these runs, so the tile was
+built again from commit fcb8f08 (``make final-vtx_tile abstract-vtx_tile``,
+4 threads, 30 min) and signed off in one whole run::
+
+    signoff run signoff/vtx_tile.toml -j 4 --out build/signoff/vtx_tile
+
+    SIGNOFF PASS vtx_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+drc took 952 s, mutants 715 s and rtl 641 s of that run.
+
+The top's function checks ran on their own while the layout was built
+(``signoff run signoff/vtx_top.toml -j 3 --only
+lock,design,bench,coverage,mutants``)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        13 of 13 items passed, 44 s
+    PASS  coverage     3 of 3 items passed, 46 s
+    PASS  mutants      2 of 2 items passed, 449 s
+
+CI (``.ci/run`` in a fresh clone with an empty HOME) passed 9 of 9
+steps on commit 3e96646 in 8 min 9 s.
+
+2 Tree stage with the leaf split (top_cts_m)
+============================================
+
+Synthesis, floorplan and placement of commit 9dc9179's RTL repeat those
+of top_place_g (their inputs are unchanged). The tree stage now splits
+the leaf nets whose clock pins are over 0.18 ns of slew at slow, about
+the sign-off limit of 150 ps at typ, into groups whose loads span at most
+120 um, before the balance. A buffer whose input net cannot take every
+copy within the fanout limit of 8 is split into as many slices as that
+net can take. Log lines (6 threads, 6 min)::
+
+    clock: 82 buffers added for fanout
+    clock: 76 clock nets with pins over 0.18 ns of slew
+    clock: 166 buffers added for slew
+    clock_balance: after: 18310 sinks, earliest 3.508, mean 3.950, 98% 4.053, latest 4.469 ns
+    worst slack max -0.03
+    worst slack min 0.04
+    clock: 3 clock pins over 0.25 ns of slew at slow
+
+On the tree of top_cts_l 71 clock pins were over 0.25 ns (worst 0.726
+ns); here 3 are, the worst 0.598 ns at the feeder's tile-0 ``valid_q``
+behind a sg13g2_buf_8 whose input net already drives its limit, so the
+split leaves it. The first version of the slice rule left 12.
+
+3 Routing stage, first attempts (top_route_g)
+=============================================
+
+The routing stage also split slow leaf nets on the global routes,
+before its second balance. Its first run stopped because the split's
+names restarted at 1 and met the tree stage's ``clock_split_net_*``
+(``dbNet_create`` returned nothing); the names now go on past those in
+the database. The second and third runs stopped at the balance's first
+``insert_buffer`` with ``[ERROR EST-0104] inconsistent parasitics
+state``, once with the split inside the balance's incremental global
+route and once in one of its own, timed again before the balance. The
+split on global routes was then taken out; it stays in the tree stage.
+The detailed routing stage was run again from the same global route
+(``5_1_grt.odb``, whose inputs had not changed).
+
+4 Routing stage (top_route_h)
+=============================
+
+The detailed routing stage of commit 8177b24's flow (the split on global
+routes taken out) ran from the global route of the first attempt, 12
+threads, 1 h 58 min. Log lines, func slow on global-route parasitics::
+
+    grt_repair: func before repair
+    worst slack max -2.27
+    worst slack min -1.19
+    tns max -466.40
+    clock_balance: 787 delay cells
+    clock_balance: after: 18310 sinks, earliest 4.411, mean 4.916, 98% 5.086, latest 5.994 ns
+    [INFO RSZ-0040] Inserted 314 buffers.
+    [INFO RSZ-0051] Resized 592 instances: 592 up, 0 up match, 0 down, 0 VT
+    grt_repair: shift after repair
+    worst slack max 17.50
+    worst slack min -0.17
+    grt_repair: func after repair
+    worst slack max -0.58
+    worst slack min -0.17
+    tns max -8.99
+
+Detailed routing read 54,826 violations after its first pass, 14,224
+after the second and 0 after about ten (43 min), then ran its antenna
+rounds: 245, 19, 4, 2 and 1 nets, each routed again to 0 violations;
+one net was still over the antenna ratio when the stage ended. Wire:
+9.14 m (Metal2 1.87, Metal3 3.49, Metal4 1.99, Metal5 1.79 m). Before
+repair the stage read -2.27 ns against -3.21 ns in top_route_f, whose
+tree had no leaf split.
+
+5 ECO stage (top_eco_e)
+=======================
+
+The ECO stage ran on the routed layout of top_route_h at 12 threads. Its
+first run stopped after 10 min, under the shift mode's pass of the new
+tile-input step: ``[ERROR ODB-0440] Attempt to connect iterm
+tile_hold_147/X to a null net``. The step now names its cells past those
+in the database, leaves pins without a database net, and runs under func
+only. The second run's log lines, func slow on its own extraction at the
+sign-off tool's capacitance scale::
+
+    eco: func as routed
+    worst slack max -1.579
+    worst slack min -0.463
+    tns max -67.35
+    eco: func after slew, load and fanout repair
+    worst slack max -1.894
+    eco: 14 buffers on tile nets sized up
+    eco: 84 nets driven by a buffer at their driver
+    [INFO RSZ-0040] Inserted 384 buffers.
+    eco: func after setup repair
+    worst slack max -0.302
+    tns max -8.40
+    [INFO RSZ-0032] Inserted 587 hold buffers.
+    eco: 237 delay cells at drivers of tile inputs under func
+    eco: wires of 7007 nets removed
+
+In top_eco_d the same lines read -2.776 ns as routed and +0.069 ns
+after setup repair. The tile-input step's first round put 127 cells at
+the drivers of tile inputs under 0.1 ns of hold slack (the worst -0.116
+ns), the second 110 more in series where the first fell short. Detailed
+routing of the changed nets went from 36,022 violations to 0, with
+antenna rounds of 70, 7 and 1 nets.

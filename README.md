@@ -50,22 +50,29 @@ against 150 ps at typ) and the port register skew (0.507 ns against
 on its tool row. The drc run on that layout was cut off with its
 machine; on the layout of top_route_d drc passed (top_drc_d).
 
-The current commit holds changes that have not yet been through a full
-layout: the RTL gates 493 of the 499 registers that ran on the free clock
-with 15 new clock gates (bench, four-state check, lock, design, coverage
-and mutants pass on it; its tree database gave idle 12.6% and quarter rate
-34.5% of full load), the collector's divider setup takes the numerator
-without a select and its magnitude without a carry chain (the placed
-worst path of the gated RTL, -1.098 ns), the ECO stage gives each driver
-buffer at most eight loads, and the tree stage removes the repair's
-chains of single-load buffers (up to 48 long) and repairs again. On
-commit `9dc9179` the top was placed (run top_place_g: func slow -0.462 ns
-before repair) and its tree built (top_cts_l: setup -0.04 ns and hold
-+0.04 ns on the flow constraints, placement estimates;
-`runs/top_place_g.rst`), and the power script on that tree database
-reads idle 13.1% and quarter rate 34.9% of 60.47 mW (placement
-estimates); it is not yet routed. CI passed 9 of 9 steps
-on that commit in a fresh clone with an empty HOME (12 min 35 s).
+The current RTL (commit `9dc9179`: 493 of the 499 registers that ran
+on the free clock now behind 15 new clock gates, and the collector's
+divider setup without a select or carry chain) has been laid out again
+from an empty build folder with the flow of commit `8177b24` and the ECO
+stage of the commit after it (`runs/top_route_g.rst`). The tree stage now
+splits the clock leaf nets whose pins are over 0.18 ns of slew at slow
+(top_cts_m: 3 clock pins over 0.25 ns against 71 on the tree of
+top_cts_l). The routing stage (top_route_h, 1 h 58 min at 12 threads)
+read -2.27 ns before its repair on global routes (-3.21 ns in top_route_f)
+and -0.58 ns (TNS -8.99 ns), hold -0.17 ns, after it; detailed routing
+ended with 0 violations and one net over the antenna ratio. The ECO
+stage on that layout (top_eco_e) read -1.579 ns (TNS -67.35 ns), hold
+-0.463 ns as routed on its own extraction, and -0.302 ns (TNS -8.40 ns)
+after its setup repair; it gives each new driver buffer at most eight
+loads and puts delay cells at the drivers of tile inputs that miss hold
+(237 cells), so that the diodes stay beside the tile pins. No sign-off
+run has been made on this layout yet: the figures in the table below
+that name top_signoff_f come from the previous layout. The tile,
+rebuilt from the committed files, again gives SIGNOFF PASS
+(tile_rebuild_3), and the top's function checks pass on the current RTL
+(top_function_g). CI passed 9 of 9 steps on commit `3e96646` in a fresh
+clone with an empty HOME (8 min 9 s); the commits after it change the
+top's routing and ECO scripts and the records, which CI does not run.
 
 Unless a row names another run, the figures come from these runs: bench
 figures from `signoff run --only lock,design,bench,coverage,mutants`, the
