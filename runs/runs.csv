@@ -74,3 +74,4 @@ top_function_g,vtx_top,function,,,,,,,"signoff run --only lock,design,bench,cove
 top_cts_m,vtx_top,cts,-0.03,,0.04,,,,"tree stage of commit 3e96646 on the placement of commit 9dc9179's RTL (same inputs as top_place_g), 6 threads, 6 min: 82 fanout splits, 76 leaf nets over 0.18 ns of slew split by 166 buffers, 762 delay cells, sinks mean 3.950 ns; 3 clock pins over 0.25 ns at slow (71 in top_cts_l), worst 0.598 ns (runs/top_route_g.rst)"
 top_route_g,vtx_top,route,,,,,,,"routing stage with a leaf split on global routes: stopped on a duplicate split net name, then twice on EST-0104 at the balance's first insert_buffer; split on global routes taken out (runs/top_route_g.rst)"
 top_route_h,vtx_top,route,-0.58,-8.99,-0.17,,0,,"routing stage of commit 8177b24 from the global route of top_route_g, 12 threads, 1 h 58 min: before repair -2.27 ns (TNS -466.4; -3.21 in top_route_f), 787 delay cells in the second balance, 314 buffers and 592 resized; after repair -0.58 ns (TNS -8.99), hold -0.17; detailed routing 54,826 to 0 violations, five antenna rounds, one net left over the ratio; 9.14 m of wire (runs/top_route_g.rst)"
+top_eco_e,vtx_top,eco,-0.302,-8.40,,,0,,"ECO stage of commit 8177b24 plus the tile-input fix on the layout of top_route_h, 12 threads, 58 min (a first run stopped on ODB-0440 in the new tile-input step under shift): as routed -1.579 ns (TNS -67.35) on its own extraction, after setup repair -0.302 ns (TNS -8.40), 587 hold buffers, 237 delay cells at tile-input drivers; 7,007 nets rerouted to 0 violations, antenna 0; after the route -1.770 / -0.213 ns with changed nets on placement estimates (runs/top_route_g.rst)"

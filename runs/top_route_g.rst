@@ -134,4 +134,11 @@ after setup repair. The tile-input step's first round put 127 cells at
 the drivers of tile inputs under 0.1 ns of hold slack (the worst -0.116
 ns), the second 110 more in series where the first fell short. Detailed
 routing of the changed nets went from 36,022 violations to 0, with
-antenna rounds of 70, 7 and 1 nets.
+antenna rounds of 70, 7 and 1 nets, and 0 nets over the ratio at the
+end; the stage took 58 min. Its closing lines, with the changed nets on
+placement estimates, read::
+
+    eco: func after the ECO route, changed nets on placement estimates
+    worst slack max -1.770
+    worst slack min -0.213
+    tns max -41.47
