@@ -142,3 +142,37 @@ placement estimates, read::
     worst slack max -1.770
     worst slack min -0.213
     tns max -41.47
+
+6 Sign-off run (top_signoff_g)
+==============================
+
+After ``make final-vtx_top TOP_ECO=1`` (4 min), two runs on the finished
+layout, side by side::
+
+    signoff run signoff/vtx_top.toml -j 9 --only <every check but drc, bench, coverage and mutants>
+    signoff run signoff/vtx_top.toml -j 5 --only drc
+
+The function checks had passed on the same RTL in top_function_g. The
+first run's lines that failed, shortened::
+
+    OPEN  size         cells: 77235 cells (at most 42000), buffers and ties aside
+    OPEN  electrical   slew/func/slow: 71 pins over; worst _168971_/A1 4.246 ns (at most 2.507)
+                       capacitance/func/slow: 61 pins over; worst fanout61160/X 640.5 fF (at most 300)
+    OPEN  slack        setup/func/slow: -1.9474 ns, u_ingest.p6_arm_projection[0][3]$_DFF_P_/Q to
+                       u_hit_buffer.g_port[3].a_din[16]$_DFF_P_/D; 317 of 38865 endpoints miss, by 114.2 ns in all
+                       hold/func/fast: -0.044732 ns, u_feeder.g_tile[1].pos_q[111]$_DFF_P_/Q to
+                       u_tile_1/pair_in_electron[111]; 56 of 38865 endpoints miss, by 0.7291 ns in all
+    OPEN  clocks       port_skew/func/slow/clk: 0.69281 ns (at most 0.5), u_hit_buffer.g_port[7].b_addr[3]$_DFF_P_/CLK
+                       at 4.954, mean 4.262; 2 of 250 port registers over
+                       slew/func/typ: 585.24 ps (at most 150), u_feeder.g_tile[0].valid_q$_DFF_P_/CLK; 97 of 18318 pins over
+    OPEN  rtl          registers: 663 of 18906 registers' next states differ from the RTL (tool row)
+
+Passed: lock, design, placement, antenna, structure, crossings, equiv,
+grid, gatesim, parasitics, corners, macros, exceptions, constrained, sdc,
+power, routing and ir. Against top_signoff_f on the previous layout, the
+clock-pin slew (844 ps on 206 pins) and the hold at both corners are
+better; setup (-1.755 ns on 75 endpoints), the port skew (0.507 ns) and
+the electrical limits (26 slew and 42 load pins) are worse. The setup
+misses grew between the ECO stage's -0.302 ns on its own extraction and
+this run: the ECO stage's changed nets were timed on placement estimates
+and routed afterwards, as in top_eco_d.

@@ -64,9 +64,19 @@ stage on that layout (top_eco_e) read -1.579 ns (TNS -67.35 ns), hold
 -0.463 ns as routed on its own extraction, and -0.302 ns (TNS -8.40 ns)
 after its setup repair; it gives each new driver buffer at most eight
 loads and puts delay cells at the drivers of tile inputs that miss hold
-(237 cells), so that the diodes stay beside the tile pins. No sign-off
-run has been made on this layout yet: the figures in the table below
-that name top_signoff_f come from the previous layout. The tile,
+(237 cells), so that the diodes stay beside the tile pins. A sign-off
+run of every check but drc and the function checks on this layout
+(top_signoff_g) leaves open: setup -1.947 ns at func slow on 317 of
+38,865 endpoints (TNS -114.2 ns; -1.755 ns on 75 in top_signoff_f), the
+worst from the ingest's `p6_arm_projection` into the hit buffer's write
+data; hold -0.045 ns at fast on 56 endpoints (-0.093 ns before), met at
+slow; clock-pin slew 585 ps on 97 pins at typ (844 ps on 206 before);
+port register skew 0.693 ns (0.507 ns before); 71 slew and 61 load pins
+(26 and 42 before); 77,235 cells; and the rtl tool row. Passed there:
+lock, design, placement, antenna, structure, crossings, equiv, grid,
+gatesim, parasitics, corners, macros, exceptions, constrained, sdc,
+power, routing and IR drop; the results of lvs, drc, levels, goals and
+record are in `runs/top_route_g.rst` as far as they came in. The tile,
 rebuilt from the committed files, again gives SIGNOFF PASS
 (tile_rebuild_3), and the top's function checks pass on the current RTL
 (top_function_g). CI passed 9 of 9 steps on commit `3e96646` in a fresh
@@ -89,10 +99,10 @@ has been measured.
 | Decision latency, empty block            | at most 192 cycles  | 142 cycles                           | bench run workload                  |
 | Tile setup at 7.30 ns, slow corner       | slack >= 0          | +0.508 ns, extracted, every mode     | tile_rebuild                        |
 | Tile hold, fast corner                   | slack >= 0          | +0.0004 ns, extracted                | tile_rebuild                        |
-| Top setup at 7.30 ns, slow corner        | slack >= 0          | -1.755 ns extracted (75 endpoints, TNS -30.4 ns); -2.302 ns on the layout of top_route_d | top_signoff_f; top_signoff_d |
-| Top hold, fast corner                    | slack >= 0          | -0.093 ns fast (43 endpoints), -0.012 ns slow, extracted | top_signoff_f |
-| Clock-pin slew, typical corner           | at most 150 ps      | 844 ps on 206 of 18,318 pins         | top_signoff_f                       |
-| Port register skew                       | at most 0.5 ns      | 0.507 ns                             | top_signoff_f                       |
+| Top setup at 7.30 ns, slow corner        | slack >= 0          | -1.947 ns extracted (317 endpoints, TNS -114.2 ns); -1.755 ns on the previous layout | top_signoff_g; top_signoff_f |
+| Top hold, fast corner                    | slack >= 0          | -0.045 ns fast (56 endpoints), met at slow, extracted | top_signoff_g |
+| Clock-pin slew, typical corner           | at most 150 ps      | 585 ps on 97 of 18,318 pins          | top_signoff_g                       |
+| Port register skew                       | at most 0.5 ns      | 0.693 ns (2 of 250 port registers)   | top_signoff_g                       |
 | Top placed setup, before repair          | about -0.37 ns      | -0.462 ns (TNS -26.5 ns) on the current RTL; -0.443 ns in top_place_f | top_place_g; top_place_f |
 | Tile starting utilization                | 58%                 | 58.0% at floorplan, 59.9% placed     | tile_square, floorplan check        |
 | Top starting utilization                 | 52%                 | 53.4% at floorplan                   | top_place_c, floorplan check        |
@@ -129,23 +139,24 @@ Closed:
 
 Open, each with a row in `signoff/pending`:
 
-- The top's timing on the layout of top_eco_d (top_signoff_f): setup
-  -1.755 ns at func slow on 75 endpoints (TNS -30.4 ns), hold -0.012 ns
-  slow and -0.093 ns fast; flat timing across both levels gives setup
-  -1.876 ns and hold -0.095 / -0.239 ns. The ECO stage read +0.069 ns on
-  its extraction before its changed nets were routed again, and their
-  routed detours give the difference; the worst path is the ingest's
-  write data into the hit SRAMs. The worst fast hold paths run from the
-  feeder's ring registers into tile 1's pair inputs, whose nets the ECO
-  stage leaves alone for their antenna diodes.
-- The top's electrical limits and clocks on the layout of top_eco_d: 26
-  pins over the slew limit, 42 over the load limit, clock slew up to 844
-  ps on 206 clock pins at typ against 150 ps (worst at the road builder's
-  stage-D registers), and the port register skew at 0.507 ns against 0.5
-  ns. On the balanced tree of top_cts_g three of twenty SRAM clock pins
-  lie up to 323 ps from their capture registers (placement estimates).
+- The top's timing on the current layout (top_route_h with the ECO stage
+  top_eco_e, sign-off run top_signoff_g): setup -1.947 ns at func slow on
+  317 endpoints (TNS -114.2 ns), worst the ingest's write data into the
+  hit SRAMs; hold -0.045 ns at fast on 56 endpoints (the feeder's tile
+  registers into tile 1's pair inputs), met at slow. The ECO stage read
+  -0.302 ns on its own extraction before its changed nets were routed
+  again. Flat timing has not been run on this layout (on top_eco_d:
+  setup -1.876 ns, hold -0.095 / -0.239 ns).
+- The top's electrical limits and clocks on the current layout: 71 pins
+  over the slew limit and 61 over the load limit, clock-pin slew up to 585
+  ps on 97 pins at typ against 150 ps (the feeder's tile-0 `valid_q`
+  behind a leaf buffer whose input net drives its fanout limit), and the
+  port register skew at 0.693 ns against 0.5 ns (the hit buffer's
+  `b_addr` registers late). On the balanced tree of top_cts_g three of
+  twenty SRAM clock pins lie up to 323 ps from their capture registers
+  (placement estimates).
 - The RTL check of the top (tool row, tried again with the tool's
-  version 1.6d with the same result): 663 road-builder registers and four
+  version 1.6d on the current layout, top_signoff_g, with the same result): 663 road-builder registers and four
   tile inputs are not paired, because Yosys widens the dist_q memories by
   four and ties no-reset index bits that only ever load 1; equiv proves
   every register of the final netlist against synthesis.
