@@ -176,3 +176,15 @@ the electrical limits (26 slew and 42 load pins) are worse. The setup
 misses grew between the ECO stage's -0.302 ns on its own extraction and
 this run: the ECO stage's changed nets were timed on placement estimates
 and routed afterwards, as in top_eco_d.
+
+Its last lines::
+
+    PASS  lvs          13 of 13 items passed, 1015 s
+    PASS  levels       1 of 1 items passed, 0 s
+    ERROR goals        0 of 1 items passed, 0 s
+            error bench_event_cycles: this run measured no figure bench_event_cycles; ...
+    OPEN  record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL vtx_top (not signed off): 20 passed; failed: goals; open: size, rtl, slack, clocks, electrical, record; not applicable: frozen, rebuilt, faults; not run: bench, coverage, mutants, drc
+
+The goals check failed for want of the bench's figure, since this run
+left the bench out; a whole run would hold both.

@@ -73,10 +73,15 @@ data; hold -0.045 ns at fast on 56 endpoints (-0.093 ns before), met at
 slow; clock-pin slew 585 ps on 97 pins at typ (844 ps on 206 before);
 port register skew 0.693 ns (0.507 ns before); 71 slew and 61 load pins
 (26 and 42 before); 77,235 cells; and the rtl tool row. Passed there:
-lock, design, placement, antenna, structure, crossings, equiv, grid,
-gatesim, parasitics, corners, macros, exceptions, constrained, sdc,
-power, routing and IR drop; the results of lvs, drc, levels, goals and
-record are in `runs/top_route_g.rst` as far as they came in. The tile,
+LVS (13 of 13), levels, lock, design, placement, antenna, structure,
+crossings, equiv, grid, gatesim, parasitics, corners, macros,
+exceptions, constrained, sdc, power, routing and IR drop, 20 checks. Its
+goals check failed because that run left the bench out and so had no
+`bench_event_cycles` figure (the bench passed on the same RTL in
+top_function_g); record stays open on its pending row. Its verdict line
+was `SIGNOFF FAIL vtx_top (not signed off): 20 passed; failed: goals;
+open: size, rtl, slack, clocks, electrical, record`. The drc run on this
+layout is reported in `runs/top_route_g.rst` if it ended. The tile,
 rebuilt from the committed files, again gives SIGNOFF PASS
 (tile_rebuild_3), and the top's function checks pass on the current RTL
 (top_function_g). CI passed 9 of 9 steps on commit `3e96646` in a fresh
