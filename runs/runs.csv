@@ -76,3 +76,5 @@ top_route_g,vtx_top,route,,,,,,,"routing stage with a leaf split on global route
 top_route_h,vtx_top,route,-0.58,-8.99,-0.17,,0,,"routing stage of commit 8177b24 from the global route of top_route_g, 12 threads, 1 h 58 min: before repair -2.27 ns (TNS -466.4; -3.21 in top_route_f), 787 delay cells in the second balance, 314 buffers and 592 resized; after repair -0.58 ns (TNS -8.99), hold -0.17; detailed routing 54,826 to 0 violations, five antenna rounds, one net left over the ratio; 9.14 m of wire (runs/top_route_g.rst)"
 top_eco_e,vtx_top,eco,-0.302,-8.40,,,0,,"ECO stage of commit 8177b24 plus the tile-input fix on the layout of top_route_h, 12 threads, 58 min (a first run stopped on ODB-0440 in the new tile-input step under shift): as routed -1.579 ns (TNS -67.35) on its own extraction, after setup repair -0.302 ns (TNS -8.40), 587 hold buffers, 237 delay cells at tile-input drivers; 7,007 nets rerouted to 0 violations, antenna 0; after the route -1.770 / -0.213 ns with changed nets on placement estimates (runs/top_route_g.rst)"
 top_signoff_g,vtx_top,signoff,-1.947,-114.2,-0.045,,,,"signoff run -j 9 of every check but drc, bench, coverage and mutants on the finished layout of top_route_h and top_eco_e (RTL of commit 9dc9179): 20 passed incl lvs 13 of 13; goals failed for want of the bench figure that the run left out; open size 77,235, electrical (71 slew, 61 load pins), slack (setup -1.947 ns on 317 endpoints, hold met at slow, -0.045 ns fast on 56), clocks (585 ps on 97 pins at typ, port skew 0.693 ns), rtl (tool row); drc run on its own (runs/top_route_g.rst)"
+top_power_g,vtx_top,final,,,,,,,"power script on the final netlist of top_eco_e, extracted: 72.80 / 26.78 / 11.37 mW, quarter 36.8% (40%), idle 15.6% (15%), clock at idle 11.21 mW, 100.0% gated (runs/top_route_g.rst)"
+top_flat_g,vtx_top,final,-2.087,-191.1,-0.198,,,,"make flat-timing on the layout of top_eco_e: func slow setup -2.087 / hold -0.036 ns, func fast hold -0.198 ns (TNS -45.0); tile edges setup +0.668, hold +0.212 slow / -0.198 fast (runs/top_route_g.rst)"

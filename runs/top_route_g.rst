@@ -188,3 +188,29 @@ Its last lines::
 
 The goals check failed for want of the bench's figure, since this run
 left the bench out; a whole run would hold both.
+
+7 Project scripts on the finished layout (top_power_g, top_flat_g)
+==================================================================
+
+``make power-vtx_top`` (1 thread, netlist simulation built in 1,150 s)
+on the final netlist and extraction::
+
+    power: 18280 of 18286 flip-flops behind clock gates (100.0%)
+    power: workload       6400   1.000      72.7996      44.3157      28.4547       29.205
+    power: quarter        5120   0.250      26.7817      16.2692      10.4833       29.227
+    power: idle           2000   0.000      11.3666       6.8014       4.5366       28.579
+    power: idle             0.1441       0.0119      11.2105
+    power: idle / full          15.6%  <=  15.0%  FAIL
+    power: quarter / full       36.8%  <=  40.0%  pass
+
+``make -j 4 flat-timing``::
+
+    flat: result func  slow_1p08V_125C setup  -2.087 ns (TNS  -191.082)  hold  -0.036 ns (TNS    -0.066)  tile edges setup  +0.668 hold  +0.212  VIOLATED
+    flat: result shift slow_1p08V_125C setup +17.132 ns (TNS     0.000)  hold  -0.036 ns (TNS    -0.066)  tile edges setup +17.695 hold  +0.212  VIOLATED
+    flat: result func  fast_1p32V_m40C setup  +1.918 ns (TNS     0.000)  hold  -0.198 ns (TNS   -45.003)  tile edges setup  +2.450 hold  -0.198  VIOLATED
+    flat: result shift fast_1p32V_m40C setup +18.732 ns (TNS     0.000)  hold  -0.198 ns (TNS   -45.005)  tile edges setup +18.800 hold  -0.198  VIOLATED
+    FLAT FAIL
+
+The flat fast hold at the tiles' edges (-0.198 ns) is worse than the
+sign-off run's -0.045 ns on the tiles' Liberty views: the delay cells at
+the tile-input drivers were sized on those views.

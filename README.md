@@ -114,11 +114,11 @@ has been measured.
 | Plain channels between tiles             | at most 40 um       | 30.24 um                             | floorplan check                     |
 | Scan chains, top                         | 8, within 10% of the mean | 8 x 4,009-4,010 bits through 16 tile chains, 32 lockup latches; shift simulation passes on the final netlist | scan-sim on top_signoff_base's layout |
 | Tile registers against top registers     | within 150 ps       | -34 to +63 ps (mean arrivals)        | clock report on top_cts_g, placement estimates |
-| Flat timing, func, slow / fast           | slack >= 0          | setup -1.876 ns slow, hold -0.095 / -0.239 ns slow / fast | flat-timing on the layout of top_eco_d |
+| Flat timing, func, slow / fast           | slack >= 0          | setup -2.087 ns slow (TNS -191.1 ns), hold -0.036 / -0.198 ns slow / fast | flat-timing on the layout of top_eco_e |
 | SRAM clock pins against capture registers | within 150 ps      | 17 of 20 within; worst 323 ps        | clock report on top_cts_g, placement estimates |
-| Flip-flops behind clock gates            | at least 90%        | tile 94.6%, top 97.3%                | power script on final netlists (top: top_eco_d) |
-| Idle power / full load                   | at most 15%         | tile 3.7%; top 22.9% (16.94 of 73.89 mW) | power script on final netlists, extracted (top: top_eco_d) |
-| Quarter rate power / full load           | at most 40%         | tile 29.1%, interpolated; top 41.9% (30.99 of 73.89 mW) | power script on final netlists, extracted (top: top_eco_d) |
+| Flip-flops behind clock gates            | at least 90%        | tile 94.6%, top 100.0% (18,280 of 18,286) | power script on final netlists (top: top_eco_e) |
+| Idle power / full load                   | at most 15%         | tile 3.7%; top 15.6% (11.37 of 72.80 mW) | power script on final netlists, extracted (top: top_eco_e) |
+| Quarter rate power / full load           | at most 40%         | tile 29.1%, interpolated; top 36.8% (26.78 of 72.80 mW) | power script on final netlists, extracted (top: top_eco_e) |
 | Static IR drop per rail                  | 1.5% per level      | tile within its 1.5%; top 0.75% VDD, 0.69% VSS (top_route_d), passed again on top_eco_d | tile_rebuild; top_signoff_d, top_signoff_f (signoff ir) |
 | Mutants caught, top (all / control)      | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20                  | signoff --only mutants              |
 | Mutants caught, tile (all / control)     | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20                  | signoff --only mutants              |
@@ -150,8 +150,10 @@ Open, each with a row in `signoff/pending`:
   hit SRAMs; hold -0.045 ns at fast on 56 endpoints (the feeder's tile
   registers into tile 1's pair inputs), met at slow. The ECO stage read
   -0.302 ns on its own extraction before its changed nets were routed
-  again. Flat timing has not been run on this layout (on top_eco_d:
-  setup -1.876 ns, hold -0.095 / -0.239 ns).
+  again. Flat timing across both levels on this layout: setup -2.087 ns at
+  func slow (TNS -191.1 ns), hold -0.036 ns slow and -0.198 ns fast (TNS
+  -45.0 ns), the fast misses at the tiles' edges; the tiles' edges meet
+  setup (+0.668 ns) and slow hold (+0.212 ns).
 - The top's electrical limits and clocks on the current layout: 71 pins
   over the slew limit and 61 over the load limit, clock-pin slew up to 585
   ps on 97 pins at typ against 150 ps (the feeder's tile-0 `valid_q`
@@ -165,12 +167,12 @@ Open, each with a row in `signoff/pending`:
   tile inputs are not paired, because Yosys widens the dist_q memories by
   four and ties no-reset index bits that only ever load 1; equiv proves
   every register of the final netlist against synthesis.
-- Idle and quarter-rate power of the top: 22.9% and 41.9% of 73.89 mW on
-  the final netlist of top_eco_d, against 15% and 40%. No clock gate
-  opens at idle; the tree's latency buffers and the 499 registers on the
-  free clock take most of the idle clock power
-  (`runs/top_idle_power.rst`). The current RTL gates 493 of them; its
-  layout is not yet built.
+- Idle power of the top: 15.6% of full load (11.37 of 72.80 mW) on the
+  final netlist of top_eco_e against 15%; the quarter rate, 36.8%, now
+  meets 40%, and 100.0% of the flip-flops sit behind clock gates. At idle
+  the clock takes 11.21 of the 11.37 mW (`make power-vtx_top` on that
+  layout; 22.9% and 41.9% on the layout of top_eco_d before the RTL
+  gated the free-running registers).
 - Two top mutants survive and are judged equivalent by reasoning, which
   was not proved: `state == IDLE` in the road builder's `start` reduced
   to the two low state bits (it also asserts `start` in FORM, which clocks
