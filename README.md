@@ -137,10 +137,12 @@ Closed:
   a whole sign-off run with every applicable check passing.
 - The top through placement, clock tree, routing, ECO repair, finishing
   and GDS, and the project's scan shift, power, flat timing and clock
-  scripts. On the layout of top_eco_d, LVS, equiv, placement, routing,
-  antennas, power, IR drop, parasitics, grid, macros, structure,
-  crossings, gatesim, corners and the constraint checks pass; DRC passed
-  on the layout of top_route_d.
+  scripts. On the current layout (top_eco_e, sign-off run top_signoff_g)
+  LVS, levels, equiv, placement, routing, antennas, power, IR drop,
+  parasitics, grid, macros, structure, crossings, gatesim, corners and
+  the constraint checks pass; DRC passed on the layout of top_route_d,
+  and its run on the current layout is reported in
+  `runs/top_route_g.rst` if it ended.
 
 Open, each with a row in `signoff/pending`:
 
