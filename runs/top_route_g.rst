@@ -214,3 +214,18 @@ on the final netlist and extraction::
 The flat fast hold at the tiles' edges (-0.198 ns) is worse than the
 sign-off run's -0.045 ns on the tiles' Liberty views: the delay cells at
 the tile-input drivers were sized on those views.
+
+8 What limits setup on this layout
+==================================
+
+The worst setup path of top_signoff_g (func slow, -1.947 ns), read from
+the run's setup report, starts at the ingest's ``p6_arm_projection``
+register (Q: 205 fF, 1.30 ns of slew) and runs through a tree of small
+buffers into the hit buffer's write data: ``fanout61172`` (sg13g2_buf_1)
+drives 518 fF with 3.27 ns of slew and 2.20 ns of delay, and
+``fanout61169`` (sg13g2_buf_1) 296 fF with 1.88 ns. The same kind of
+buffer leads the load misses (``fanout61160``, 640.5 fF). These are
+buffers of the repair's fanout trees whose nets were timed on placement
+estimates in the ECO stage and routed afterwards, around the spine SRAMs.
+A second pass on the routed database after the ECO route, extracted
+again, that sizes such drivers up in place, has not been tried.
