@@ -78,3 +78,4 @@ top_eco_e,vtx_top,eco,-0.302,-8.40,,,0,,"ECO stage of commit 8177b24 plus the ti
 top_signoff_g,vtx_top,signoff,-1.947,-114.2,-0.045,,,,"signoff run -j 9 of every check but drc, bench, coverage and mutants on the finished layout of top_route_h and top_eco_e (RTL of commit 9dc9179): 20 passed incl lvs 13 of 13; goals failed for want of the bench figure that the run left out; open size 77,235, electrical (71 slew, 61 load pins), slack (setup -1.947 ns on 317 endpoints, hold met at slow, -0.045 ns fast on 56), clocks (585 ps on 97 pins at typ, port skew 0.693 ns), rtl (tool row); drc run on its own (runs/top_route_g.rst)"
 top_power_g,vtx_top,final,,,,,,,"power script on the final netlist of top_eco_e, extracted: 72.80 / 26.78 / 11.37 mW, quarter 36.8% (40%), idle 15.6% (15%), clock at idle 11.21 mW, 100.0% gated (runs/top_route_g.rst)"
 top_flat_g,vtx_top,final,-2.087,-191.1,-0.198,,,,"make flat-timing on the layout of top_eco_e: func slow setup -2.087 / hold -0.036 ns, func fast hold -0.198 ns (TNS -45.0); tile edges setup +0.668, hold +0.212 slow / -0.198 fast (runs/top_route_g.rst)"
+top_scan_g,vtx_top,final,,,,,,,"make scan-sim-vtx_top on the final netlist of top_eco_e: 8 chains of 4,044-4,045 bits, 0 wrong, SCAN PASS (runs/top_route_g.rst)"

@@ -229,3 +229,28 @@ buffers of the repair's fanout trees whose nets were timed on placement
 estimates in the ECO stage and routed afterwards, around the spine SRAMs.
 A second pass on the routed database after the ECO route, extracted
 again, that sizes such drivers up in place, has not been tried.
+
+``make scan-sim-vtx_top`` on the final netlist (170 s)::
+
+    scan: 18302 flops and part chains on chains, 0 outside (0 flops without scan input)
+    scan: chain 0    4044 bits      17 compared       0 wrong
+    scan: chain 7    4045 bits      16 compared       0 wrong
+    SCAN PASS
+
+(chains 1 to 6: 4,044 or 4,045 bits, 0 wrong).
+
+9 Buffer chains in the finished layout
+======================================
+
+The worst setup path of the layout read in a session of its own (the
+flow's extraction at its own scale, -1.548 ns) runs from the road
+builder's ``pair_c_y`` through ``rebuffer61669`` to ``rebuffer61684``,
+sixteen sg13g2_buf_1 in a row, each the only load of the one before.
+``buffer_chains::find 6`` on the finished database counts 17 chains of
+six or more repair buffers (358 buffers, the longest 41): the tree
+stage removes such chains, the setup repairs of the routing and ECO
+stages do not. In the same session, sizing every buffer that drives
+over 100 fF up to sg13g2_buf_8 or buf_16 (1,951 cells, on the same
+wires) took TNS from -49.2 to -24.1 ns and the electrical misses from
+55 to 1 line, left the worst slack where it was, and took hold from
+-0.021 to -0.430 ns; it is a measure, not a fix.

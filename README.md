@@ -112,7 +112,7 @@ has been measured.
 | Tile starting utilization                | 58%                 | 58.0% at floorplan, 59.9% placed     | tile_square, floorplan check        |
 | Top starting utilization                 | 52%                 | 53.4% at floorplan                   | top_place_c, floorplan check        |
 | Plain channels between tiles             | at most 40 um       | 30.24 um                             | floorplan check                     |
-| Scan chains, top                         | 8, within 10% of the mean | 8 x 4,009-4,010 bits through 16 tile chains, 32 lockup latches; shift simulation passes on the final netlist | scan-sim on top_signoff_base's layout |
+| Scan chains, top                         | 8, within 10% of the mean | 8 x 4,044-4,045 bits through 16 tile chains; shift simulation passes on the final netlist | scan-sim on the layout of top_eco_e |
 | Tile registers against top registers     | within 150 ps       | -34 to +63 ps (mean arrivals)        | clock report on top_cts_g, placement estimates |
 | Flat timing, func, slow / fast           | slack >= 0          | setup -2.087 ns slow (TNS -191.1 ns), hold -0.036 / -0.198 ns slow / fast | flat-timing on the layout of top_eco_e |
 | SRAM clock pins against capture registers | within 150 ps      | 17 of 20 within; worst 323 ps        | clock report on top_cts_g, placement estimates |
