@@ -254,3 +254,25 @@ over 100 fF up to sg13g2_buf_8 or buf_16 (1,951 cells, on the same
 wires) took TNS from -49.2 to -24.1 ns and the electrical misses from
 55 to 1 line, left the worst slack where it was, and took hold from
 -0.021 to -0.430 ns; it is a measure, not a fix.
+
+A trial (eco_chain_trial) ran the ECO stage's repairs on the routed
+layout of top_route_h, 6 threads, with the chains taken out after its
+setup repair (``buffer_chains::remove 6``) and slew, load and setup
+repaired again, up to that point only. The chains were already there
+after the stage's own setup repair (17 chains, 358 buffers). Its lines::
+
+    eco: func after setup repair
+    worst slack max -0.302
+    tns max -8.40
+    buffer_chains: 17 chains of 6 or more repair buffers, 358 buffers, longest 41
+    [INFO RSZ-0040] Inserted 293 buffers.
+    [INFO RSZ-0051] Resized 216 instances: 216 up, 0 up match, 0 down, 0 VT
+    eco: func after buffer chains and setup repair
+    worst slack max -0.467
+    tns max -17.86
+    buffer_chains: 12 chains of 6 or more repair buffers, 227 buffers, longest 39
+
+The repair strings new chains as it mends the paths again, and ends
+worse on the stage's own timing, so the change was not kept. The chains
+come from the setup repair's rebuffering itself; a repair that does not
+rebuffer on these paths has not been tried.
