@@ -152,7 +152,11 @@ Open, each with a row in `signoff/pending`:
   hit SRAMs; hold -0.045 ns at fast on 56 endpoints (the feeder's tile
   registers into tile 1's pair inputs), met at slow. The ECO stage read
   -0.302 ns on its own extraction before its changed nets were routed
-  again. Flat timing across both levels on this layout: setup -2.087 ns at
+  again. The worst paths run through chains of single-load buf_1
+  rebuffer cells that the setup repairs of the routing and ECO stages
+  string (17 chains, 358 buffers, in the finished layout) and through
+  buf_1 fanout buffers on long routed nets; removing the chains and
+  repairing again strung new ones (eco_chain_trial, not kept). Flat timing across both levels on this layout: setup -2.087 ns at
   func slow (TNS -191.1 ns), hold -0.036 ns slow and -0.198 ns fast (TNS
   -45.0 ns), the fast misses at the tiles' edges; the tiles' edges meet
   setup (+0.668 ns) and slow hold (+0.212 ns).
