@@ -84,9 +84,7 @@ open: size, rtl, slack, clocks, electrical, record`. The drc run on this
 layout is reported in `runs/top_route_g.rst` if it ended. The tile,
 rebuilt from the committed files, again gives SIGNOFF PASS
 (tile_rebuild_3), and the top's function checks pass on the current RTL
-(top_function_g). CI passed 9 of 9 steps on commit `3e96646` in a fresh
-clone with an empty HOME (8 min 9 s); the commits after it change the
-top's routing and ECO scripts and the records, which CI does not run.
+(top_function_g). CI passed 9 of 9 steps on commit `bed94ff` in a fresh clone with an empty HOME (8 min 15 s); the commits after it change the README only.
 
 Unless a row names another run, the figures come from these runs: bench
 figures from `signoff run --only lock,design,bench,coverage,mutants`, the
