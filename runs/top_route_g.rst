@@ -276,3 +276,11 @@ The repair strings new chains as it mends the paths again, and ends
 worse on the stage's own timing, so the change was not kept. The chains
 come from the setup repair's rebuffering itself; a repair that does not
 rebuffer on these paths has not been tried.
+
+10 drc on the current layout
+============================
+
+``signoff run signoff/vtx_top.toml -j 5 --only drc`` started on the
+finished layout at 00:22 beside the other checks, and had not reported
+when these records were last written (about 70 minutes later); drc on
+this layout stays unjudged. It passed on the layout of top_route_d.
