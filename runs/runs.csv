@@ -80,3 +80,4 @@ top_power_g,vtx_top,final,,,,,,,"power script on the final netlist of top_eco_e,
 top_flat_g,vtx_top,final,-2.087,-191.1,-0.198,,,,"make flat-timing on the layout of top_eco_e: func slow setup -2.087 / hold -0.036 ns, func fast hold -0.198 ns (TNS -45.0); tile edges setup +0.668, hold +0.212 slow / -0.198 fast (runs/top_route_g.rst)"
 top_scan_g,vtx_top,final,,,,,,,"make scan-sim-vtx_top on the final netlist of top_eco_e: 8 chains of 4,044-4,045 bits, 0 wrong, SCAN PASS (runs/top_route_g.rst)"
 eco_chain_trial,vtx_top,eco,-0.467,-17.86,,,,,"trial of the ECO stage on the layout of top_route_h with its buffer chains (17, 358 buffers) removed after setup repair and repaired again: -0.467 ns (TNS -17.86) against -0.302 (TNS -8.40) without, 12 chains (227 buffers) strung again; not kept (runs/top_route_g.rst)"
+top_drc_g,vtx_top,signoff,,,,,0,,"signoff run --only drc -j 5 on the finished layout of top_eco_e: drc passed, 3 of 3 items, 6,621 s (runs/top_route_g.rst)"

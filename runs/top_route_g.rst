@@ -280,7 +280,9 @@ rebuffer on these paths has not been tried.
 10 drc on the current layout
 ============================
 
-``signoff run signoff/vtx_top.toml -j 5 --only drc`` started on the
-finished layout at 00:22 beside the other checks, and had not reported
-when these records were last written (about 70 minutes later); drc on
-this layout stays unjudged. It passed on the layout of top_route_d.
+``signoff run signoff/vtx_top.toml -j 5 --only drc`` on the finished
+layout, beside the other checks::
+
+    PASS  drc          3 of 3 items passed, 6621 s
+            note: black boxes, not checked inside: vtx_tile (passed in .../signoff/vtx_tile/report.json)
+            note: density was not checked
