@@ -10,6 +10,7 @@
 
 FLOW_BLOCKS := vtx_tile vtx_top
 FLOW_BUILD  ?= build/flow
+flow_results = $(FLOW_BUILD)/$1/results/ihp-sg13g2/$1/base
 
 # Threads per block, and per stage where a stage has its own. A stage's
 # result repeats exactly only at the same thread count.
@@ -19,6 +20,7 @@ NUM_CORES_vtx_top_place := 6
 NUM_CORES_vtx_top_cts   := 6
 NUM_CORES_vtx_top_route := 12
 NUM_CORES_vtx_top_eco   := 12
+NUM_CORES_vtx_top_resize := 12
 
 SCAN_CHAINS_vtx_tile := 4
 SCAN_CHAINS_vtx_top  := 8
@@ -38,6 +40,7 @@ CONFIG_END_place     := Clock tree
 CONFIG_END_cts       := Routing
 CONFIG_END_route     :=
 CONFIG_END_eco       :=
+CONFIG_END_resize    :=
 CONFIG_END_final     :=
 
 # The top's synthesis stores the tile's LEF, and its GDS merge takes the
@@ -55,6 +58,8 @@ INPUTS_cts       = flow/$1/clock.tcl $(wildcard flow/$1/clock_balance.tcl flow/$
 INPUTS_route     = $(wildcard flow/$1/global_route.tcl flow/$1/antenna.tcl flow/$1/grt_repair.tcl flow/$1/clock_balance.tcl) \
                    $(if $(filter vtx_top,$1),constraints/$1_func.sdc constraints/$1_shift.sdc)
 INPUTS_eco       = flow/$1/eco.tcl flow/$1/hold_fix.tcl flow/$1/extract.tcl flow/common/fastroute.tcl constraints/$1_func.sdc constraints/$1_shift.sdc
+INPUTS_resize    = flow/$1/resize.tcl flow/$1/eco_lib.tcl flow/$1/buffer_chains.tcl flow/$1/hold_fix.tcl flow/$1/extract.tcl \
+                   flow/common/fastroute.tcl constraints/$1_func.sdc constraints/$1_shift.sdc
 INPUTS_final     = $(if $(filter vtx_top,$1),$(wildcard $(TILE_GDS)))
 
 PREVIOUS_floorplan := synth
@@ -62,11 +67,13 @@ PREVIOUS_place     := floorplan
 PREVIOUS_cts       := place
 PREVIOUS_route     := cts
 PREVIOUS_eco       := route
+PREVIOUS_resize    := eco
 PREVIOUS_final     := route
-# The top's ECO stage on the routed database runs only with TOP_ECO=1: its
-# timing repair now runs on the global routes, before detailed routing.
-TOP_ECO ?= 0
-PREVIOUS_final_vtx_top := $(if $(filter 1,$(TOP_ECO)),eco,route)
+# The top's ECO stage on the routed database, and the sizing round after
+# it, run before finishing unless TOP_ECO=0, which finishes the routed
+# database as it is.
+TOP_ECO ?= 1
+PREVIOUS_final_vtx_top := $(if $(filter 1,$(TOP_ECO)),resize,route)
 
 # ORFS targets run without its own date checks
 ORFS_synth     := do-yosys-canonicalize do-yosys do-1_synth
@@ -78,10 +85,15 @@ ORFS_route     := do-route
 # fill cells, and the fill and route copies are made again after it.
 ORFS_eco       := PRE_FILLCELL_TCL=flow/vtx_top/eco.tcl ECO_SDC_DIR=constraints \
                   do-5_3_fillcell do-5_route do-5_route.sdc
+# The sizing round reads the ECO stage's database, kept as 5_eco.odb, and
+# writes 5_route.odb again.
+POST_eco       = cp $(call flow_results,$1)/5_route.odb $(call flow_results,$1)/5_eco.odb
+ORFS_resize    := ECO_SDC_DIR=constraints RUN_SCRIPT=flow/vtx_top/resize.tcl \
+                  RUN_LOG_NAME_STEM=5_resize run
 ORFS_final     := do-finish do-gds
 
 FLOW_STAGES_vtx_tile := synth floorplan place cts route final
-FLOW_STAGES_vtx_top  := synth floorplan place cts route eco final
+FLOW_STAGES_vtx_top  := synth floorplan place cts route eco resize final
 comma       := ,
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -109,6 +121,7 @@ $(FLOW_BUILD)/$1/$2.sum: flow-always
 $(FLOW_BUILD)/$1/$2.done: $(FLOW_BUILD)/$1/$2.sum $(if $(PREVIOUS_$2),$(FLOW_BUILD)/$1/$(or $(PREVIOUS_$2_$1),$(PREVIOUS_$2)).done)
 	$$(call orfs,$1,$2) $(ORFS_$2) > $(FLOW_BUILD)/$1/$2.log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/$1/$2.log ; exit 1 ; }
+	$(POST_$2)
 	@touch $$@
 
 .PHONY: $2-$1
@@ -124,7 +137,6 @@ REPORT_STAGE ?= 3_place
 GATE_STAGE   ?= 3_3_place_gp
 GATE_MODES   := func shift
 
-flow_results = $(FLOW_BUILD)/$1/results/ihp-sg13g2/$1/base
 
 define flow_checks
 .PHONY: report-$1 gate-$1 chains-$1
