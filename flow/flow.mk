@@ -21,6 +21,7 @@ NUM_CORES_vtx_top_cts   := 6
 NUM_CORES_vtx_top_route := 12
 NUM_CORES_vtx_top_eco   := 12
 NUM_CORES_vtx_top_resize := 12
+NUM_CORES_vtx_top_resize2 := 10
 
 SCAN_CHAINS_vtx_tile := 4
 SCAN_CHAINS_vtx_top  := 8
@@ -41,6 +42,7 @@ CONFIG_END_cts       := Routing
 CONFIG_END_route     :=
 CONFIG_END_eco       :=
 CONFIG_END_resize    :=
+CONFIG_END_resize2   :=
 CONFIG_END_final     :=
 
 # The top's synthesis stores the tile's LEF, and its GDS merge takes the
@@ -60,6 +62,7 @@ INPUTS_route     = $(wildcard flow/$1/global_route.tcl flow/$1/antenna.tcl flow/
 INPUTS_eco       = flow/$1/eco.tcl flow/$1/hold_fix.tcl flow/$1/extract.tcl flow/common/fastroute.tcl constraints/$1_func.sdc constraints/$1_shift.sdc
 INPUTS_resize    = flow/$1/resize.tcl flow/$1/eco_lib.tcl flow/$1/buffer_chains.tcl flow/$1/hold_fix.tcl flow/$1/extract.tcl \
                    flow/common/fastroute.tcl constraints/$1_func.sdc constraints/$1_shift.sdc
+INPUTS_resize2   = $(INPUTS_resize)
 INPUTS_final     = $(if $(filter vtx_top,$1),$(wildcard $(TILE_GDS)))
 
 PREVIOUS_floorplan := synth
@@ -68,12 +71,13 @@ PREVIOUS_cts       := place
 PREVIOUS_route     := cts
 PREVIOUS_eco       := route
 PREVIOUS_resize    := eco
+PREVIOUS_resize2   := resize
 PREVIOUS_final     := route
-# The top's ECO stage on the routed database, and the sizing round after
+# The top's ECO stage on the routed database, and the two sizing rounds after
 # it, run before finishing unless TOP_ECO=0, which finishes the routed
 # database as it is.
 TOP_ECO ?= 1
-PREVIOUS_final_vtx_top := $(if $(filter 1,$(TOP_ECO)),resize,route)
+PREVIOUS_final_vtx_top := $(if $(filter 1,$(TOP_ECO)),resize2,route)
 
 # ORFS targets run without its own date checks
 ORFS_synth     := do-yosys-canonicalize do-yosys do-1_synth
@@ -90,10 +94,21 @@ ORFS_eco       := PRE_FILLCELL_TCL=flow/vtx_top/eco.tcl ECO_SDC_DIR=constraints 
 POST_eco       = cp $(call flow_results,$1)/5_route.odb $(call flow_results,$1)/5_eco.odb
 ORFS_resize    := ECO_SDC_DIR=constraints RUN_SCRIPT=flow/vtx_top/resize.tcl \
                   RUN_LOG_NAME_STEM=5_resize run
+POST_resize    = cp $(call flow_results,$1)/5_route.odb $(call flow_results,$1)/5_resize1.odb
+# A second sizing round, the same script on the first round's result, in
+# a flow variant of its own (its results, logs and reports under resize2/),
+# whose 5_eco.odb is that result; its 5_route.odb goes back to base/.
+resize2_results = $(FLOW_BUILD)/$1/results/ihp-sg13g2/$1/resize2
+PRE_resize2    = mkdir -p $(call resize2_results,$1) && \
+                 cp $(call flow_results,$1)/5_resize1.odb $(call resize2_results,$1)/5_eco.odb && \
+                 cp $(call flow_results,$1)/5_1_grt.sdc $(call resize2_results,$1)/5_1_grt.sdc
+ORFS_resize2   := FLOW_VARIANT=resize2 ECO_SDC_DIR=constraints RUN_SCRIPT=flow/vtx_top/resize.tcl \
+                  RUN_LOG_NAME_STEM=5_resize run
+POST_resize2   = cp $(call resize2_results,$1)/5_route.odb $(call flow_results,$1)/5_route.odb
 ORFS_final     := do-finish do-gds
 
 FLOW_STAGES_vtx_tile := synth floorplan place cts route final
-FLOW_STAGES_vtx_top  := synth floorplan place cts route eco resize final
+FLOW_STAGES_vtx_top  := synth floorplan place cts route eco resize resize2 final
 comma       := ,
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -119,6 +134,7 @@ $(FLOW_BUILD)/$1/$2.sum: flow-always
 	@rm -f $$@.new
 
 $(FLOW_BUILD)/$1/$2.done: $(FLOW_BUILD)/$1/$2.sum $(if $(PREVIOUS_$2),$(FLOW_BUILD)/$1/$(or $(PREVIOUS_$2_$1),$(PREVIOUS_$2)).done)
+	$(PRE_$2)
 	$$(call orfs,$1,$2) $(ORFS_$2) > $(FLOW_BUILD)/$1/$2.log 2>&1 \
 	  || { tail -30 $(FLOW_BUILD)/$1/$2.log ; exit 1 ; }
 	$(POST_$2)

@@ -81,3 +81,7 @@ top_flat_g,vtx_top,final,-2.087,-191.1,-0.198,,,,"make flat-timing on the layout
 top_scan_g,vtx_top,final,,,,,,,"make scan-sim-vtx_top on the final netlist of top_eco_e: 8 chains of 4,044-4,045 bits, 0 wrong, SCAN PASS (runs/top_route_g.rst)"
 eco_chain_trial,vtx_top,eco,-0.467,-17.86,,,,,"trial of the ECO stage on the layout of top_route_h with its buffer chains (17, 358 buffers) removed after setup repair and repaired again: -0.467 ns (TNS -17.86) against -0.302 (TNS -8.40) without, 12 chains (227 buffers) strung again; not kept (runs/top_route_g.rst)"
 top_drc_g,vtx_top,signoff,,,,,0,,"signoff run --only drc -j 5 on the finished layout of top_eco_e: drc passed, 3 of 3 items, 6,621 s (runs/top_route_g.rst)"
+top_idle_breakdown,vtx_top,final,,,,,,,"idle run of top_power_g read again in OpenSTA, cell power summed by name: the tree builder's 344 buf_8 latency buffers (delaybuf_*_clk) 5.24 of 11.37 mW (runs/top_resize.rst)"
+resize_a,vtx_top,resize,,,,,,,"attempts of the sizing round that stopped: EST-0104 after replace_cell, delay runs tuned with buf_4 (up to 0.277 ns late) and with cells taken out (FLW-0987), repair_timing signal 11 until repair_design ran first, and a run without chain removal at -0.944 ns stopped in its global route (runs/top_resize.rst)"
+top_resize_b,vtx_top,resize,-0.557,-11.23,0.004,,0,,"first sizing round on 5_eco.odb of top_eco_e, 12 threads, 64 min: -1.947 as routed, -0.493 after setup sizing, -0.557 after hold repair (changed nets on placement estimates); 116 delay cells buf_2, 35 clock buffers buf_16, 372 chain buffers out, 121+61 cells sized, 155 hold buffers; DRT 0, antennas 0 (runs/top_resize.rst)"
+top_signoff_h,vtx_top,signoff,-1.331,-43.26,-0.025,,,,"signoff run -j 9 of every check but drc and mutants on the layout of top_resize_b: 23 passed incl. LVS 13/13 and goals; open size, rtl, slack (132 setup endpoints; hold -0.025 fast on 17), clocks (440 ps on 88 pins, port skew 0.677), electrical (2 slew, 18 load pins), record (runs/top_resize.rst)"

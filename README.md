@@ -227,7 +227,8 @@ Other targets:
 | `make final-B`           | a block through routing, fill and GDS                      |
 | `make abstract-vtx_tile` | the tile's LEF and Liberty views for the top               |
 | `make check-floorplan-B` | the floorplan and scan check of a placed block             |
-| `make eco-vtx_top`       | repair of the routed top on its own extraction (`TOP_ECO=1` puts it before finishing) |
+| `make eco-vtx_top`       | repair of the routed top on its own extraction             |
+| `make resize-vtx_top`    | sizing round on the ECO stage's layout; both run before finishing unless `TOP_ECO=0` |
 | `make cells-check`       | the scripts' cell models against the kit's own             |
 | `make scan-sim-B`        | scan shift simulation through every chain                  |
 | `make power-B`           | power of a netlist from the three activity runs            |
