@@ -26,65 +26,44 @@ level (`signoff run signoff/vtx_tile.toml`: 29 checks passed, DRC and LVS
 included; run tile_rebuild, which rebuilt the tile from the committed
 files).
 
-The top is placed, clocked, routed, repaired by its ECO stage and
-finished to GDS. Its latest layout is that of runs top_place_f,
-top_cts_j, top_route_e and top_eco_d (`runs/top_place_f.rst`,
-`runs/top_cts_i.rst`, `runs/top_route_e.rst`, `runs/top_eco_d.rst`),
-built from the RTL of commit `5fd3a38` by the flow of commit `65deba8`.
-Its tree stage gives each tile a clock feed of its own, trims the tree
-builder's latency buffers, splits clock buffers over the fanout limit and
-balances branch arrivals by delay cells; the routing stage repairs setup
-on the global routes; the ECO stage repairs the routed layout on its own
-extraction and routes the changed nets again.
+The top is placed, clocked, routed, repaired on its routed layout and
+finished to GDS. Its current layout is that of runs top_cts_m,
+top_route_h and top_eco_e (`runs/top_route_g.rst`) with the sizing round
+top_resize_b after them (`runs/top_resize.rst`), built from the RTL of
+commit `9dc9179` by the flow of commit `218dc42`. The tree stage gives
+each tile a clock feed of its own, balances branch arrivals by delay
+cells and splits slow clock leaf nets; the routing stage repairs setup on
+the global routes; the ECO stage repairs the routed layout on its own
+extraction and routes the changed nets again; the sizing round
+(`flow/vtx_top/resize.tcl`) times that result on its own extraction
+(which read sign-off's -1.947 ns to the picosecond), turns the tree
+builder's buf_8 latency runs into buf_2 cells within 30 ps of their
+times (idle power), takes out the repairs' chains of single-load
+rebuffer cells (20 chains, 372 buffers), and mends setup and the
+electrical limits by sizing alone before hold repair.
 
-On that layout one sign-off run of every check but drc (top_signoff_f)
-passed 24 checks, LVS (13 of 13), equiv, placement, routing, antennas,
-parasitics, power, IR drop, grid, macros, structure, crossings, gatesim,
-corners, the constraint checks and the bench-side checks among them.
-Open there: setup -1.755 ns at func slow on 75 of 38,850 endpoints (TNS
--30.4 ns, from -2.302 ns and TNS -820 ns on the layout of top_route_d),
-hold -0.012 ns slow and -0.093 ns fast, the clock pins' slew (844 ps
-against 150 ps at typ) and the port register skew (0.507 ns against
-0.5), 26 slew and 42 load pins, the top's cell count, and the rtl check
-on its tool row. The drc run on that layout was cut off with its
-machine; on the layout of top_route_d drc passed (top_drc_d).
+Sign-off of that layout, every check but drc and mutants in one run
+(top_signoff_h): 23 checks passed, LVS (13 of 13), levels, goals,
+bench, coverage, equiv, gatesim, antenna, placement, routing, power,
+IR drop, parasitics, grid, macros, structure, crossings, corners and the
+constraint checks among them. Open there: setup -1.331 ns at func slow
+on 132 of 38,865 endpoints (TNS -43.26 ns; -1.947 ns on 317 endpoints
+before the round, top_signoff_g), worst from the ingest's `clear[1]`
+through buf_1 repair buffers on 250 to 280 fF of routed wire; hold met
+at slow and typ and -0.025 ns at fast on 17 endpoints (-0.045 ns on 56
+before); clock-pin slew 440 ps on 88 pins at typ (585 ps on 97 before);
+port register skew 0.677 ns at slow (0.693 ns before); 2 slew and 18
+load pins (71 and 61 before); 77,235 cells; and the rtl tool row. A
+second sizing round on this layout's own extraction (resize2) was
+running when this was written. The last drc pass is on the ECO stage's
+layout (top_drc_g, 6,621 s); drc on the sizing round's layout was
+running.
 
-The current RTL (commit `9dc9179`: 493 of the 499 registers that ran
-on the free clock now behind 15 new clock gates, and the collector's
-divider setup without a select or carry chain) has been laid out again
-from an empty build folder with the flow of commit `8177b24` and the ECO
-stage of the commit after it (`runs/top_route_g.rst`). The tree stage now
-splits the clock leaf nets whose pins are over 0.18 ns of slew at slow
-(top_cts_m: 3 clock pins over 0.25 ns against 71 on the tree of
-top_cts_l). The routing stage (top_route_h, 1 h 58 min at 12 threads)
-read -2.27 ns before its repair on global routes (-3.21 ns in top_route_f)
-and -0.58 ns (TNS -8.99 ns), hold -0.17 ns, after it; detailed routing
-ended with 0 violations and one net over the antenna ratio. The ECO
-stage on that layout (top_eco_e) read -1.579 ns (TNS -67.35 ns), hold
--0.463 ns as routed on its own extraction, and -0.302 ns (TNS -8.40 ns)
-after its setup repair; it gives each new driver buffer at most eight
-loads and puts delay cells at the drivers of tile inputs that miss hold
-(237 cells), so that the diodes stay beside the tile pins. A sign-off
-run of every check but drc and the function checks on this layout
-(top_signoff_g) leaves open: setup -1.947 ns at func slow on 317 of
-38,865 endpoints (TNS -114.2 ns; -1.755 ns on 75 in top_signoff_f), the
-worst from the ingest's `p6_arm_projection` into the hit buffer's write
-data; hold -0.045 ns at fast on 56 endpoints (-0.093 ns before), met at
-slow; clock-pin slew 585 ps on 97 pins at typ (844 ps on 206 before);
-port register skew 0.693 ns (0.507 ns before); 71 slew and 61 load pins
-(26 and 42 before); 77,235 cells; and the rtl tool row. Passed there:
-LVS (13 of 13), levels, lock, design, placement, antenna, structure,
-crossings, equiv, grid, gatesim, parasitics, corners, macros,
-exceptions, constrained, sdc, power, routing and IR drop, 20 checks. Its
-goals check failed because that run left the bench out and so had no
-`bench_event_cycles` figure (the bench passed on the same RTL in
-top_function_g); record stays open on its pending row. Its verdict line
-was `SIGNOFF FAIL vtx_top (not signed off): 20 passed; failed: goals;
-open: size, rtl, slack, clocks, electrical, record`. drc passed on this
-layout in a run of its own (3 of 3 items, 6,621 s). The tile,
-rebuilt from the committed files, again gives SIGNOFF PASS
+The tile, rebuilt from the committed files, gives SIGNOFF PASS
 (tile_rebuild_3), and the top's function checks pass on the current RTL
-(top_function_g). CI passed 9 of 9 steps on commit `bed94ff` in a fresh clone with an empty HOME (8 min 15 s); the commits after it change the README only.
+(top_function_g; lock, design, bench and coverage again in
+top_signoff_h). CI passed 9 of 9 steps on commit `bed94ff` in a fresh
+clone with an empty HOME (8 min 15 s).
 
 Unless a row names another run, the figures come from these runs: bench
 figures from `signoff run --only lock,design,bench,coverage,mutants`, the
@@ -102,10 +81,10 @@ has been measured.
 | Decision latency, empty block            | at most 192 cycles  | 142 cycles                           | bench run workload                  |
 | Tile setup at 7.30 ns, slow corner       | slack >= 0          | +0.508 ns, extracted, every mode     | tile_rebuild                        |
 | Tile hold, fast corner                   | slack >= 0          | +0.0004 ns, extracted                | tile_rebuild                        |
-| Top setup at 7.30 ns, slow corner        | slack >= 0          | -1.947 ns extracted (317 endpoints, TNS -114.2 ns); -1.755 ns on the previous layout | top_signoff_g; top_signoff_f |
-| Top hold, fast corner                    | slack >= 0          | -0.045 ns fast (56 endpoints), met at slow, extracted | top_signoff_g |
-| Clock-pin slew, typical corner           | at most 150 ps      | 585 ps on 97 of 18,318 pins          | top_signoff_g                       |
-| Port register skew                       | at most 0.5 ns      | 0.693 ns (2 of 250 port registers)   | top_signoff_g                       |
+| Top setup at 7.30 ns, slow corner        | slack >= 0          | -1.331 ns extracted (132 endpoints, TNS -43.26 ns); -1.947 ns before the sizing round | top_signoff_h; top_signoff_g |
+| Top hold, fast corner                    | slack >= 0          | -0.025 ns fast (17 endpoints), met at slow and typ, extracted | top_signoff_h |
+| Clock-pin slew, typical corner           | at most 150 ps      | 440 ps on 88 of 18,318 pins          | top_signoff_h                       |
+| Port register skew                       | at most 0.5 ns      | 0.677 ns at slow (2 of 250 port registers), met at typ and fast | top_signoff_h |
 | Top placed setup, before repair          | about -0.37 ns      | -0.462 ns (TNS -26.5 ns) on the current RTL; -0.443 ns in top_place_f | top_place_g; top_place_f |
 | Tile starting utilization                | 58%                 | 58.0% at floorplan, 59.9% placed     | tile_square, floorplan check        |
 | Top starting utilization                 | 52%                 | 53.4% at floorplan                   | top_place_c, floorplan check        |
@@ -135,35 +114,33 @@ Closed:
   a whole sign-off run with every applicable check passing.
 - The top through placement, clock tree, routing, ECO repair, finishing
   and GDS, and the project's scan shift, power, flat timing and clock
-  scripts. On the current layout (top_eco_e, sign-off run top_signoff_g)
-  LVS, levels, equiv, placement, routing, antennas, power, IR drop,
-  parasitics, grid, macros, structure, crossings, gatesim, corners and
-  the constraint checks pass, and DRC passed in a run of its own.
+  scripts. On the current layout (top_resize_b, sign-off run
+  top_signoff_h) LVS, levels, goals, equiv, placement, routing, antennas,
+  power, IR drop, parasitics, grid, macros, structure, crossings,
+  gatesim, corners and the constraint checks pass; DRC passed on the ECO
+  stage's layout before the sizing round (top_drc_g).
 
 Open, each with a row in `signoff/pending`:
 
 - The top's timing on the current layout (top_route_h with the ECO stage
-  top_eco_e, sign-off run top_signoff_g): setup -1.947 ns at func slow on
-  317 endpoints (TNS -114.2 ns), worst the ingest's write data into the
-  hit SRAMs; hold -0.045 ns at fast on 56 endpoints (the feeder's tile
-  registers into tile 1's pair inputs), met at slow. The ECO stage read
-  -0.302 ns on its own extraction before its changed nets were routed
-  again. The worst paths run through chains of single-load buf_1
-  rebuffer cells that the setup repairs of the routing and ECO stages
-  string (17 chains, 358 buffers, in the finished layout) and through
-  buf_1 fanout buffers on long routed nets; removing the chains and
-  repairing again strung new ones (eco_chain_trial, not kept). Flat timing across both levels on this layout: setup -2.087 ns at
-  func slow (TNS -191.1 ns), hold -0.036 ns slow and -0.198 ns fast (TNS
-  -45.0 ns), the fast misses at the tiles' edges; the tiles' edges meet
-  setup (+0.668 ns) and slow hold (+0.212 ns).
-- The top's electrical limits and clocks on the current layout: 71 pins
-  over the slew limit and 61 over the load limit, clock-pin slew up to 585
-  ps on 97 pins at typ against 150 ps (the feeder's tile-0 `valid_q`
-  behind a leaf buffer whose input net drives its fanout limit), and the
-  port register skew at 0.693 ns against 0.5 ns (the hit buffer's
-  `b_addr` registers late). On the balanced tree of top_cts_g three of
-  twenty SRAM clock pins lie up to 323 ps from their capture registers
-  (placement estimates).
+  top_eco_e and the sizing round top_resize_b, sign-off run
+  top_signoff_h): setup -1.331 ns at func slow on 132 endpoints (TNS
+  -43.26 ns), worst from the ingest's `clear[1]` into its event counters
+  through buf_1 repair buffers on 250 to 280 fF of routed wire; hold
+  -0.025 ns at fast on 17 endpoints, met at slow and typ. The round read
+  -0.557 ns on its own timing, with the nets it changed on placement
+  estimates, as the ECO stage did. Flat timing across both levels on the
+  ECO stage's layout: setup -2.087 ns at func slow (TNS -191.1 ns), hold
+  -0.036 ns slow and -0.198 ns fast (TNS -45.0 ns), the fast misses at
+  the tiles' edges.
+- The top's electrical limits and clocks on the current layout: 2 pins
+  over the slew limit and 18 over the load limit, clock-pin slew up to
+  440 ps on 88 pins at typ against 150 ps (the feeder's tile-0 `valid_q`
+  on wire-bound leaf nets), and the port register skew at 0.677 ns
+  against 0.5 ns at slow (the hit buffer's `b_addr` scan-head registers
+  late). On the balanced tree of top_cts_g three of twenty SRAM clock
+  pins lie up to 323 ps from their capture registers (placement
+  estimates).
 - The RTL check of the top (tool row, tried again with the tool's
   version 1.6d on the current layout, top_signoff_g, with the same result): 663 road-builder registers and four
   tile inputs are not paired, because Yosys widens the dist_q memories by
