@@ -85,3 +85,6 @@ top_idle_breakdown,vtx_top,final,,,,,,,"idle run of top_power_g read again in Op
 resize_a,vtx_top,resize,,,,,,,"attempts of the sizing round that stopped: EST-0104 after replace_cell, delay runs tuned with buf_4 (up to 0.277 ns late) and with cells taken out (FLW-0987), repair_timing signal 11 until repair_design ran first, and a run without chain removal at -0.944 ns stopped in its global route (runs/top_resize.rst)"
 top_resize_b,vtx_top,resize,-0.557,-11.23,0.004,,0,,"first sizing round on 5_eco.odb of top_eco_e, 12 threads, 64 min: -1.947 as routed, -0.493 after setup sizing, -0.557 after hold repair (changed nets on placement estimates); 116 delay cells buf_2, 35 clock buffers buf_16, 372 chain buffers out, 121+61 cells sized, 155 hold buffers; DRT 0, antennas 0 (runs/top_resize.rst)"
 top_signoff_h,vtx_top,signoff,-1.331,-43.26,-0.025,,,,"signoff run -j 9 of every check but drc and mutants on the layout of top_resize_b: 23 passed incl. LVS 13/13 and goals; open size, rtl, slack (132 setup endpoints; hold -0.025 fast on 17), clocks (440 ps on 88 pins, port skew 0.677), electrical (2 slew, 18 load pins), record (runs/top_resize.rst)"
+top_flat_h,vtx_top,final,-1.449,-80.77,-0.162,,,,"make flat-timing on the layout of top_resize_b: func slow setup -1.449 / hold -0.036 ns, func fast hold -0.162 ns (TNS -39.2) at tile inputs, which the top's sign-off on the tile's fast view sees as met (runs/top_resize.rst)"
+top_scan_h,vtx_top,final,,,,,,,"make scan-sim-vtx_top on the final netlist of top_resize_b: 8 chains of 4,044-4,045 bits, 0 wrong, SCAN PASS"
+top_power_h,vtx_top,final,,,,,,,"make power-vtx_top on the final netlist of top_resize_b: 72.11 / 25.93 / 10.44 mW, idle 14.5% (pass, 15.6% before the round), quarter 36.0%, 100.0% gated, POWER PASS (runs/top_resize.rst)"

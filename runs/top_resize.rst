@@ -141,3 +141,37 @@ estimates; the round had read -0.557 ns after its hold repair. Nets that
 the round changed were timed on placement estimates, which miss their
 routed detours, as in the ECO stage; a second round on this layout's
 own extraction is the next step (section 5).
+
+Project scripts on that layout: the scan shift simulation passes (8
+chains of 4,044 to 4,045 bits, 0 wrong, ``make scan-sim-vtx_top``).
+Flat timing (``make -j 4 flat-timing``, top_flat_h)::
+
+    flat: result func  slow_1p08V_125C setup  -1.449 ns (TNS   -80.767)  hold  -0.036 ns (TNS    -0.117)  tile edges setup  +0.654 hold  +0.232  VIOLATED  133 s
+    flat: result func  fast_1p32V_m40C setup  +2.082 ns (TNS     0.000)  hold  -0.162 ns (TNS   -39.194)  tile edges setup  +2.499 hold  -0.162  VIOLATED  146 s
+
+(-2.087 ns and -0.198 ns on the ECO stage's layout, top_flat_g). The
+fast hold misses are at the tiles' inputs, which the top's own sign-off
+sees as met: on the worst, the feeder's ``g_tile[2].pos_q[68]`` into
+tile 2's ``electron[68]``, flat timing asks 0.732 ns of the data after
+the tile's clock pin (its clock reaches the capturing flop 0.966 ns
+after the pin), where the tile's fast Liberty view gives a hold
+constraint of 0.569 ns (fall) plus the 0.05 ns of uncertainty. The view
+was written in a session with the fast corner alone, from the flow's
+extraction, without the top's clock slew at the pin (0.200 ns there) and
+without the 5% derate; which of these makes the 0.11 ns is not yet
+measured. The tile-input hold step of the ECO and sizing rounds works on
+the view with a margin of 0.1 ns, which these misses exceed.
+
+The power script on that final netlist (``make power-vtx_top``,
+top_power_h)::
+
+    power: workload       6400   1.000      72.1072      43.6774      28.4006       29.234
+    power: quarter        5120   0.250      25.9275      15.5135      10.3847       29.258
+    power: idle           2000   0.000      10.4416       5.9978       4.4153       28.612
+    power: idle / full          14.5%  <=  15.0%  pass
+    power: quarter / full       36.0%  <=  40.0%  pass
+    power: gated flip-flops    100.0%  >=  90.0%  pass
+    POWER PASS
+
+Idle power fell by 0.93 mW (11.37 to 10.44 mW), nearly all of it clock
+(11.21 to 10.29 mW), from the 116 latency buffers made buf_2.

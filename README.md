@@ -89,13 +89,13 @@ has been measured.
 | Tile starting utilization                | 58%                 | 58.0% at floorplan, 59.9% placed     | tile_square, floorplan check        |
 | Top starting utilization                 | 52%                 | 53.4% at floorplan                   | top_place_c, floorplan check        |
 | Plain channels between tiles             | at most 40 um       | 30.24 um                             | floorplan check                     |
-| Scan chains, top                         | 8, within 10% of the mean | 8 x 4,044-4,045 bits through 16 tile chains; shift simulation passes on the final netlist | scan-sim on the layout of top_eco_e |
+| Scan chains, top                         | 8, within 10% of the mean | 8 x 4,044-4,045 bits through 16 tile chains; shift simulation passes on the final netlist | scan-sim on the layout of top_resize_b |
 | Tile registers against top registers     | within 150 ps       | -34 to +63 ps (mean arrivals)        | clock report on top_cts_g, placement estimates |
-| Flat timing, func, slow / fast           | slack >= 0          | setup -2.087 ns slow (TNS -191.1 ns), hold -0.036 / -0.198 ns slow / fast | flat-timing on the layout of top_eco_e |
+| Flat timing, func, slow / fast           | slack >= 0          | setup -1.449 ns slow (TNS -80.8 ns), hold -0.036 / -0.162 ns slow / fast, the fast misses at tile inputs | flat-timing on the layout of top_resize_b |
 | SRAM clock pins against capture registers | within 150 ps      | 17 of 20 within; worst 323 ps        | clock report on top_cts_g, placement estimates |
-| Flip-flops behind clock gates            | at least 90%        | tile 94.6%, top 100.0% (18,280 of 18,286) | power script on final netlists (top: top_eco_e) |
-| Idle power / full load                   | at most 15%         | tile 3.7%; top 15.6% (11.37 of 72.80 mW) | power script on final netlists, extracted (top: top_eco_e) |
-| Quarter rate power / full load           | at most 40%         | tile 29.1%, interpolated; top 36.8% (26.78 of 72.80 mW) | power script on final netlists, extracted (top: top_eco_e) |
+| Flip-flops behind clock gates            | at least 90%        | tile 94.6%, top 100.0% (18,280 of 18,286) | power script on final netlists (top: top_resize_b) |
+| Idle power / full load                   | at most 15%         | tile 3.7%; top 14.5% (10.44 of 72.11 mW) | power script on final netlists, extracted (top: top_resize_b) |
+| Quarter rate power / full load           | at most 40%         | tile 29.1%, interpolated; top 36.0% (25.93 of 72.11 mW) | power script on final netlists, extracted (top: top_resize_b) |
 | Static IR drop per rail                  | 1.5% per level      | tile within its 1.5%; top 0.75% VDD, 0.69% VSS (top_route_d), passed again on top_eco_d | tile_rebuild; top_signoff_d, top_signoff_f (signoff ir) |
 | Mutants caught, top (all / control)      | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20                  | signoff --only mutants              |
 | Mutants caught, tile (all / control)     | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20                  | signoff --only mutants              |
@@ -130,9 +130,11 @@ Open, each with a row in `signoff/pending`:
   -0.025 ns at fast on 17 endpoints, met at slow and typ. The round read
   -0.557 ns on its own timing, with the nets it changed on placement
   estimates, as the ECO stage did. Flat timing across both levels on the
-  ECO stage's layout: setup -2.087 ns at func slow (TNS -191.1 ns), hold
-  -0.036 ns slow and -0.198 ns fast (TNS -45.0 ns), the fast misses at
-  the tiles' edges.
+  current layout: setup -1.449 ns at func slow (TNS -80.8 ns), hold
+  -0.036 ns slow and -0.162 ns fast (TNS -39.2 ns); the fast misses are
+  at tile inputs that the top's sign-off, on the tile's fast Liberty
+  view, sees as met (the view's hold constraint is about 0.11 ns short
+  of what flat timing asks, `runs/top_resize.rst`).
 - The top's electrical limits and clocks on the current layout: 2 pins
   over the slew limit and 18 over the load limit, clock-pin slew up to
   440 ps on 88 pins at typ against 150 ps (the feeder's tile-0 `valid_q`
@@ -146,12 +148,6 @@ Open, each with a row in `signoff/pending`:
   tile inputs are not paired, because Yosys widens the dist_q memories by
   four and ties no-reset index bits that only ever load 1; equiv proves
   every register of the final netlist against synthesis.
-- Idle power of the top: 15.6% of full load (11.37 of 72.80 mW) on the
-  final netlist of top_eco_e against 15%; the quarter rate, 36.8%, now
-  meets 40%, and 100.0% of the flip-flops sit behind clock gates. At idle
-  the clock takes 11.21 of the 11.37 mW (`make power-vtx_top` on that
-  layout; 22.9% and 41.9% on the layout of top_eco_d before the RTL
-  gated the free-running registers).
 - Two top mutants survive and are judged equivalent by reasoning, which
   was not proved: `state == IDLE` in the road builder's `start` reduced
   to the two low state bits (it also asserts `start` in FORM, which clocks
@@ -166,7 +162,8 @@ Open, each with a row in `signoff/pending`:
   compares every buffered hit with eight roads in every cycle to keep 64
   cycles an event.
 - RTL freeze and the final outline are not declared, because the timing
-  and the idle and quarter-rate power still call for changes first. The
+  still calls for changes first (the ingest's clear and region fan-outs
+  into its event counters lead the remaining setup misses). The
   outline in use is the die of 3,568.80 x 2,379.26 um (core 20.16, 22.68
   to 3,548.64, 2,370.06) with tiles of 926.88 x 979.02 um.
 
