@@ -12,11 +12,12 @@ primitive per event.
 
 ![vtx_top after routing](doc/img/vtx_top_routed.png)
 
-The picture shows vtx_top after routing, the ECO stage and fill of the
-current RTL (runs top_cts_m, top_route_h and top_eco_e): the four tiles in
-two columns, the spine of eight hit SRAMs between them, and the south band
-with the four table SRAMs and the stream pins. The placed layout of run
-top_place_g is in `doc/img/vtx_top_placed.png`.
+The picture shows vtx_top after routing, the ECO stage, the sizing round
+and fill of the current RTL (runs top_cts_m, top_route_h, top_eco_e and
+top_resize_b): the four tiles in two columns, the spine of eight hit
+SRAMs between them, and the south band with the four table SRAMs and the
+stream pins. The placed layout of run top_place_g is in
+`doc/img/vtx_top_placed.png`.
 
 ## Status
 
