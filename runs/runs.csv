@@ -88,3 +88,4 @@ top_signoff_h,vtx_top,signoff,-1.331,-43.26,-0.025,,,,"signoff run -j 9 of every
 top_flat_h,vtx_top,final,-1.449,-80.77,-0.162,,,,"make flat-timing on the layout of top_resize_b: func slow setup -1.449 / hold -0.036 ns, func fast hold -0.162 ns (TNS -39.2) at tile inputs, which the top's sign-off on the tile's fast view sees as met (runs/top_resize.rst)"
 top_scan_h,vtx_top,final,,,,,,,"make scan-sim-vtx_top on the final netlist of top_resize_b: 8 chains of 4,044-4,045 bits, 0 wrong, SCAN PASS"
 top_power_h,vtx_top,final,,,,,,,"make power-vtx_top on the final netlist of top_resize_b: 72.11 / 25.93 / 10.44 mW, idle 14.5% (pass, 15.6% before the round), quarter 36.0%, 100.0% gated, POWER PASS (runs/top_resize.rst)"
+ci_458a8b8,both,ci,,,,,,,".ci/run in a fresh clone with an empty HOME on commit 458a8b8 (nice 19 beside the layout runs): 9 passed, 0 failed, 33 min 18 s"
