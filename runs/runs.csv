@@ -89,3 +89,4 @@ top_flat_h,vtx_top,final,-1.449,-80.77,-0.162,,,,"make flat-timing on the layout
 top_scan_h,vtx_top,final,,,,,,,"make scan-sim-vtx_top on the final netlist of top_resize_b: 8 chains of 4,044-4,045 bits, 0 wrong, SCAN PASS"
 top_power_h,vtx_top,final,,,,,,,"make power-vtx_top on the final netlist of top_resize_b: 72.11 / 25.93 / 10.44 mW, idle 14.5% (pass, 15.6% before the round), quarter 36.0%, 100.0% gated, POWER PASS (runs/top_resize.rst)"
 ci_458a8b8,both,ci,,,,,,,".ci/run in a fresh clone with an empty HOME on commit 458a8b8 (nice 19 beside the layout runs): 9 passed, 0 failed, 33 min 18 s"
+top_view_probe,vtx_tile,final,,,,,,,"tile alone at fast, hold constraint at pair_in_electron[68]: 0.569 ns as in its Liberty view, 0.630 with 0.2 ns clock slew, 0.684 with the 5% derate too, against 0.682 in flat timing (runs/top_resize.rst)"

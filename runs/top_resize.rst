@@ -158,9 +158,25 @@ after the pin), where the tile's fast Liberty view gives a hold
 constraint of 0.569 ns (fall) plus the 0.05 ns of uncertainty. The view
 was written in a session with the fast corner alone, from the flow's
 extraction, without the top's clock slew at the pin (0.200 ns there) and
-without the 5% derate; which of these makes the 0.11 ns is not yet
-measured. The tile-input hold step of the ECO and sizing rounds works on
-the view with a margin of 0.1 ns, which these misses exceed.
+without the 5% derate. The tile alone in OpenSTA at fast (its final
+database, an input delay of 0 on ``pair_in_electron[68]``, the hold
+slack read as the constraint at the pin; top_view_probe, script in a
+scratch folder) gives::
+
+    VIEW flow SPEF, ideal clock slew              hold constraint at the pin 0.569 ns
+    VIEW flow SPEF, clock slew 0.2                hold constraint at the pin 0.630 ns
+    VIEW flow SPEF, slew 0.2, derate              hold constraint at the pin 0.684 ns
+    VIEW sign-off fast SPEF, slew 0.2, derate     hold constraint at the pin 0.697 ns
+    VIEW sign-off fast SPEF alone                 hold constraint at the pin 0.583 ns
+
+so the view's 0.569 ns equals the first line, and the clock slew at the
+pin (+0.061 ns) and the 5% derate on the tile's own clock tree (+0.054
+ns) make up flat timing's 0.682 ns (0.732 less the uncertainty); the
+SPEF's source adds 0.013 ns. The tile-input hold step of the ECO and
+sizing rounds works on the view with a margin of 0.1 ns, which these
+misses exceed. Next: write the tile's views with the top's derates and
+with the clock slew that the top delivers at the tile's clock pin, and
+lower that slew (the tile feed's last wire, 0.104 ns at fast).
 
 The power script on that final netlist (``make power-vtx_top``,
 top_power_h)::
