@@ -191,3 +191,37 @@ top_power_h)::
 
 Idle power fell by 0.93 mW (11.37 to 10.44 mW), nearly all of it clock
 (11.21 to 10.29 mW), from the 116 latency buffers made buf_2.
+
+5 Second sizing round (top_resize_c)
+====================================
+
+``make resize2-vtx_top``: the same script on the first round's routed
+result (``5_resize1.odb``), in the flow variant ``resize2``, at 10
+threads beside the first round's sign-off and scripts, 65 min. Its log::
+
+    resize: func as routed
+    worst slack max -1.331
+    tns max -43.26                   (sign-off: -1.3305 ns, 43.26 ns)
+    resize: 93 delay cells made buf_2, 61 back to buf_8, worst change at a run's end 0.030 ns
+    resize: 28 clock drivers of sinks over 0.20 ns, 2 sized up
+    buffer_chains: 0 chains of 4 or more repair buffers, 0 buffers, longest 0
+    resize: electrical round 0, 19 nets, 12 drivers sized up
+    [INFO RSZ-0038] Inserted 5 buffers in 107 nets.         (repair_design)
+    [INFO RSZ-0051] Resized 45 instances: 45 up, 0 up match, 0 down, 0 VT
+    resize: func after setup sizing
+    worst slack max -0.433
+    tns max -9.21
+    [INFO RSZ-0032] Inserted 52 hold buffers.
+    resize: 31 delay cells at drivers of tile inputs under func
+    resize: func after hold repair
+    worst slack max -0.684
+    worst slack min 0.004
+    tns max -15.27
+    resize: wires of 5320 nets removed
+
+The extraction again read sign-off's figures exactly. Sizing stopped at
+-0.433 ns on the ingest's event counters (``g_counters[0].g_lp[5].count[6]``),
+whose clear and region nets fan out through buf_1 repair trees; the hold
+repair then cost 0.25 ns of setup. Detailed routing ended with 0
+violations; three rounds of diodes (56, 5, 1) left one net over the
+antenna ratio.
