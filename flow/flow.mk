@@ -73,11 +73,16 @@ PREVIOUS_eco       := route
 PREVIOUS_resize    := eco
 PREVIOUS_resize2   := resize
 PREVIOUS_final     := route
-# The top's ECO stage on the routed database, and the two sizing rounds after
+# The top's ECO stage on the routed database, and the sizing round after
 # it, run before finishing unless TOP_ECO=0, which finishes the routed
-# database as it is.
+# database as it is. TOP_RESIZE_ROUNDS=2 adds the second sizing round,
+# which took setup from -1.331 to -0.695 ns at sign-off but fast hold from
+# -0.025 ns on 17 endpoints to -0.083 ns on 332 and left a net over the
+# antenna ratio (runs top_resize_c, top_signoff_i); one round is the
+# layout that is judged.
 TOP_ECO ?= 1
-PREVIOUS_final_vtx_top := $(if $(filter 1,$(TOP_ECO)),resize2,route)
+TOP_RESIZE_ROUNDS ?= 1
+PREVIOUS_final_vtx_top := $(if $(filter 1,$(TOP_ECO)),$(if $(filter 2,$(TOP_RESIZE_ROUNDS)),resize2,resize),route)
 
 # ORFS targets run without its own date checks
 ORFS_synth     := do-yosys-canonicalize do-yosys do-1_synth

@@ -90,3 +90,4 @@ top_scan_h,vtx_top,final,,,,,,,"make scan-sim-vtx_top on the final netlist of to
 top_power_h,vtx_top,final,,,,,,,"make power-vtx_top on the final netlist of top_resize_b: 72.11 / 25.93 / 10.44 mW, idle 14.5% (pass, 15.6% before the round), quarter 36.0%, 100.0% gated, POWER PASS (runs/top_resize.rst)"
 ci_458a8b8,both,ci,,,,,,,".ci/run in a fresh clone with an empty HOME on commit 458a8b8 (nice 19 beside the layout runs): 9 passed, 0 failed, 33 min 18 s"
 top_view_probe,vtx_tile,final,,,,,,,"tile alone at fast, hold constraint at pair_in_electron[68]: 0.569 ns as in its Liberty view, 0.630 with 0.2 ns clock slew, 0.684 with the 5% derate too, against 0.682 in flat timing (runs/top_resize.rst)"
+top_drc_h,vtx_top,signoff,,,,,0,,"signoff run --only drc -j 5 on the finished layout of top_resize_b: drc passed, 3 of 3 items, 7,543 s (runs/top_resize.rst)"

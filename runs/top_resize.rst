@@ -142,6 +142,11 @@ the round changed were timed on placement estimates, which miss their
 routed detours, as in the ECO stage; a second round on this layout's
 own extraction is the next step (section 5).
 
+drc on that layout in a run of its own (``signoff run
+signoff/vtx_top.toml -j 5 --only drc``, top_drc_h)::
+
+    PASS  drc          3 of 3 items passed, 7543 s
+
 Project scripts on that layout: the scan shift simulation passes (8
 chains of 4,044 to 4,045 bits, 0 wrong, ``make scan-sim-vtx_top``).
 Flat timing (``make -j 4 flat-timing``, top_flat_h)::

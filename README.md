@@ -54,11 +54,17 @@ through buf_1 repair buffers on 250 to 280 fF of routed wire; hold met
 at slow and typ and -0.025 ns at fast on 17 endpoints (-0.045 ns on 56
 before); clock-pin slew 440 ps on 88 pins at typ (585 ps on 97 before);
 port register skew 0.677 ns at slow (0.693 ns before); 2 slew and 18
-load pins (71 and 61 before); 77,235 cells; and the rtl tool row. A
-second sizing round on this layout's own extraction (resize2) was
-running when this was written. The last drc pass is on the ECO stage's
-layout (top_drc_g, 6,621 s); drc on the sizing round's layout was
-running.
+load pins (71 and 61 before); 77,235 cells; and the rtl tool row. The
+power script passes on this layout (idle 14.5%, quarter 36.0%), and the
+scan shift simulation passes. drc passed on this layout in a run of its own (3 of 3 items, 7,543 s,
+top_drc_h).
+
+A second sizing round on this layout's own extraction (`make
+resize2-vtx_top`, `TOP_RESIZE_ROUNDS=2`; runs top_resize_c and
+top_signoff_i) took setup to -0.695 ns on 73 endpoints (TNS -19.36 ns),
+but fast hold to -0.083 ns on 332 endpoints at tile inputs and left one
+net over the antenna ratio (253.9 against 200), which fails the antenna
+check; it is recorded and not the judged layout.
 
 The tile, rebuilt from the committed files, gives SIGNOFF PASS
 (tile_rebuild_3), and the top's function checks pass on the current RTL
@@ -120,8 +126,8 @@ Closed:
   scripts. On the current layout (top_resize_b, sign-off run
   top_signoff_h) LVS, levels, goals, equiv, placement, routing, antennas,
   power, IR drop, parasitics, grid, macros, structure, crossings,
-  gatesim, corners and the constraint checks pass; DRC passed on the ECO
-  stage's layout before the sizing round (top_drc_g).
+  gatesim, corners and the constraint checks pass, and DRC passed in a
+  run of its own (top_drc_h).
 
 Open, each with a row in `signoff/pending`:
 
@@ -147,7 +153,8 @@ Open, each with a row in `signoff/pending`:
   pins lie up to 323 ps from their capture registers (placement
   estimates).
 - The RTL check of the top (tool row, tried again with the tool's
-  version 1.6d on the current layout, top_signoff_g, with the same result): 663 road-builder registers and four
+  version 1.6d in top_signoff_g and on the current layout in
+  top_signoff_h, with the same result): 663 road-builder registers and four
   tile inputs are not paired, because Yosys widens the dist_q memories by
   four and ties no-reset index bits that only ever load 1; equiv proves
   every register of the final netlist against synthesis.
@@ -160,10 +167,16 @@ Open, each with a row in `signoff/pending`:
   clock on while reset is low, and the reset synchronizer keeps reset low
   over at least two clock edges, in which the register loads its reset
   value of 1 from `receiving_next`).
-- The top's own cell count: 76,975 cells without buffers and ties against
+- The top's own cell count: 77,235 cells without buffers and ties against
   the planned 42,000 (sign-off check size), because the road builder
   compares every buffered hit with eight roads in every cycle to keep 64
   cycles an event.
+- The tile's fast Liberty view leaves out the clock slew that the top
+  delivers at the tile's clock pin and the 5% derate on the tile's own
+  clock tree, about 0.11 ns of hold constraint at its inputs (0.569
+  against 0.684 ns on the worst pin, top_view_probe), so the top's
+  sign-off and its hold repair see tile-input misses as met that flat
+  timing shows (-0.162 ns). The views are to be written with both.
 - RTL freeze and the final outline are not declared, because the timing
   still calls for changes first (the ingest's clear and region fan-outs
   into its event counters lead the remaining setup misses). The
