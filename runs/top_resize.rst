@@ -230,3 +230,31 @@ whose clear and region nets fan out through buf_1 repair trees; the hold
 repair then cost 0.25 ns of setup. Detailed routing ended with 0
 violations; three rounds of diodes (56, 5, 1) left one net over the
 antenna ratio.
+
+Sign-off of that layout (top_signoff_i, the same command as
+top_signoff_h) was cut off after 22 checks, when the script that ran it
+was stopped to keep the first round's layout as the judged one; ir,
+routing, rtl, lvs, levels, goals and record did not report. What it
+reported::
+
+    FAIL  antenna  nets: 1 nets break an antenna rule: cfg_conv_y[12] on Metal3 at
+                   u_road_builder.conv_y[12]$_DFF_P_/D (ratio 253.90, at most 200.00)
+    OPEN  slack    setup/func/slow_1p08V_125C: -0.69465 ns, u_ingest.clear[1]$_DFF_PN0_/Q to
+                   u_ingest.g_counters[1].g_lp[4].count[2]$_SDFF_PP0_/D; 73 of 38865
+                   endpoints miss, by 19.36 ns in all
+                   hold/func/fast_1p32V_m40C: -0.083003 ns, u_feeder.g_tile[1].pos_q[96]$_DFF_P_/Q
+                   to u_tile_1/pair_in_electron[96]; 332 of 38865 endpoints miss, by 10.94 ns
+                   hold/func/slow_1p08V_125C: -0.03833 ns, u_ingest.align_din_q[11]$_DFF_P_/Q to
+                   u_ingest.u_align_0.u_macro/A_DIN[11]; 2 endpoints
+    OPEN  electrical  slew/func/slow: 1 pin over; capacitance/func/slow: 23 pins over
+    OPEN  clocks   port_skew/func/slow: 0.68546 ns; slew/func/typ: 430.34 ps, 91 pins over
+
+lock, design, bench, placement, structure, crossings, equiv, coverage,
+grid, parasitics, corners, gatesim, macros, power, exceptions,
+constrained and sdc passed. The second round halves the setup miss, but
+its hold repair and tile-input delay cells, timed on the tile's views,
+leave 332 tile inputs short at fast (the views' gap of section 4), and
+its last round of diodes leaves a net over the antenna ratio. It stays
+out of the default flow (``TOP_RESIZE_ROUNDS=2`` runs it); the first
+round's layout is the judged one, and the build's final stage was run
+again on it.
