@@ -31,7 +31,8 @@ The top is placed, clocked, routed, repaired on its routed layout and
 finished to GDS. Its current layout is that of runs top_cts_m,
 top_route_h and top_eco_e (`runs/top_route_g.rst`) with the sizing round
 top_resize_b after them (`runs/top_resize.rst`), built from the RTL of
-commit `9dc9179` by the flow of commit `218dc42`. The tree stage gives
+commit `9dc9179` by the flow of commit `218dc42` (whose stage inputs
+are unchanged since). The tree stage gives
 each tile a clock feed of its own, balances branch arrivals by delay
 cells and splits slow clock leaf nets; the routing stage repairs setup on
 the global routes; the ECO stage repairs the routed layout on its own
@@ -56,8 +57,11 @@ before); clock-pin slew 440 ps on 88 pins at typ (585 ps on 97 before);
 port register skew 0.677 ns at slow (0.693 ns before); 2 slew and 18
 load pins (71 and 61 before); 77,235 cells; and the rtl tool row. The
 power script passes on this layout (idle 14.5%, quarter 36.0%), and the
-scan shift simulation passes. drc passed on this layout in a run of its own (3 of 3 items, 7,543 s,
-top_drc_h).
+scan shift simulation passes. drc passed on this layout in a run of its
+own (3 of 3 items, 7,543 s, top_drc_h). Its verdicts were `SIGNOFF
+PARTIAL vtx_top (not signed off): 23 passed; open: size, rtl, slack,
+clocks, electrical, record; not applicable: frozen, rebuilt, faults; not
+run: mutants, drc` and, for drc alone, `PASS drc 3 of 3 items passed`.
 
 A second sizing round on this layout's own extraction (`make
 resize2-vtx_top`, `TOP_RESIZE_ROUNDS=2`; runs top_resize_c and
@@ -177,6 +181,10 @@ Open, each with a row in `signoff/pending`:
   against 0.684 ns on the worst pin, top_view_probe), so the top's
   sign-off and its hold repair see tile-input misses as met that flat
   timing shows (-0.162 ns). The views are to be written with both.
+- `flow/vtx_top/eco.tcl` still holds its own copies of the snapshot,
+  parasitics and routing steps that `flow/vtx_top/eco_lib.tcl` now
+  serves to the sizing round; it moves onto them when the ECO stage is
+  next run, since any edit to it reruns that stage.
 - RTL freeze and the final outline are not declared, because the timing
   still calls for changes first (the ingest's clear and region fan-outs
   into its event counters lead the remaining setup misses). The
