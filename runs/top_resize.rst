@@ -3,15 +3,15 @@
 .. ============================================================================
 
 ################################################################
-Runs top_idle_breakdown, resize_a, top_resize_b
+Runs top_idle_breakdown, resize_a, top_resize_b and top_resize_c
 ################################################################
 
 The layout of top_route_h with the ECO stage top_eco_e (RTL of commit
 9dc9179) was kept from the previous build folder; these runs start from
 its ECO stage's routed and filled database, saved as ``5_eco.odb``.
 
-1 Why a second round
-====================
+1 Why a round after the ECO stage
+=================================
 
 The ECO stage repairs setup on its own extraction for the nets it leaves
 alone and on placement estimates for the nets it changes. It read
