@@ -93,3 +93,4 @@ top_view_probe,vtx_tile,final,,,,,,,"tile alone at fast, hold constraint at pair
 top_drc_h,vtx_top,signoff,,,,,0,,"signoff run --only drc -j 5 on the finished layout of top_resize_b: drc passed, 3 of 3 items, 7,543 s (runs/top_resize.rst)"
 top_resize_c,vtx_top,resize,-0.684,-15.27,0.004,,0,,"second sizing round on the routed result of top_resize_b (make resize2-vtx_top, 10 threads, 65 min): -1.331 as routed, -0.433 after setup sizing, -0.684 after hold repair; 52 hold buffers, 31 tile-input delay cells; DRT 0, one net over the antenna ratio after three rounds of diodes (runs/top_resize.rst)"
 top_signoff_i,vtx_top,signoff,-0.695,-19.36,-0.083,,,,"sign-off of top_resize_c, cut off after 22 checks: setup -0.695 ns on 73 endpoints, hold -0.083 ns fast on 332 (tile inputs) and -0.038 slow, antenna FAIL (one net at 253.9 against 200); not the judged layout (runs/top_resize.rst)"
+ci_772122a,both,ci,,,,,,,".ci/run in a fresh clone with an empty HOME on commit 772122a: 9 passed, 0 failed, 11 min 44 s"

@@ -73,10 +73,9 @@ check; it is recorded and not the judged layout.
 The tile, rebuilt from the committed files, gives SIGNOFF PASS
 (tile_rebuild_3), and the top's function checks pass on the current RTL
 (top_function_g; lock, design, bench and coverage again in
-top_signoff_h). CI passed 9 of 9 steps on commit `458a8b8`, which holds the
-sizing round's flow, in a fresh clone with an empty HOME (33 min 18 s
-at the lowest priority beside the layout runs; 8 min 15 s on an idle
-machine on commit `bed94ff`).
+top_signoff_h). CI passed 9 of 9 steps on commit `772122a`, the last before this
+line, in a fresh clone with an empty HOME (11 min 44 s), and on commit
+`458a8b8` (33 min 18 s at the lowest priority beside the layout runs).
 
 Unless a row names another run, the figures come from these runs: bench
 figures from `signoff run --only lock,design,bench,coverage,mutants`, the
