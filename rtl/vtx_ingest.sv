@@ -811,10 +811,30 @@ module vtx_ingest (
   // A region's counters are cleared after its event claims it, which is safe
   // because the previous event of that region has left the pipeline.
   for (genvar r = 0; r < 2; r++) begin : g_counters
-    logic count_clk;
-    logic update;
+    logic       count_clk;
+    logic       update;
+    logic [1:0] region_over;
+    logic [1:0] region_store;
+    logic [3:0] region_seed_index [2];
+    logic [1:0] region_seed_store;
 
-    assign update = p5_region == 1'(r) && (|store || |seed_store);
+    // The full and seed tests are repeated on this region's counters, to keep
+    // the region select off the path into them. The region flag only enables
+    // the clock, which otherwise runs just for a clear.
+    assign region_over[0] = hit_full[r][p5_lp[0]];
+    assign region_over[1] = (p5_accept[0] && p5_lp[0] == p5_lp[1])
+                          ? (hit_full[r][p5_lp[1]] || hit_near[r][p5_lp[1]])
+                          : hit_full[r][p5_lp[1]];
+
+    assign region_seed_index[0] = seed_count[r][p5_arm_projection[0]];
+    assign region_seed_index[1] = seed_count[r][p5_arm_projection[1]] + {3'd0, p5_seed[0] && p5_arm_projection[0] == p5_arm_projection[1]};
+
+    for (genvar c = 0; c < 2; c++) begin : g_region_store
+      assign region_store[c]      = p5_accept[c] && !region_over[c];
+      assign region_seed_store[c] = p5_seed[c] && !region_seed_index[c][3];
+    end
+
+    assign update = p5_region == 1'(r) && (|region_store || |region_seed_store);
 
     vtx_clock_gate u_gate_count (
       .clk       (clk),
@@ -827,7 +847,7 @@ module vtx_ingest (
       logic [7:0] count;
       logic [7:0] increment;
 
-      assign increment = {7'd0, store[0] && p5_lp[0] == 3'(lp)} + {7'd0, store[1] && p5_lp[1] == 3'(lp)};
+      assign increment = {7'd0, region_store[0] && p5_lp[0] == 3'(lp)} + {7'd0, region_store[1] && p5_lp[1] == 3'(lp)};
 
       always_ff @(posedge count_clk) begin
         count <= clear[r] ? 8'd0 : count + increment;
@@ -842,7 +862,7 @@ module vtx_ingest (
       logic [3:0] count;
       logic [3:0] increment;
 
-      assign increment = {3'd0, seed_store[0] && p5_arm_projection[0] == 2'(aq)} + {3'd0, seed_store[1] && p5_arm_projection[1] == 2'(aq)};
+      assign increment = {3'd0, region_seed_store[0] && p5_arm_projection[0] == 2'(aq)} + {3'd0, region_seed_store[1] && p5_arm_projection[1] == 2'(aq)};
 
       always_ff @(posedge count_clk) begin
         count <= clear[r] ? 4'd0 : count + increment;
