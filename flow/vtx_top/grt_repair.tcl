@@ -123,3 +123,20 @@ report_state "func after repair"
 unset_case_analysis [get_ports {scan_en test_mode}]
 read_sdc $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
+
+# ============================================================================
+# Clock nets without non-default rules
+# ============================================================================
+# The flow's antenna repair after detailed routing stopped with GRT-0183
+# (heap underflow in 3D maze routing) on a clock net of the tree's
+# non-default rule (the road builder's pair_d_clk, on the RTL with each
+# region's counters on their own flags). The clock nets are routed with
+# the default rule.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "grt_repair: $ndr_nets nets left their non-default rule"
