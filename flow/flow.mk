@@ -22,6 +22,7 @@ NUM_CORES_vtx_top_route := 12
 NUM_CORES_vtx_top_eco   := 12
 NUM_CORES_vtx_top_resize := 12
 NUM_CORES_vtx_top_resize2 := 10
+NUM_CORES_vtx_top_closure := 10
 
 SCAN_CHAINS_vtx_tile := 4
 SCAN_CHAINS_vtx_top  := 8
@@ -43,6 +44,7 @@ CONFIG_END_route     :=
 CONFIG_END_eco       :=
 CONFIG_END_resize    :=
 CONFIG_END_resize2   :=
+CONFIG_END_closure   :=
 CONFIG_END_final     :=
 
 # The top's synthesis stores the tile's LEF, and its GDS merge takes the
@@ -50,6 +52,12 @@ CONFIG_END_final     :=
 TILE_VIEWS := $(addprefix $(FLOW_BUILD)/vtx_tile/results/ihp-sg13g2/vtx_tile/base/, \
                 vtx_tile.lef vtx_tile_slow.lib vtx_tile_fast.lib vtx_tile_typ.lib)
 TILE_GDS   := $(FLOW_BUILD)/vtx_tile/results/ihp-sg13g2/vtx_tile/base/6_final.gds
+# The tile's views at the top's margins (abstract.tcl), which the closure
+# round and the top's sign-off read, assume at most this slew in ns at a
+# tile's clock pin; the closure round stops if the top delivers more.
+TILE_CLOCK_SLEW := 0.10
+TILE_MARGIN_VIEWS := $(addprefix $(FLOW_BUILD)/vtx_tile/results/ihp-sg13g2/vtx_tile/base/, \
+                       vtx_tile_slow_margins.lib vtx_tile_fast_margins.lib vtx_tile_typ_margins.lib)
 
 INPUTS_synth     = $(RTL_$1) constraints/$1_flow.sdc $(wildcard constraints/$1_common.sdc) \
                    $(if $(filter vtx_top,$1),$(wildcard $(TILE_VIEWS)))
@@ -63,6 +71,9 @@ INPUTS_eco       = flow/$1/eco.tcl flow/$1/hold_fix.tcl flow/$1/extract.tcl flow
 INPUTS_resize    = flow/$1/resize.tcl flow/$1/eco_lib.tcl flow/$1/buffer_chains.tcl flow/$1/hold_fix.tcl flow/$1/extract.tcl \
                    flow/common/fastroute.tcl constraints/$1_func.sdc constraints/$1_shift.sdc
 INPUTS_resize2   = $(INPUTS_resize)
+INPUTS_closure   = flow/$1/closure.tcl flow/$1/closure_lib.tcl flow/$1/eco_lib.tcl flow/$1/hold_fix.tcl \
+                   flow/$1/extract.tcl flow/common/fastroute.tcl constraints/$1_func.sdc constraints/$1_shift.sdc \
+                   $(wildcard $(TILE_MARGIN_VIEWS))
 INPUTS_final     = $(if $(filter vtx_top,$1),$(wildcard $(TILE_GDS)))
 
 PREVIOUS_floorplan := synth
@@ -72,17 +83,17 @@ PREVIOUS_route     := cts
 PREVIOUS_eco       := route
 PREVIOUS_resize    := eco
 PREVIOUS_resize2   := resize
+PREVIOUS_closure   := resize2
 PREVIOUS_final     := route
-# The top's ECO stage on the routed database, and the sizing round after
-# it, run before finishing unless TOP_ECO=0, which finishes the routed
-# database as it is. TOP_RESIZE_ROUNDS=2 adds the second sizing round,
-# which took setup from -1.331 to -0.695 ns at sign-off but fast hold from
-# -0.025 ns on 17 endpoints to -0.083 ns on 332 and left a net over the
-# antenna ratio (runs top_resize_c, top_signoff_i); one round is the
-# layout that is judged.
-TOP_ECO ?= 1
-TOP_RESIZE_ROUNDS ?= 1
-PREVIOUS_final_vtx_top := $(if $(filter 1,$(TOP_ECO)),$(if $(filter 2,$(TOP_RESIZE_ROUNDS)),resize2,resize),route)
+# The top's routed database passes the ECO stage, two sizing rounds and the
+# closure round before it is finished. TOP_LAST_STAGE names the stage whose
+# result is finished instead (route, eco, resize or resize2). The second
+# sizing round alone took setup from -1.331 to -0.695 ns at sign-off but
+# fast hold from -0.025 ns on 17 endpoints to -0.083 ns on 332 and left a
+# net over the antenna ratio (runs top_resize_c, top_signoff_i), which the
+# closure round takes up.
+TOP_LAST_STAGE ?= closure
+PREVIOUS_final_vtx_top := $(TOP_LAST_STAGE)
 
 # ORFS targets run without its own date checks
 ORFS_synth     := do-yosys-canonicalize do-yosys do-1_synth
@@ -110,10 +121,19 @@ PRE_resize2    = mkdir -p $(call resize2_results,$1) && \
 ORFS_resize2   := FLOW_VARIANT=resize2 ECO_SDC_DIR=constraints RUN_SCRIPT=flow/vtx_top/resize.tcl \
                   RUN_LOG_NAME_STEM=5_resize run
 POST_resize2   = cp $(call resize2_results,$1)/5_route.odb $(call flow_results,$1)/5_route.odb
+# The closure round, in a flow variant of its own, on the second round's
+# result; its 5_route.odb goes back to base/.
+closure_results = $(FLOW_BUILD)/$1/results/ihp-sg13g2/$1/closure
+PRE_closure    = mkdir -p $(call closure_results,$1) && \
+                 cp $(call resize2_results,$1)/5_route.odb $(call closure_results,$1)/5_eco.odb && \
+                 cp $(call flow_results,$1)/5_1_grt.sdc $(call closure_results,$1)/5_1_grt.sdc
+ORFS_closure   := FLOW_VARIANT=closure ECO_SDC_DIR=constraints TILE_CLOCK_SLEW=$(TILE_CLOCK_SLEW) \
+                  RUN_SCRIPT=flow/vtx_top/closure.tcl RUN_LOG_NAME_STEM=5_closure run
+POST_closure   = cp $(call closure_results,$1)/5_route.odb $(call flow_results,$1)/5_route.odb
 ORFS_final     := do-finish do-gds
 
 FLOW_STAGES_vtx_tile := synth floorplan place cts route final
-FLOW_STAGES_vtx_top  := synth floorplan place cts route eco resize resize2 final
+FLOW_STAGES_vtx_top  := synth floorplan place cts route eco resize resize2 closure final
 comma       := ,
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -189,7 +209,8 @@ $(foreach block,$(FLOW_BLOCKS),$(eval $(call flow_checks,$(block))))
 # Abstract of a hardened block
 # ============================================================================
 # The tile's LEF and its Liberty views, one corner per session, from the
-# latest stage given, into the results folder that the top reads.
+# latest stage given, into the results folder that the top reads, and its
+# views at the top's margins beside them.
 # The routed block (6_final) is read with the flow's extracted parasitics.
 ABSTRACT_STAGE ?= 6_final
 ABSTRACT_DONE  := $(if $(filter 6_final,$(ABSTRACT_STAGE)),final,cts)
@@ -197,15 +218,17 @@ ABSTRACT_SPEF  := $(if $(filter 6_final,$(ABSTRACT_STAGE)),$(call flow_results,v
 
 .PHONY: abstract-vtx_tile
 abstract-vtx_tile: $(FLOW_BUILD)/vtx_tile/$(ABSTRACT_DONE).done
-	@for corner in slow fast typ ; do \
+	@for view in plain margins ; do for corner in slow fast typ ; do \
 	  ABSTRACT_BLOCK=vtx_tile ABSTRACT_CORNER=$$corner ABSTRACT_SPEF=$(ABSTRACT_SPEF) \
 	  ABSTRACT_ODB=$(call flow_results,vtx_tile)/$(ABSTRACT_STAGE).odb \
 	  ABSTRACT_OUT=$(call flow_results,vtx_tile) \
+	  ABSTRACT_MARGINS=$$([ $$view = margins ] && echo 1 || echo 0) ABSTRACT_CLOCK_SLEW=$(TILE_CLOCK_SLEW) \
 	    openroad -exit -no_splash -threads 2 flow/common/abstract.tcl \
-	    > $(FLOW_BUILD)/vtx_tile/abstract_$$corner.log 2>&1 \
-	    || { tail -20 $(FLOW_BUILD)/vtx_tile/abstract_$$corner.log ; exit 1 ; } ; \
-	done
-	@ls $(call flow_results,vtx_tile)/vtx_tile.lef $(foreach c,slow fast typ,$(call flow_results,vtx_tile)/vtx_tile_$(c).lib)
+	    > $(FLOW_BUILD)/vtx_tile/abstract_$${corner}_$$view.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/vtx_tile/abstract_$${corner}_$$view.log ; exit 1 ; } ; \
+	done ; done
+	@ls $(call flow_results,vtx_tile)/vtx_tile.lef \
+	  $(foreach c,slow fast typ,$(call flow_results,vtx_tile)/vtx_tile_$(c).lib $(call flow_results,vtx_tile)/vtx_tile_$(c)_margins.lib)
 
 # ============================================================================
 # Floorplan and scan targets

@@ -41,9 +41,9 @@ name = "vtx_tile"
 lef  = "build/flow/vtx_tile/results/ihp-sg13g2/vtx_tile/base/vtx_tile.lef"
 gds  = "build/flow/vtx_tile/results/ihp-sg13g2/vtx_tile/base/6_final.gds"
 [macro.lib]
-slow    = "build/flow/vtx_tile/results/ihp-sg13g2/vtx_tile/base/vtx_tile_slow.lib"
-fast    = "build/flow/vtx_tile/results/ihp-sg13g2/vtx_tile/base/vtx_tile_fast.lib"
-typical = "build/flow/vtx_tile/results/ihp-sg13g2/vtx_tile/base/vtx_tile_typ.lib"
+slow    = "build/flow/vtx_tile/results/ihp-sg13g2/vtx_tile/base/vtx_tile_slow_margins.lib"
+fast    = "build/flow/vtx_tile/results/ihp-sg13g2/vtx_tile/base/vtx_tile_fast_margins.lib"
+typical = "build/flow/vtx_tile/results/ihp-sg13g2/vtx_tile/base/vtx_tile_typ_margins.lib"
 
 # A chain that crosses between a tile and the top passes a lockup latch,
 # because the tile's registers are clocked through its own tree.

@@ -5,6 +5,13 @@
 # (slow, fast or typ) and ABSTRACT_OUT set, and ABSTRACT_SPEF for a routed
 # database. One corner per session: with
 # several corners loaded, the fast view takes the slow clock-to-output.
+#
+# With ABSTRACT_MARGINS=1 the view is written at the top's margins as well,
+# as <block>_<corner>_margins.lib: the 5% derate of the top's constraints on
+# the block's own cells and nets, and ABSTRACT_CLOCK_SLEW ns of transition
+# at its clock pin, the most that the top is to deliver there. The plain
+# view has neither, and gave 0.569 ns of hold constraint at the tile's
+# worst input at fast where flat timing asked 0.682 ns (run top_view_probe).
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set block        $::env(ABSTRACT_BLOCK)
@@ -25,6 +32,15 @@ source $platform_dir/setRC.tcl
 create_clock -name clk -period 7.30 [get_ports clk]
 set_propagated_clock [all_clocks]
 
+set margins [expr {[info exists ::env(ABSTRACT_MARGINS)] && $::env(ABSTRACT_MARGINS) eq "1"}]
+if { $margins } {
+  set_timing_derate -early 0.95 -cell_delay
+  set_timing_derate -early 0.95 -net_delay
+  set_timing_derate -late  1.05 -cell_delay
+  set_timing_derate -late  1.05 -net_delay
+  set_input_transition $::env(ABSTRACT_CLOCK_SLEW) [get_ports clk]
+}
+
 # A routed block is read with its extracted parasitics (ABSTRACT_SPEF), an
 # earlier stage with placement estimates.
 if { [info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne "" } {
@@ -33,7 +49,12 @@ if { [info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne "" } {
   estimate_parasitics -placement
 }
 
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/$block.lef
+if { $margins } {
+  write_timing_model -library_name ${block}_${corner}_margins -cell_name $block \
+    $out/${block}_${corner}_margins.lib
+} else {
+  if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $out/$block.lef
+  }
+  write_timing_model -library_name ${block}_$corner -cell_name $block $out/${block}_$corner.lib
 }
-write_timing_model -library_name ${block}_$corner -cell_name $block $out/${block}_$corner.lib
