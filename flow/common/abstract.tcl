@@ -7,11 +7,14 @@
 # several corners loaded, the fast view takes the slow clock-to-output.
 #
 # With ABSTRACT_MARGINS=1 the view is written at the top's margins as well,
-# as <block>_<corner>_margins.lib: the 5% derate of the top's constraints on
-# the block's own cells and nets, and ABSTRACT_CLOCK_SLEW ns of transition
-# at its clock pin, the most that the top is to deliver there. The plain
-# view has neither, and gave 0.569 ns of hold constraint at the tile's
-# worst input at fast where flat timing asked 0.682 ns (run top_view_probe).
+# as <block>_<corner>_margins.lib: its parasitics are read with the
+# capacitance scale that the sign-off tool gives the corner (1.12 at slow,
+# 1.00 at typ, 0.88 at fast), and its clock pin sees ABSTRACT_CLOCK_SLEW ns
+# of transition, the most that the top is to deliver there. The plain view
+# has neither, and gave 0.569 ns of hold constraint at the tile's worst
+# input at fast where flat timing asked 0.682 ns (run top_view_probe).
+# write_timing_model leaves set_timing_derate out, so the 5% derate on the
+# tile's own tree (+0.054 ns there) is not in either view.
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set block        $::env(ABSTRACT_BLOCK)
@@ -34,17 +37,31 @@ set_propagated_clock [all_clocks]
 
 set margins [expr {[info exists ::env(ABSTRACT_MARGINS)] && $::env(ABSTRACT_MARGINS) eq "1"}]
 if { $margins } {
-  set_timing_derate -early 0.95 -cell_delay
-  set_timing_derate -early 0.95 -net_delay
-  set_timing_derate -late  1.05 -cell_delay
-  set_timing_derate -late  1.05 -net_delay
   set_input_transition $::env(ABSTRACT_CLOCK_SLEW) [get_ports clk]
 }
 
 # A routed block is read with its extracted parasitics (ABSTRACT_SPEF), an
 # earlier stage with placement estimates.
 if { [info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne "" } {
-  read_spef $::env(ABSTRACT_SPEF)
+  set spef $::env(ABSTRACT_SPEF)
+  if { $margins } {
+    set scale [dict get {slow 1.12 typ 1.00 fast 0.88} $corner]
+    set stream [open $spef]
+    set text [read $stream]
+    close $stream
+    if { [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text] != 1 } {
+      puts "Error: abstract: no *C_UNIT 1 PF line in $spef"
+      exit 1
+    }
+    set spef $out/.${block}_${corner}_margins.spef
+    set stream [open $spef w]
+    puts -nonewline $stream $text
+    close $stream
+  }
+  read_spef $spef
+  if { $margins } {
+    file delete $spef
+  }
 } else {
   estimate_parasitics -placement
 }
