@@ -23,6 +23,7 @@ NUM_CORES_vtx_top_eco   := 12
 NUM_CORES_vtx_top_resize := 12
 NUM_CORES_vtx_top_resize2 := 10
 NUM_CORES_vtx_top_closure := 10
+NUM_CORES_vtx_top_touchup := 10
 
 SCAN_CHAINS_vtx_tile := 4
 SCAN_CHAINS_vtx_top  := 8
@@ -45,6 +46,7 @@ CONFIG_END_eco       :=
 CONFIG_END_resize    :=
 CONFIG_END_resize2   :=
 CONFIG_END_closure   :=
+CONFIG_END_touchup   :=
 CONFIG_END_final     :=
 
 # The top's synthesis stores the tile's LEF, and its GDS merge takes the
@@ -74,6 +76,9 @@ INPUTS_resize2   = $(INPUTS_resize)
 INPUTS_closure   = flow/$1/closure.tcl flow/$1/closure_lib.tcl flow/$1/eco_lib.tcl flow/$1/hold_fix.tcl \
                    flow/$1/extract.tcl flow/common/fastroute.tcl constraints/$1_func.sdc constraints/$1_shift.sdc \
                    $(wildcard $(TILE_MARGIN_VIEWS))
+INPUTS_touchup   = flow/$1/touchup.tcl flow/$1/closure_lib.tcl flow/$1/eco_lib.tcl flow/$1/hold_fix.tcl \
+                   flow/$1/extract.tcl flow/common/fastroute.tcl constraints/$1_func.sdc constraints/$1_shift.sdc \
+                   $(wildcard $(TILE_MARGIN_VIEWS))
 INPUTS_final     = $(if $(filter vtx_top,$1),$(wildcard $(TILE_GDS)))
 
 PREVIOUS_floorplan := synth
@@ -84,15 +89,17 @@ PREVIOUS_eco       := route
 PREVIOUS_resize    := eco
 PREVIOUS_resize2   := resize
 PREVIOUS_closure   := resize2
+PREVIOUS_touchup   := closure
 PREVIOUS_final     := route
-# The top's routed database passes the ECO stage, two sizing rounds and the
-# closure round before it is finished. TOP_LAST_STAGE names the stage whose
-# result is finished instead (route, eco, resize or resize2). The second
+# The top's routed database passes the ECO stage, two sizing rounds, the
+# closure round and the touch-up before it is finished. TOP_LAST_STAGE
+# names the stage whose result is finished instead (route, eco, resize,
+# resize2 or closure). The second
 # sizing round alone took setup from -1.331 to -0.695 ns at sign-off but
 # fast hold from -0.025 ns on 17 endpoints to -0.083 ns on 332 and left a
 # net over the antenna ratio (runs top_resize_c, top_signoff_i), which the
 # closure round takes up.
-TOP_LAST_STAGE ?= closure
+TOP_LAST_STAGE ?= touchup
 PREVIOUS_final_vtx_top := $(TOP_LAST_STAGE)
 
 # ORFS targets run without its own date checks
@@ -130,10 +137,18 @@ PRE_closure    = mkdir -p $(call closure_results,$1) && \
 ORFS_closure   := FLOW_VARIANT=closure ECO_SDC_DIR=constraints TILE_CLOCK_SLEW=$(TILE_CLOCK_SLEW) \
                   RUN_SCRIPT=flow/vtx_top/closure.tcl RUN_LOG_NAME_STEM=5_closure run
 POST_closure   = cp $(call closure_results,$1)/5_route.odb $(call flow_results,$1)/5_route.odb
+# The touch-up, likewise, on the closure round's result
+touchup_results = $(FLOW_BUILD)/$1/results/ihp-sg13g2/$1/touchup
+PRE_touchup    = mkdir -p $(call touchup_results,$1) && \
+                 cp $(call closure_results,$1)/5_route.odb $(call touchup_results,$1)/5_eco.odb && \
+                 cp $(call flow_results,$1)/5_1_grt.sdc $(call touchup_results,$1)/5_1_grt.sdc
+ORFS_touchup   := FLOW_VARIANT=touchup ECO_SDC_DIR=constraints \
+                  RUN_SCRIPT=flow/vtx_top/touchup.tcl RUN_LOG_NAME_STEM=5_touchup run
+POST_touchup   = cp $(call touchup_results,$1)/5_route.odb $(call flow_results,$1)/5_route.odb
 ORFS_final     := do-finish do-gds
 
 FLOW_STAGES_vtx_tile := synth floorplan place cts route final
-FLOW_STAGES_vtx_top  := synth floorplan place cts route eco resize resize2 closure final
+FLOW_STAGES_vtx_top  := synth floorplan place cts route eco resize resize2 closure touchup final
 comma       := ,
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
