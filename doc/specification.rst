@@ -192,6 +192,11 @@ each tree node whose sinks all come early, once on the tree and once on
 the global routes; a tile counts there at its clock pin plus its insertion
 delay.
 
+A buffer beside each tile's clock pin drives the pin, so that the pin sees
+at most 0.10 ns of transition at every corner. The tile's timing views
+used at the top are written with that transition at the clock pin and
+with the parasitics scaled as the sign-off tool scales each corner.
+
 Clock gates are the wrapper vtx_clock_gate around sg13g2_slgcp_1, whose
 scan enable is ``scan_en``, so every gated register shifts in scan mode. At
 least 90% of the flip-flops of each level sit behind a gate.

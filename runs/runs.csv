@@ -94,3 +94,15 @@ top_drc_h,vtx_top,signoff,,,,,0,,"signoff run --only drc -j 5 on the finished la
 top_resize_c,vtx_top,resize,-0.684,-15.27,0.004,,0,,"second sizing round on the routed result of top_resize_b (make resize2-vtx_top, 10 threads, 65 min): -1.331 as routed, -0.433 after setup sizing, -0.684 after hold repair; 52 hold buffers, 31 tile-input delay cells; DRT 0, one net over the antenna ratio after three rounds of diodes (runs/top_resize.rst)"
 top_signoff_i,vtx_top,signoff,-0.695,-19.36,-0.083,,,,"sign-off of top_resize_c, cut off after 22 checks: setup -0.695 ns on 73 endpoints, hold -0.083 ns fast on 332 (tile inputs) and -0.038 slow, antenna FAIL (one net at 253.9 against 200); not the judged layout (runs/top_resize.rst)"
 ci_772122a,both,ci,,,,,,,".ci/run in a fresh clone with an empty HOME on commit 772122a: 9 passed, 0 failed, 11 min 44 s"
+top_view_margins,vtx_tile,final,,,,,,,"tile views at the top's margins (abstract.tcl, ABSTRACT_MARGINS=1): hold constraint at pair_in_electron[68] at fast 0.534/0.569 ns plain, the same with set_timing_derate (ignored by write_timing_model), 0.572/0.607 with 0.10 ns clock slew, 0.590/0.621 with 0.88 capacitance as well (runs/top_closure.rst)"
+closure_dev,vtx_top,closure,-0.647,-18.45,0.016,,,,"closure round on the routed database of top_resize_c with sign-off's SPEF, stopped before legalization, 8 threads: fast hold as routed -0.121 ns with the margin views and corner scales (sign-off -0.083 + 0.038 of view slew); 4 tile clock buffers (0.049-0.053 ns at the pins), 77 far-sink buffers, 2 gate buffers, 33 cells sized, 948 tile-input delay cells (runs/top_closure.rst)"
+top_closure_a,vtx_top,closure,-0.648,-17.92,0.015,,0,,"closure stage of commit 94f0275 on the routed database of top_resize_c, 10 threads, 40 min: -0.695 as routed, 52 cells sized on failing paths, 22 hold buffers, 940 tile-input delay cells, 77 far-sink and 2 gate buffers, 4 tile clock buffers, 1 antenna buffer; 5,714 nets routed again, DRT 0, 34 diodes, antennas 0 (runs/top_closure.rst)"
+top_signoff_j,vtx_top,signoff,-0.639,-16.23,-0.0065,,,,"signoff run -j 8 of every check but drc and mutants on the finished layout of top_closure_a: 23 passed incl. LVS 13/13, antenna, power, IR; clocks met (124.5 ps slew at typ, port skew 0.452 ns at slow) and failed only for its stale pending row; open size, rtl, slack (setup 56 endpoints, hold -0.0065 fast on 1), electrical (9 slew pins on fanout63116 at 527.7 fF, 20 load pins), record (runs/top_closure.rst)"
+top_power_j,vtx_top,final,,,,,,,"make power-vtx_top on the final netlist of top_closure_a: 72.62 / 25.98 / 10.33 mW, idle 14.2%, quarter 35.8%, 100.0% gated, POWER PASS"
+rtl_counters_function,vtx_top,function,,,,,,,"signoff run --only lock,design,bench,coverage and --only mutants -j 3 on commit 7d56520 (branch rtl-ingest-counters): all pass, 64 cycles an event, lines 98.65%, branches 97.20%, mutants 29 of 30 / 19 of 20 control"
+top_place_h,vtx_top,place,-0.427,-13.3,-0.666,,,,"synthesis to placement of commit 7d56520 (branch rtl-ingest-counters, each region's counters on their own flags), 6 threads: func slow before repair -0.427 ns (TNS -13.3) against -0.462 (TNS -26.5) in top_place_g; worst road builder step[0] into pair_a_dist, then scan_en into centre registers (runs/top_closure.rst)"
+top_touchup_a,vtx_top,touchup,-0.639,-15.49,0.036,,0,,"touch-up stage of commit 08aa550 on the routed result of top_closure_a, 10 threads, 42 min: -0.639 / -0.007 as routed (sign-off's figures), 4 SRAM outputs buffered, 15 drivers and 5 path cells sized, 84 hold buffers, 440 tile-input delay cells; 5,391 nets routed again, DRT 0, 29 diodes, antennas 0 (runs/top_closure.rst)"
+top_signoff_k,vtx_top,signoff,-0.637,-15.46,-0.0036,,,,"signoff run -j 7 of every check but drc and mutants on the finished layout of top_touchup_a: SIGNOFF PARTIAL, 24 passed incl. LVS 13/13, clocks (124.5 ps, port skew 0.448 ns), antenna, power, IR 0.75%; open size, rtl (tool row), slack (52 setup endpoints, hold -0.0036 fast at an SRAM input), electrical (2 slew pins by 3 ps, 12 load pins), record (runs/top_closure.rst)"
+top_power_k,vtx_top,final,,,,,,,"make power-vtx_top on the final netlist of top_touchup_a: 72.66 / 25.99 / 10.32 mW, idle 14.2%, quarter 35.8%, 100.0% gated, POWER PASS"
+top_scan_k,vtx_top,final,,,,,,,"make scan-sim-vtx_top on the final netlist of top_touchup_a: 8 chains of 4,044-4,045 bits, 0 wrong, SCAN PASS"
+top_flat_k,vtx_top,final,-0.803,-41.1,-0.027,,,,"make flat-timing on the layout of top_touchup_a: func slow setup -0.803 / hold -0.002 ns, func fast hold -0.027 ns (TNS -0.374) inside the tiles at agree_cut[14]; tile edges setup +0.644, hold +0.139 slow / +0.035 fast (runs/top_closure.rst)"

@@ -12,74 +12,79 @@ primitive per event.
 
 ![vtx_top after routing](doc/img/vtx_top_routed.png)
 
-The picture shows vtx_top after routing, the ECO stage, the sizing round
-and fill of the current RTL (runs top_cts_m, top_route_h, top_eco_e and
-top_resize_b): the four tiles in two columns, the spine of eight hit
-SRAMs between them, and the south band with the four table SRAMs and the
-stream pins. The placed layout of run top_place_g is in
-`doc/img/vtx_top_placed.png`.
+The picture shows vtx_top after routing and the repairs on its routed
+layout, with fill, of the current RTL (runs top_cts_m, top_route_h,
+top_eco_e, top_resize_b, top_resize_c, top_closure_a and top_touchup_a):
+the four tiles in two columns, the spine of eight hit SRAMs between them,
+and the south band with the four table SRAMs and the stream pins. The
+placed layout of run top_place_g is in `doc/img/vtx_top_placed.png`.
 
 ## Status
 
 The design is **not signed off**. The RTL and the testbench are complete
 and pass. The fit tile is routed and gives **SIGNOFF PASS** at its own
 level (`signoff run signoff/vtx_tile.toml`: 29 checks passed, DRC and LVS
-included; run tile_rebuild, which rebuilt the tile from the committed
+included; run tile_rebuild_3, which rebuilt the tile from the committed
 files).
 
 The top is placed, clocked, routed, repaired on its routed layout and
-finished to GDS. Its current layout is that of runs top_cts_m,
-top_route_h and top_eco_e (`runs/top_route_g.rst`) with the sizing round
-top_resize_b after them (`runs/top_resize.rst`), built from the RTL of
-commit `9dc9179` by the flow of commit `218dc42` (whose stage inputs
-are unchanged since). The tree stage gives
-each tile a clock feed of its own, balances branch arrivals by delay
-cells and splits slow clock leaf nets; the routing stage repairs setup on
-the global routes; the ECO stage repairs the routed layout on its own
-extraction and routes the changed nets again; the sizing round
-(`flow/vtx_top/resize.tcl`) times that result on its own extraction
-(which read sign-off's -1.947 ns to the picosecond), turns the tree
-builder's buf_8 latency runs into buf_2 cells within 30 ps of their
-times (idle power), takes out the repairs' chains of single-load
-rebuffer cells (20 chains, 372 buffers), and mends setup and the
-electrical limits by sizing alone before hold repair.
+finished to GDS. Its current layout was built from the RTL of commit
+`9dc9179` by the flow of commit `08aa550`, whose stage inputs are
+unchanged since: the stages synth, floorplan, place, cts, route, eco,
+resize, resize2, closure, touchup and final (`make final-vtx_top`). The
+tree stage gives each tile a clock feed of its own and balances branch
+arrivals by delay cells; the routing stage repairs setup on the global
+routes; the ECO stage and two sizing rounds repair the routed layout on
+its own extraction and route the changed nets again (`runs/top_route_g.rst`,
+`runs/top_resize.rst`). The closure round (`flow/vtx_top/closure.tcl`,
+`runs/top_closure.rst`) reads the extraction at the sign-off tool's
+capacitance scale for each corner (1.12 slow, 0.88 fast; the sizing
+rounds had read 1.12 at both, so that their fast hold repair did not
+hold), times the tiles by views written at the top's margins (0.10 ns of
+clock slew at the tile's clock pin), puts a buffer beside each tile's
+clock pin, splits far clock sinks, buffers slow clock-gate outputs, sizes
+cells along failing paths and repairs hold; the touch-up
+(`flow/vtx_top/touchup.tcl`) then mends what the round's routing left on
+the routed layout's own extraction, which read sign-off's figures at both
+corners.
 
 Sign-off of that layout, every check but drc and mutants in one run
-(top_signoff_h): 23 checks passed, LVS (13 of 13), levels, goals,
-bench, coverage, equiv, gatesim, antenna, placement, routing, power,
-IR drop, parasitics, grid, macros, structure, crossings, corners and the
-constraint checks among them. Open there: setup -1.331 ns at func slow
-on 132 of 38,865 endpoints (TNS -43.26 ns; -1.947 ns on 317 endpoints
-before the round, top_signoff_g), worst from the ingest's `clear[1]`
-through buf_1 repair buffers on 250 to 280 fF of routed wire; hold met
-at slow and typ and -0.025 ns at fast on 17 endpoints (-0.045 ns on 56
-before); clock-pin slew 440 ps on 88 pins at typ (585 ps on 97 before);
-port register skew 0.677 ns at slow (0.693 ns before); 2 slew and 18
-load pins (71 and 61 before); 77,235 cells; and the rtl tool row. The
-power script passes on this layout (idle 14.5%, quarter 36.0%), and the
-scan shift simulation passes. drc passed on this layout in a run of its
-own (3 of 3 items, 7,543 s, top_drc_h). Its verdicts were `SIGNOFF
-PARTIAL vtx_top (not signed off): 23 passed; open: size, rtl, slack,
-clocks, electrical, record; not applicable: frozen, rebuilt, faults; not
-run: mutants, drc` and, for drc alone, `PASS drc 3 of 3 items passed`.
+(top_signoff_k): `SIGNOFF PARTIAL vtx_top (not signed off): 24 passed;
+open: size, rtl, slack, electrical, record; not applicable: frozen,
+rebuilt, faults; not run: mutants, drc`. LVS (13 of 13), clocks, levels,
+goals, bench, coverage, equiv, gatesim, antenna, placement, routing,
+power, IR drop, parasitics, grid, macros, structure, crossings, corners
+and the constraint checks pass. The clocks check is now met: 124.5 ps of
+clock-pin slew at typ (440 ps on the first sizing round's layout,
+top_signoff_h) and 0.448 ns of port register skew at slow (0.677 ns).
+Open there: setup -0.637 ns at func slow on 52 of 38,865 endpoints (TNS
+-15.46 ns; -1.331 ns on 132 endpoints in top_signoff_h), from the
+ingest's region flag through the counter select into its event counters;
+hold met at slow and typ and -0.0036 ns at fast on one SRAM data input;
+2 pins 3 ps over the slew limit and 12 over the load limit; 77,235
+cells; and the rtl tool row.
+DRC of this layout runs on its own (top_drc_k); its result is not in yet.
 
-A second sizing round on this layout's own extraction (`make
-resize2-vtx_top`, `TOP_RESIZE_ROUNDS=2`; runs top_resize_c and
-top_signoff_i) took setup to -0.695 ns on 73 endpoints (TNS -19.36 ns),
-but fast hold to -0.083 ns on 332 endpoints at tile inputs and left one
-net over the antenna ratio (253.9 against 200), which fails the antenna
-check; it is recorded and not the judged layout.
+The power script passes on this layout (idle 14.2%, quarter 35.8%,
+100.0% of flip-flops gated; top_power_k), and the scan shift simulation
+passes (top_scan_k). Flat timing across both levels (top_flat_k) has
+setup -0.803 ns at func slow and hold -0.027 ns at fast inside the tiles;
+the tile-input hold misses of the earlier layout (-0.162 ns) are gone.
 
 The tile, rebuilt from the committed files, gives SIGNOFF PASS
 (tile_rebuild_3), and the top's function checks pass on the current RTL
 (top_function_g; lock, design, bench and coverage again in
-top_signoff_h). CI passed 9 of 9 steps on commit `772122a`, the last before this
-line, in a fresh clone with an empty HOME (11 min 44 s), and on commit
-`458a8b8` (33 min 18 s at the lowest priority beside the layout runs).
+top_signoff_k).
+
+A change of the ingest's counters (branch `rtl-ingest-counters`, commit
+`7d56520`) takes the region flag off the worst setup paths; its bench,
+coverage and mutants pass, and its placement reads -0.427 ns before
+repair against -0.462 ns (top_place_h). It is not yet built to a
+finished layout, so the layout judged here keeps the RTL of `9dc9179`.
 
 Unless a row names another run, the figures come from these runs: bench
 figures from `signoff run --only lock,design,bench,coverage,mutants`, the
-tile from run tile_rebuild, and the top from the runs named in the rows.
+tile from run tile_rebuild_3, and the top from the runs named in the rows.
 Earlier layouts and runs are described in their records. Every run is in
 `runs/runs.csv`, with records of the runs that decided something.
 
@@ -93,22 +98,22 @@ has been measured.
 | Decision latency, empty block            | at most 192 cycles  | 142 cycles                           | bench run workload                  |
 | Tile setup at 7.30 ns, slow corner       | slack >= 0          | +0.508 ns, extracted, every mode     | tile_rebuild                        |
 | Tile hold, fast corner                   | slack >= 0          | +0.0004 ns, extracted                | tile_rebuild                        |
-| Top setup at 7.30 ns, slow corner        | slack >= 0          | -1.331 ns extracted (132 endpoints, TNS -43.26 ns); -1.947 ns before the sizing round | top_signoff_h; top_signoff_g |
-| Top hold, fast corner                    | slack >= 0          | -0.025 ns fast (17 endpoints), met at slow and typ, extracted | top_signoff_h |
-| Clock-pin slew, typical corner           | at most 150 ps      | 440 ps on 88 of 18,318 pins          | top_signoff_h                       |
-| Port register skew                       | at most 0.5 ns      | 0.677 ns at slow (2 of 250 port registers), met at typ and fast | top_signoff_h |
-| Top placed setup, before repair          | about -0.37 ns      | -0.462 ns (TNS -26.5 ns) on the current RTL; -0.443 ns in top_place_f | top_place_g; top_place_f |
+| Top setup at 7.30 ns, slow corner        | slack >= 0          | -0.637 ns extracted (52 endpoints, TNS -15.46 ns); -1.331 ns on the first sizing round's layout | top_signoff_k; top_signoff_h |
+| Top hold, fast corner                    | slack >= 0          | -0.0036 ns fast (1 endpoint, an SRAM data input), met at slow and typ, extracted, tiles by their views at the top's margins | top_signoff_k |
+| Clock-pin slew, typical corner           | at most 150 ps      | 124.5 ps, 0 of 18,318 pins over      | top_signoff_k                       |
+| Port register skew                       | at most 0.5 ns      | 0.448 ns at slow, 0.302 typ, 0.268 fast | top_signoff_k                    |
+| Top placed setup, before repair          | about -0.37 ns      | -0.462 ns (TNS -26.5 ns) on the current RTL; -0.427 ns (TNS -13.3 ns) on branch rtl-ingest-counters | top_place_g; top_place_h |
 | Tile starting utilization                | 58%                 | 58.0% at floorplan, 59.9% placed     | tile_square, floorplan check        |
 | Top starting utilization                 | 52%                 | 53.4% at floorplan                   | top_place_c, floorplan check        |
 | Plain channels between tiles             | at most 40 um       | 30.24 um                             | floorplan check                     |
-| Scan chains, top                         | 8, within 10% of the mean | 8 x 4,044-4,045 bits through 16 tile chains; shift simulation passes on the final netlist | scan-sim on the layout of top_resize_b |
+| Scan chains, top                         | 8, within 10% of the mean | 8 x 4,044-4,045 bits through 16 tile chains; shift simulation passes on the final netlist | scan-sim on the layout of top_touchup_a (top_scan_k) |
 | Tile registers against top registers     | within 150 ps       | -34 to +63 ps (mean arrivals)        | clock report on top_cts_g, placement estimates |
-| Flat timing, func, slow / fast           | slack >= 0          | setup -1.449 ns slow (TNS -80.8 ns), hold -0.036 / -0.162 ns slow / fast, the fast misses at tile inputs | flat-timing on the layout of top_resize_b |
+| Flat timing, func, slow / fast           | slack >= 0          | setup -0.803 ns slow (TNS -41.1 ns), hold -0.002 / -0.027 ns slow / fast, the fast misses inside the tiles | flat-timing on the layout of top_touchup_a (top_flat_k) |
 | SRAM clock pins against capture registers | within 150 ps      | 17 of 20 within; worst 323 ps        | clock report on top_cts_g, placement estimates |
-| Flip-flops behind clock gates            | at least 90%        | tile 94.6%, top 100.0% (18,280 of 18,286) | power script on final netlists (top: top_resize_b) |
-| Idle power / full load                   | at most 15%         | tile 3.7%; top 14.5% (10.44 of 72.11 mW) | power script on final netlists, extracted (top: top_resize_b) |
-| Quarter rate power / full load           | at most 40%         | tile 29.1%, interpolated; top 36.0% (25.93 of 72.11 mW) | power script on final netlists, extracted (top: top_resize_b) |
-| Static IR drop per rail                  | 1.5% per level      | tile within its 1.5%; top 0.75% VDD, 0.69% VSS (top_route_d), passed again on top_eco_d | tile_rebuild; top_signoff_d, top_signoff_f (signoff ir) |
+| Flip-flops behind clock gates            | at least 90%        | tile 94.6%, top 100.0% (18,280 of 18,286) | power script on final netlists (top: top_power_k) |
+| Idle power / full load                   | at most 15%         | tile 3.7%; top 14.2% (10.32 of 72.66 mW) | power script on final netlists, extracted (top: top_power_k) |
+| Quarter rate power / full load           | at most 40%         | tile 29.1%, interpolated; top 35.8% (25.99 of 72.66 mW) | power script on final netlists, extracted (top: top_power_k) |
+| Static IR drop per rail                  | 1.5% per level      | tile within its 1.5%; top 0.75% (signoff ir, top_signoff_k) | tile_rebuild; top_signoff_k |
 | Mutants caught, top (all / control)      | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20                  | signoff --only mutants              |
 | Mutants caught, tile (all / control)     | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20                  | signoff --only mutants              |
 | Line and branch coverage                 | 90%                 | pass on both levels                  | signoff --only coverage             |
@@ -124,43 +129,46 @@ Closed:
   four-state check passes.
 - Constraints by mode, the flow library, the tile through routing, GDS and
   a whole sign-off run with every applicable check passing.
-- The top through placement, clock tree, routing, ECO repair, finishing
-  and GDS, and the project's scan shift, power, flat timing and clock
-  scripts. On the current layout (top_resize_b, sign-off run
-  top_signoff_h) LVS, levels, goals, equiv, placement, routing, antennas,
+- The top through placement, clock tree, routing, the repairs on its
+  routed layout, finishing and GDS, and the project's scan shift, power,
+  flat timing and clock scripts. On the current layout (top_touchup_a,
+  sign-off run top_signoff_k) LVS, clocks (clock-pin slew and port
+  register skew), levels, goals, equiv, placement, routing, antennas,
   power, IR drop, parasitics, grid, macros, structure, crossings,
-  gatesim, corners and the constraint checks pass, and DRC passed in a
-  run of its own (top_drc_h).
+  gatesim, corners and the constraint checks pass.DRC passed on the
+  first sizing round's layout (top_drc_h); on this layout it is not in yet.
 
 Open, each with a row in `signoff/pending`:
 
-- The top's timing on the current layout (top_route_h with the ECO stage
-  top_eco_e and the sizing round top_resize_b, sign-off run
-  top_signoff_h): setup -1.331 ns at func slow on 132 endpoints (TNS
-  -43.26 ns), worst from the ingest's `clear[1]` into its event counters
-  through buf_1 repair buffers on 250 to 280 fF of routed wire; hold
-  -0.025 ns at fast on 17 endpoints, met at slow and typ. The round read
-  -0.557 ns on its own timing, with the nets it changed on placement
-  estimates, as the ECO stage did. Flat timing across both levels on the
-  current layout: setup -1.449 ns at func slow (TNS -80.8 ns), hold
-  -0.036 ns slow and -0.162 ns fast (TNS -39.2 ns); the fast misses are
-  at tile inputs that the top's sign-off, on the tile's fast Liberty
-  view, sees as met (the view's hold constraint is about 0.11 ns short
-  of what flat timing asks, `runs/top_resize.rst`).
-- The top's electrical limits and clocks on the current layout: 2 pins
-  over the slew limit and 18 over the load limit, clock-pin slew up to
-  440 ps on 88 pins at typ against 150 ps (the feeder's tile-0 `valid_q`
-  on wire-bound leaf nets), and the port register skew at 0.677 ns
-  against 0.5 ns at slow (the hit buffer's `b_addr` scan-head registers
-  late). On the balanced tree of top_cts_g three of twenty SRAM clock
-  pins lie up to 323 ps from their capture registers (placement
-  estimates).
+- The top's setup on the current layout (sign-off run top_signoff_k):
+  -0.637 ns at func slow on 52 endpoints (TNS -15.46 ns), from the
+  ingest's `p5_region` through the region select of the counter flags
+  into its event counters, which sizing does not shorten. The change on
+  branch `rtl-ingest-counters` removes that path (section Status); it
+  needs a full top build (about five hours of stages) before it can be
+  judged. Hold is met at slow and typ and misses by 3.6 ps at fast on one
+  SRAM data input.
+- The top's electrical limits on the current layout: two SRAM data
+  inputs 3 ps over their slew limit and 12 drivers over the 300 fF load
+  limit at slow (worst 338.8 fF), two of them nor2_2 cells with no
+  larger size.
+- Flat timing across both levels (top_flat_k): setup -0.803 ns at func
+  slow, and hold -0.027 ns at fast inside the tiles, at `agree_cut[14]`,
+  where the tile's own sign-off leaves only +0.0004 ns with an ideal
+  clock edge at its pin. The tile needs a hold margin of its own for the
+  top's clock edge (a tile rebuild, then a top build). The tile's views
+  leave out the 5% derate on the tile's own tree (`write_timing_model`
+  ignores it), which the top's tile-input hold repair covers by a 0.1 ns
+  margin. On the balanced tree of top_cts_g three of twenty SRAM clock
+  pins lay up to 323 ps from their capture registers (placement
+  estimates, not measured since).
 - The RTL check of the top (tool row, tried again with the tool's
-  version 1.6d in top_signoff_g and on the current layout in
-  top_signoff_h, with the same result): 663 road-builder registers and four
-  tile inputs are not paired, because Yosys widens the dist_q memories by
-  four and ties no-reset index bits that only ever load 1; equiv proves
-  every register of the final netlist against synthesis.
+  version 1.6d on the current layout in top_signoff_k, with the same
+  result as in top_signoff_g and top_signoff_h): 663 road-builder
+  registers and four tile inputs are not paired, because Yosys widens the
+  dist_q memories by four and ties no-reset index bits that only ever
+  load 1; equiv proves every register of the final netlist against
+  synthesis.
 - Two top mutants survive and are judged equivalent by reasoning, which
   was not proved: `state == IDLE` in the road builder's `start` reduced
   to the two low state bits (it also asserts `start` in FORM, which clocks
@@ -174,19 +182,15 @@ Open, each with a row in `signoff/pending`:
   the planned 42,000 (sign-off check size), because the road builder
   compares every buffered hit with eight roads in every cycle to keep 64
   cycles an event.
-- The tile's fast Liberty view leaves out the clock slew that the top
-  delivers at the tile's clock pin and the 5% derate on the tile's own
-  clock tree, about 0.11 ns of hold constraint at its inputs (0.569
-  against 0.684 ns on the worst pin, top_view_probe), so the top's
-  sign-off and its hold repair see tile-input misses as met that flat
-  timing shows (-0.162 ns). The views are to be written with both.
 - `flow/vtx_top/eco.tcl` still holds its own copies of the snapshot,
   parasitics and routing steps that `flow/vtx_top/eco_lib.tcl` now
-  serves to the sizing round; it moves onto them when the ECO stage is
-  next run, since any edit to it reruns that stage.
+  serves to the sizing rounds, and `closure.tcl` and `touchup.tcl`
+  repeat the sizing rounds' repair and routing commands; they move onto
+  shared procedures when those stages are next run, since any edit to a
+  stage's script reruns it.
 - RTL freeze and the final outline are not declared, because the timing
-  still calls for changes first (the ingest's clear and region fan-outs
-  into its event counters lead the remaining setup misses). The
+  still calls for the counter change of branch `rtl-ingest-counters`
+  first. The
   outline in use is the die of 3,568.80 x 2,379.26 um (core 20.16, 22.68
   to 3,548.64, 2,370.06) with tiles of 926.88 x 979.02 um.
 
@@ -222,10 +226,12 @@ Other targets:
 | `make place-vtx_top`     | top through placement, with the tile's abstract            |
 | `make report-B`          | timing, area and congestion of a block's database          |
 | `make final-B`           | a block through routing, fill and GDS                      |
-| `make abstract-vtx_tile` | the tile's LEF and Liberty views for the top               |
+| `make abstract-vtx_tile` | the tile's LEF and Liberty views, plain and at the top's margins |
 | `make check-floorplan-B` | the floorplan and scan check of a placed block             |
 | `make eco-vtx_top`       | repair of the routed top on its own extraction             |
-| `make resize-vtx_top`    | sizing round on the ECO stage's layout; both run before finishing unless `TOP_ECO=0` |
+| `make resize-vtx_top`    | first sizing round on the ECO stage's layout (`resize2-vtx_top` the second) |
+| `make closure-vtx_top`   | closure round on the second round's layout, tile views at the top's margins |
+| `make touchup-vtx_top`   | last repairs before finishing; `TOP_LAST_STAGE` names another stage to finish |
 | `make cells-check`       | the scripts' cell models against the kit's own             |
 | `make scan-sim-B`        | scan shift simulation through every chain                  |
 | `make power-B`           | power of a netlist from the three activity runs            |
