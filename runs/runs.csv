@@ -106,3 +106,6 @@ top_signoff_k,vtx_top,signoff,-0.637,-15.46,-0.0036,,,,"signoff run -j 7 of ever
 top_power_k,vtx_top,final,,,,,,,"make power-vtx_top on the final netlist of top_touchup_a: 72.66 / 25.99 / 10.32 mW, idle 14.2%, quarter 35.8%, 100.0% gated, POWER PASS"
 top_scan_k,vtx_top,final,,,,,,,"make scan-sim-vtx_top on the final netlist of top_touchup_a: 8 chains of 4,044-4,045 bits, 0 wrong, SCAN PASS"
 top_flat_k,vtx_top,final,-0.803,-41.1,-0.027,,,,"make flat-timing on the layout of top_touchup_a: func slow setup -0.803 / hold -0.002 ns, func fast hold -0.027 ns (TNS -0.374) inside the tiles at agree_cut[14]; tile edges setup +0.644, hold +0.139 slow / +0.035 fast (runs/top_closure.rst)"
+ci_76971bd,both,ci,,,,,,,".ci/run in a fresh clone with an empty HOME on commit 76971bd (nice 5 beside the DRC and a routing run): 9 passed, 0 failed, 7 min 45 s"
+top_mutants_k,vtx_top,function,,,,,,,"signoff run --only mutants -j 4 on the RTL of commit 9dc9179 at commit 76971bd: PASS, 29 of 30 caught (1 set aside), control 19 of 20 caught (1 proved equivalent); survivors road builder state == IDLE and feeder head_receiving without reset, as listed in the README"
+top_drc_k,vtx_top,signoff,,,,,0,,"signoff run --only drc -j 4 on the finished layout of top_touchup_a: drc passed, 3 of 3 items, 6,292 s (runs/top_closure.rst)"

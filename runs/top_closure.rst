@@ -185,7 +185,10 @@ The hold miss is one SRAM data input (``u_ingest.align_din_q[47]`` into
 338.8 fF, two of them nor2_2 cells with no larger size. The power script
 on this layout (top_power_k): 72.66 / 25.99 / 10.32 mW, idle 14.2%,
 quarter 35.8%, 100.0% gated, POWER PASS. The scan shift simulation passes
-(8 chains of 4,044 to 4,045 bits, 0 wrong; top_scan_k).
+(8 chains of 4,044 to 4,045 bits, 0 wrong; top_scan_k). drc, run on its
+own with -j 4, passed 3 of 3 items in 6,292 s (top_drc_k), and mutants
+29 of 30, control 19 of 20 with one more proved equivalent
+(top_mutants_k).
 
 Flat timing (top_flat_k) has func slow setup -0.803 ns (TNS -41.1 ns),
 and hold -0.002 ns at slow and -0.027 ns at fast (TNS -0.374 ns); the

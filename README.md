@@ -63,7 +63,10 @@ ingest's region flag through the counter select into its event counters;
 hold met at slow and typ and -0.0036 ns at fast on one SRAM data input;
 2 pins 3 ps over the slew limit and 12 over the load limit; 77,235
 cells; and the rtl tool row.
-DRC of this layout runs on its own (top_drc_k); its result is not in yet.
+drc passed on this layout in a run of its own (3 of 3 items, 6,292 s,
+top_drc_k: `PASS drc 3 of 3 items passed`), and mutants in another
+(29 of 30, control 19 of 20 with one more proved equivalent;
+top_mutants_k).
 
 The power script passes on this layout (idle 14.2%, quarter 35.8%,
 100.0% of flip-flops gated; top_power_k), and the scan shift simulation
@@ -74,7 +77,8 @@ the tile-input hold misses of the earlier layout (-0.162 ns) are gone.
 The tile, rebuilt from the committed files, gives SIGNOFF PASS
 (tile_rebuild_3), and the top's function checks pass on the current RTL
 (top_function_g; lock, design, bench and coverage again in
-top_signoff_k).
+top_signoff_k). CI passed 9 of 9 steps on commit `76971bd` in a fresh
+clone with an empty HOME (7 min 45 s).
 
 A change of the ingest's counters (branch `rtl-ingest-counters`, commit
 `7d56520`) takes the region flag off the worst setup paths; its bench,
@@ -114,7 +118,7 @@ has been measured.
 | Idle power / full load                   | at most 15%         | tile 3.7%; top 14.2% (10.32 of 72.66 mW) | power script on final netlists, extracted (top: top_power_k) |
 | Quarter rate power / full load           | at most 40%         | tile 29.1%, interpolated; top 35.8% (25.99 of 72.66 mW) | power script on final netlists, extracted (top: top_power_k) |
 | Static IR drop per rail                  | 1.5% per level      | tile within its 1.5%; top 0.75% (signoff ir, top_signoff_k) | tile_rebuild; top_signoff_k |
-| Mutants caught, top (all / control)      | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20                  | signoff --only mutants              |
+| Mutants caught, top (all / control)      | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20, 1 more proved equivalent | signoff --only mutants (top_mutants_k) |
 | Mutants caught, tile (all / control)     | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20                  | signoff --only mutants              |
 | Line and branch coverage                 | 90%                 | pass on both levels                  | signoff --only coverage             |
 
@@ -135,8 +139,8 @@ Closed:
   sign-off run top_signoff_k) LVS, clocks (clock-pin slew and port
   register skew), levels, goals, equiv, placement, routing, antennas,
   power, IR drop, parasitics, grid, macros, structure, crossings,
-  gatesim, corners and the constraint checks pass.DRC passed on the
-  first sizing round's layout (top_drc_h); on this layout it is not in yet.
+  gatesim, corners and the constraint checks pass.DRC passed in a run
+  of its own (top_drc_k).
 
 Open, each with a row in `signoff/pending`:
 
