@@ -109,3 +109,4 @@ top_flat_k,vtx_top,final,-0.803,-41.1,-0.027,,,,"make flat-timing on the layout 
 ci_76971bd,both,ci,,,,,,,".ci/run in a fresh clone with an empty HOME on commit 76971bd (nice 5 beside the DRC and a routing run): 9 passed, 0 failed, 7 min 45 s"
 top_mutants_k,vtx_top,function,,,,,,,"signoff run --only mutants -j 4 on the RTL of commit 9dc9179 at commit 76971bd: PASS, 29 of 30 caught (1 set aside), control 19 of 20 caught (1 proved equivalent); survivors road builder state == IDLE and feeder head_receiving without reset, as listed in the README"
 top_drc_k,vtx_top,signoff,,,,,0,,"signoff run --only drc -j 4 on the finished layout of top_touchup_a: drc passed, 3 of 3 items, 6,292 s (runs/top_closure.rst)"
+ci_d7c7145,both,ci,,,,,,,".ci/run in a fresh clone with an empty HOME on commit d7c7145: 9 passed, 0 failed, 6 min 59 s"

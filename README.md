@@ -77,8 +77,8 @@ the tile-input hold misses of the earlier layout (-0.162 ns) are gone.
 The tile, rebuilt from the committed files, gives SIGNOFF PASS
 (tile_rebuild_3), and the top's function checks pass on the current RTL
 (top_function_g; lock, design, bench and coverage again in
-top_signoff_k). CI passed 9 of 9 steps on commit `76971bd` in a fresh
-clone with an empty HOME (7 min 45 s).
+top_signoff_k). CI passed 9 of 9 steps on commit `d7c7145` in a fresh
+clone with an empty HOME (6 min 59 s), and on `76971bd` (7 min 45 s).
 
 A change of the ingest's counters (branch `rtl-ingest-counters`, commit
 `7d56520`) takes the region flag off the worst setup paths; its bench,
