@@ -24,6 +24,7 @@ NUM_CORES_vtx_top_resize := 12
 NUM_CORES_vtx_top_resize2 := 10
 NUM_CORES_vtx_top_closure := 10
 NUM_CORES_vtx_top_touchup := 10
+NUM_CORES_vtx_top_wires   := 10
 
 SCAN_CHAINS_vtx_tile := 4
 SCAN_CHAINS_vtx_top  := 8
@@ -47,6 +48,7 @@ CONFIG_END_resize    :=
 CONFIG_END_resize2   :=
 CONFIG_END_closure   :=
 CONFIG_END_touchup   :=
+CONFIG_END_wires     :=
 CONFIG_END_final     :=
 
 # The top's synthesis stores the tile's LEF, and its GDS merge takes the
@@ -79,6 +81,9 @@ INPUTS_closure   = flow/$1/closure.tcl flow/$1/closure_lib.tcl flow/$1/eco_lib.t
 INPUTS_touchup   = flow/$1/touchup.tcl flow/$1/closure_lib.tcl flow/$1/eco_lib.tcl flow/$1/hold_fix.tcl \
                    flow/$1/extract.tcl flow/common/fastroute.tcl constraints/$1_func.sdc constraints/$1_shift.sdc \
                    $(wildcard $(TILE_MARGIN_VIEWS))
+INPUTS_wires     = flow/$1/wires.tcl flow/$1/wires_lib.tcl flow/$1/closure_lib.tcl flow/$1/eco_lib.tcl \
+                   flow/$1/hold_fix.tcl flow/$1/extract.tcl flow/common/fastroute.tcl \
+                   constraints/$1_func.sdc constraints/$1_shift.sdc $(wildcard $(TILE_MARGIN_VIEWS))
 INPUTS_final     = $(if $(filter vtx_top,$1),$(wildcard $(TILE_GDS)))
 
 PREVIOUS_floorplan := synth
@@ -90,16 +95,17 @@ PREVIOUS_resize    := eco
 PREVIOUS_resize2   := resize
 PREVIOUS_closure   := resize2
 PREVIOUS_touchup   := closure
+PREVIOUS_wires     := touchup
 PREVIOUS_final     := route
 # The top's routed database passes the ECO stage, two sizing rounds, the
-# closure round and the touch-up before it is finished. TOP_LAST_STAGE
-# names the stage whose result is finished instead (route, eco, resize,
-# resize2 or closure). The second
+# closure round, the touch-up and the wire round before it is finished.
+# TOP_LAST_STAGE names the stage whose result is finished instead (route,
+# eco, resize, resize2, closure or touchup). The second
 # sizing round alone took setup from -1.331 to -0.695 ns at sign-off but
 # fast hold from -0.025 ns on 17 endpoints to -0.083 ns on 332 and left a
 # net over the antenna ratio (runs top_resize_c, top_signoff_i), which the
 # closure round takes up.
-TOP_LAST_STAGE ?= touchup
+TOP_LAST_STAGE ?= wires
 PREVIOUS_final_vtx_top := $(TOP_LAST_STAGE)
 
 # ORFS targets run without its own date checks
@@ -145,10 +151,18 @@ PRE_touchup    = mkdir -p $(call touchup_results,$1) && \
 ORFS_touchup   := FLOW_VARIANT=touchup ECO_SDC_DIR=constraints \
                   RUN_SCRIPT=flow/vtx_top/touchup.tcl RUN_LOG_NAME_STEM=5_touchup run
 POST_touchup   = cp $(call touchup_results,$1)/5_route.odb $(call flow_results,$1)/5_route.odb
+# The wire round, likewise, on the touch-up's result
+wires_results = $(FLOW_BUILD)/$1/results/ihp-sg13g2/$1/wires
+PRE_wires      = mkdir -p $(call wires_results,$1) && \
+                 cp $(call touchup_results,$1)/5_route.odb $(call wires_results,$1)/5_eco.odb && \
+                 cp $(call flow_results,$1)/5_1_grt.sdc $(call wires_results,$1)/5_1_grt.sdc
+ORFS_wires     := FLOW_VARIANT=wires ECO_SDC_DIR=constraints \
+                  RUN_SCRIPT=flow/vtx_top/wires.tcl RUN_LOG_NAME_STEM=5_wires run
+POST_wires     = cp $(call wires_results,$1)/5_route.odb $(call flow_results,$1)/5_route.odb
 ORFS_final     := do-finish do-gds
 
 FLOW_STAGES_vtx_tile := synth floorplan place cts route final
-FLOW_STAGES_vtx_top  := synth floorplan place cts route eco resize resize2 closure touchup final
+FLOW_STAGES_vtx_top  := synth floorplan place cts route eco resize resize2 closure touchup wires final
 comma       := ,
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -1,0 +1,127 @@
+# ============================================================================
+# wires.tcl   Wire round on the routed top after the touch-up
+# ============================================================================
+# Run by ORFS's run target on 5_eco.odb, the touch-up's routed database;
+# writes 5_route.odb, which the final stage reads. Sign-off of the
+# touch-up's layout (top_signoff_k) left setup -0.637 ns at func slow on 52
+# endpoints, whose worst paths pass weak cells that drive hundreds of um
+# of wire and counters clocked 0.67 ns before the register that launches
+# them, a hold miss at an SRAM input and 12 load and 2 slew pins over their
+# limits. This round mends them on the routed layout's own extraction, at
+# sign-off's capacitance scale for each corner (closure_lib.tcl), routes
+# what changed, and extracts and times the routed result once more.
+
+# ============================================================================
+# Tile views at the top's margins
+# ============================================================================
+foreach corner {slow fast typ} {
+  set key [string toupper $corner]_LIB_FILES
+  set plain vtx_tile_$corner.lib
+  if { [lsearch -glob $::env($key) */$plain] < 0 } {
+    utl::error FLW 964 "wires: $plain not among $key"
+  }
+  set ::env($key) [string map [list /$plain /vtx_tile_${corner}_margins.lib] $::env($key)]
+}
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_eco.odb 5_1_grt.sdc
+source $::env(BLOCK_DIR)/hold_fix.tcl
+source $::env(BLOCK_DIR)/eco_lib.tcl
+source $::env(BLOCK_DIR)/closure_lib.tcl
+source $::env(BLOCK_DIR)/wires_lib.tcl
+# Nets that this round makes anew are missing from the extraction, and
+# the coupling entries that name the old ones are dropped (wires_lib.tcl)
+suppress_message STA 1650
+
+set block [ord::get_db_block]
+
+set spef $::env(RESULTS_DIR)/5_wires_extracted
+closure_extract $::env(RESULTS_DIR)/5_eco.odb $spef $::env(LOG_DIR)/5_wires_extract.log
+
+eco_hold_tile_nets $block
+set instances_before [eco_instance_state $block]
+set nets_before      [eco_net_state $block]
+
+closure_parasitics $spef
+eco_report "func as routed"
+
+# ============================================================================
+# Load and slew limits
+# ============================================================================
+puts "wires: [eco_size_up_drivers 3] drivers sized up"
+closure_parasitics $spef
+wires_electrical sg13g2_buf_8 $::env(REPORTS_DIR)/wires_electrical.rpt
+closure_parasitics $spef
+eco_report "func after the limits"
+
+# ============================================================================
+# Setup
+# ============================================================================
+# Two rounds of buffers on long wires of paths within 0.3 ns of failing,
+# each timed again, then sizing along the paths that still fail, then
+# delay before the clock gates of their endpoints where the registers
+# leave room. The margin reaches the counters' own outgoing paths, whose
+# 0.274 ns of setup slack held their gate's delay to 0.22 ns in a trial on
+# the sign-off database of top_signoff_k (run top_paths_k).
+for {set pass 0} {$pass < 2} {incr pass} {
+  wires_buffer_long_stages 600 0.3 0.2 100 sg13g2_buf_8
+  closure_parasitics $spef
+}
+puts "wires: [closure_size_paths 300 2 0.15] cells sized on failing paths"
+closure_parasitics $spef
+wires_useful_skew 0.05 {
+  sg13g2_buf_2         0.22
+  sg13g2_dlygate4sd1_1 0.33
+  sg13g2_dlygate4sd2_1 0.43
+  sg13g2_dlygate4sd3_1 0.75
+}
+closure_parasitics $spef
+eco_report "func after setup repair"
+
+# ============================================================================
+# Hold
+# ============================================================================
+repair_timing -hold -hold_margin 0.05 -max_iterations 300 -verbose
+eco_mode shift
+repair_timing -hold -hold_margin 0.05 -max_iterations 300 -verbose
+foreach net [eco_hold_tile_nets $block] {
+  $net setDoNotTouch 0
+}
+eco_mode func
+puts "wires: [delay_tile_inputs 2 0.1] delay cells at drivers of tile inputs under func"
+wires_delay_sram_inputs 0.05
+eco_report "func after hold repair"
+eco_mode shift
+eco_report "shift after hold repair"
+eco_mode func
+
+# ============================================================================
+# Legalization and routing of what changed
+# ============================================================================
+remove_fillers
+eco_legalize $block $instances_before
+eco_route $block [eco_changed_nets $block $instances_before $nets_before] wires
+
+set antenna_buffers [closure_antenna_buffers $::env(REPORTS_DIR)/wires_antennas.log sg13g2_buf_2]
+if { [llength $antenna_buffers] > 0 } {
+  set instances_routed [eco_instance_state $block]
+  set nets_routed      [eco_net_state $block]
+  eco_legalize $block $instances_routed
+  eco_route $block [eco_changed_nets $block $instances_routed $nets_routed] wires_antenna
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+write_db $::env(RESULTS_DIR)/5_route.odb
+file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
+
+# ============================================================================
+# The routed result on its own extraction
+# ============================================================================
+set routed $::env(RESULTS_DIR)/5_wires_routed
+closure_extract $::env(RESULTS_DIR)/5_route.odb $routed $::env(LOG_DIR)/5_wires_routed_extract.log
+closure_parasitics $routed
+eco_report "func as routed after the round"
+eco_mode shift
+eco_report "shift as routed after the round"
+puts "wires: done"
