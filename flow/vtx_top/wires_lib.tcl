@@ -376,7 +376,9 @@ proc wires_registers_below {net} {
       set inst [$iterm getInst]
       set output [wires_output $inst]
       if { [[$iterm getMTerm] getName] eq "A" && $output ne "" } {
-        lappend nets [$output getNet]
+        if { [$output getNet] ne "NULL" } {
+          lappend nets [$output getNet]
+        }
       } elseif { [[$iterm getMTerm] getName] eq "CLK" } {
         lappend registers $inst
       }
