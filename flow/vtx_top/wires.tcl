@@ -69,13 +69,18 @@ for {set pass 0} {$pass < 2} {incr pass} {
 }
 puts "wires: [closure_size_paths 300 2 0.15] cells sized on failing paths"
 closure_parasitics $spef
-wires_useful_skew 0.05 {
-  sg13g2_buf_2         0.22
-  sg13g2_dlygate4sd1_1 0.33
-  sg13g2_dlygate4sd2_1 0.43
-  sg13g2_dlygate4sd3_1 0.75
+# The two counter groups feed each other, so that the room of one grows as
+# the other is delayed (0.357 ns from group 0 into group 1 on the sign-off
+# database of top_signoff_k): the delay goes in twice, timed in between.
+for {set pass 0} {$pass < 2} {incr pass} {
+  wires_useful_skew 0.05 {
+    sg13g2_buf_2         0.22
+    sg13g2_dlygate4sd1_1 0.33
+    sg13g2_dlygate4sd2_1 0.43
+    sg13g2_dlygate4sd3_1 0.75
+  }
+  closure_parasitics $spef
 }
-closure_parasitics $spef
 eco_report "func after setup repair"
 
 # ============================================================================
