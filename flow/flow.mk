@@ -25,6 +25,7 @@ NUM_CORES_vtx_top_resize2 := 10
 NUM_CORES_vtx_top_closure := 10
 NUM_CORES_vtx_top_touchup := 10
 NUM_CORES_vtx_top_wires   := 10
+NUM_CORES_vtx_top_wires2  := 10
 
 SCAN_CHAINS_vtx_tile := 4
 SCAN_CHAINS_vtx_top  := 8
@@ -49,6 +50,7 @@ CONFIG_END_resize2   :=
 CONFIG_END_closure   :=
 CONFIG_END_touchup   :=
 CONFIG_END_wires     :=
+CONFIG_END_wires2    :=
 CONFIG_END_final     :=
 
 # The top's synthesis stores the tile's LEF, and its GDS merge takes the
@@ -84,6 +86,7 @@ INPUTS_touchup   = flow/$1/touchup.tcl flow/$1/closure_lib.tcl flow/$1/eco_lib.t
 INPUTS_wires     = flow/$1/wires.tcl flow/$1/wires_lib.tcl flow/$1/closure_lib.tcl flow/$1/eco_lib.tcl \
                    flow/$1/hold_fix.tcl flow/$1/extract.tcl flow/common/fastroute.tcl \
                    constraints/$1_func.sdc constraints/$1_shift.sdc $(wildcard $(TILE_MARGIN_VIEWS))
+INPUTS_wires2    = $(INPUTS_wires)
 INPUTS_final     = $(if $(filter vtx_top,$1),$(wildcard $(TILE_GDS)))
 
 PREVIOUS_floorplan := synth
@@ -96,16 +99,21 @@ PREVIOUS_resize2   := resize
 PREVIOUS_closure   := resize2
 PREVIOUS_touchup   := closure
 PREVIOUS_wires     := touchup
+PREVIOUS_wires2    := wires
 PREVIOUS_final     := route
 # The top's routed database passes the ECO stage, two sizing rounds, the
-# closure round, the touch-up and the wire round before it is finished.
+# closure round, the touch-up and two wire rounds before it is finished.
 # TOP_LAST_STAGE names the stage whose result is finished instead (route,
-# eco, resize, resize2, closure or touchup). The second
+# eco, resize, resize2, closure, touchup or wires). The first wire round
+# took setup from -0.637 to -0.588 ns and met hold, but its rerouted nets
+# left 10 drivers over the load limit and an SRAM input over the slew
+# limit (top_wires_a, top_signoff_l), which the second round mends on the
+# first one's extraction. The second
 # sizing round alone took setup from -1.331 to -0.695 ns at sign-off but
 # fast hold from -0.025 ns on 17 endpoints to -0.083 ns on 332 and left a
 # net over the antenna ratio (runs top_resize_c, top_signoff_i), which the
 # closure round takes up.
-TOP_LAST_STAGE ?= wires
+TOP_LAST_STAGE ?= wires2
 PREVIOUS_final_vtx_top := $(TOP_LAST_STAGE)
 
 # ORFS targets run without its own date checks
@@ -159,10 +167,18 @@ PRE_wires      = mkdir -p $(call wires_results,$1) && \
 ORFS_wires     := FLOW_VARIANT=wires ECO_SDC_DIR=constraints \
                   RUN_SCRIPT=flow/vtx_top/wires.tcl RUN_LOG_NAME_STEM=5_wires run
 POST_wires     = cp $(call wires_results,$1)/5_route.odb $(call flow_results,$1)/5_route.odb
+# The second wire round, the same script on the first round's result
+wires2_results = $(FLOW_BUILD)/$1/results/ihp-sg13g2/$1/wires2
+PRE_wires2     = mkdir -p $(call wires2_results,$1) && \
+                 cp $(call wires_results,$1)/5_route.odb $(call wires2_results,$1)/5_eco.odb && \
+                 cp $(call flow_results,$1)/5_1_grt.sdc $(call wires2_results,$1)/5_1_grt.sdc
+ORFS_wires2    := FLOW_VARIANT=wires2 ECO_SDC_DIR=constraints \
+                  RUN_SCRIPT=flow/vtx_top/wires.tcl RUN_LOG_NAME_STEM=5_wires run
+POST_wires2    = cp $(call wires2_results,$1)/5_route.odb $(call flow_results,$1)/5_route.odb
 ORFS_final     := do-finish do-gds
 
 FLOW_STAGES_vtx_tile := synth floorplan place cts route final
-FLOW_STAGES_vtx_top  := synth floorplan place cts route eco resize resize2 closure touchup wires final
+FLOW_STAGES_vtx_top  := synth floorplan place cts route eco resize resize2 closure touchup wires wires2 final
 comma       := ,
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
