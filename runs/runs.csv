@@ -110,3 +110,7 @@ ci_76971bd,both,ci,,,,,,,".ci/run in a fresh clone with an empty HOME on commit 
 top_mutants_k,vtx_top,function,,,,,,,"signoff run --only mutants -j 4 on the RTL of commit 9dc9179 at commit 76971bd: PASS, 29 of 30 caught (1 set aside), control 19 of 20 caught (1 proved equivalent); survivors road builder state == IDLE and feeder head_receiving without reset, as listed in the README"
 top_drc_k,vtx_top,signoff,,,,,0,,"signoff run --only drc -j 4 on the finished layout of top_touchup_a: drc passed, 3 of 3 items, 6,292 s (runs/top_closure.rst)"
 ci_d7c7145,both,ci,,,,,,,".ci/run in a fresh clone with an empty HOME on commit d7c7145: 9 passed, 0 failed, 6 min 59 s"
+top_paths_k,vtx_top,signoff,-0.637,-15.46,,,,,"sign-off database and SPEF of top_signoff_k read in OpenROAD, stages of each failing path listed: weak drivers on 270-550 um of wire (nand4_1 1.738 ns, o21ai_1 0.800 ns) and the counters clocked 0.67 ns before p5_region (runs/top_wires.rst)"
+top_wires_dev,vtx_top,wires,-0.342,-3.39,-0.012,,,,"wire round's steps on the sign-off database of top_signoff_k with its SPEF, up to the skew, not routed: -0.637 as routed, -0.501 after wire buffers, -0.439 after sizing, -0.342 after skew (runs/top_wires.rst)"
+top_wires_a,vtx_top,wires,-0.588,-11.94,0.021,,0,,"wire stage (flow of commit 7a9a54a) on the routed result of top_touchup_a, 10 threads, 40 min: 384 wire buffers, 5 limit buffers, 7 cells sized, skew before the two counter gates, 9 hold buffers, 12 tile-input delay cells; -0.349 on estimates before routing, -0.588 / +0.021 as routed on its own extraction; 5,140 nets routed again to 0 violations, 30 diodes (runs/top_wires.rst)"
+top_signoff_l,vtx_top,signoff,-0.588,-11.94,0.0208,,,,"signoff run -j 7 of every check but drc and mutants on the finished layout of top_wires_a: SIGNOFF PARTIAL, 24 passed incl. LVS 13/13, clocks, antenna, power, IR; open size, rtl, slack (64 endpoints), electrical (1 slew pin, 10 load pins at slow), record; hold met (runs/top_wires.rst)"
