@@ -54,6 +54,11 @@ proc wires_net_length {net} {
 # one goes with its wires: the new nets are timed on placement estimates
 # until the end of the stage and routed again. A net on a port keeps its
 # name. Returns the net that holds the pins.
+#
+# A net on a tile pin is marked dont_touch during the round
+# (eco_hold_tile_nets), so that no repair puts a cell between the pin and
+# its diode; the new net keeps the mark, and the callers lift it only for
+# their own edit at the driver's end.
 proc wires_fresh_net {net name} {
   if { [llength [$net getBTerms]] > 0 } { return $net }
   set block [ord::get_db_block]
@@ -65,11 +70,14 @@ proc wires_fresh_net {net name} {
   if { [$net getNonDefaultRule] ne "NULL" } {
     $fresh setNonDefaultRule [$net getNonDefaultRule]
   }
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   foreach iterm [$net getITerms] {
     $iterm disconnect
     $iterm connect $fresh
   }
   odb::dbNet_destroy $net
+  $fresh setDoNotTouch $held
   return $fresh
 }
 
@@ -90,10 +98,13 @@ proc wires_buffer_driver {driver cell prefix {toward 0.0}} {
   if { $buffer eq "NULL" || $stub eq "NULL" } {
     utl::error FLW 960 "wires: $name could not be made"
   }
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   $driver disconnect
   $driver connect $stub
   [$buffer findITerm A] connect $stub
   [$buffer findITerm X] connect $net
+  $net setDoNotTouch $held
   lassign [$driver getAvgXY] ok x y
   if { !$ok } {
     set box [[$driver getInst] getBBox]
@@ -252,6 +263,8 @@ proc wires_electrical {cell report} {
     }
     set sx 0
     set sy 0
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     foreach load $far {
       lassign $load distance iterm x y
       $iterm disconnect
@@ -261,6 +274,8 @@ proc wires_electrical {cell report} {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $branch
+    $net setDoNotTouch $held
+    $branch setDoNotTouch $held
     $buffer setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
     $buffer setPlacementStatus PLACED
     lappend made $buffer
