@@ -114,3 +114,7 @@ top_paths_k,vtx_top,signoff,-0.637,-15.46,,,,,"sign-off database and SPEF of top
 top_wires_dev,vtx_top,wires,-0.342,-3.39,-0.012,,,,"wire round's steps on the sign-off database of top_signoff_k with its SPEF, up to the skew, not routed: -0.637 as routed, -0.501 after wire buffers, -0.439 after sizing, -0.342 after skew (runs/top_wires.rst)"
 top_wires_a,vtx_top,wires,-0.588,-11.94,0.021,,0,,"wire stage (flow of commit 7a9a54a) on the routed result of top_touchup_a, 10 threads, 40 min: 384 wire buffers, 5 limit buffers, 7 cells sized, skew before the two counter gates, 9 hold buffers, 12 tile-input delay cells; -0.349 on estimates before routing, -0.588 / +0.021 as routed on its own extraction; 5,140 nets routed again to 0 violations, 30 diodes (runs/top_wires.rst)"
 top_signoff_l,vtx_top,signoff,-0.588,-11.94,0.0208,,,,"signoff run -j 7 of every check but drc and mutants on the finished layout of top_wires_a: SIGNOFF PARTIAL, 24 passed incl. LVS 13/13, clocks, antenna, power, IR; open size, rtl, slack (64 endpoints), electrical (1 slew pin, 10 load pins at slow), record; hold met (runs/top_wires.rst)"
+top_drc_l,vtx_top,signoff,,,,,0,,"signoff run --only drc -j 4 on the finished layout of top_wires_a: drc passed, 3 of 3 items, 6,890 s (runs/top_wires.rst)"
+ci_2f35fdc,both,ci,,,,,,,".ci/run in a fresh clone with an empty HOME on commit 2f35fdc (nice 19 beside the wire rounds and a drc run): 9 passed, 0 failed, 9 min 21 s"
+top_wires_b,vtx_top,wires,-0.678,-12.64,0.016,,0,,"second wire round (stage wires2, flow of commit 2f35fdc) on the routed result of top_wires_a, 10 threads: 90 wire buffers, 65 cells sized, no skew (room used), -0.622 on estimates, -0.678 / +0.016 as routed on its own extraction, 9 load pins over; not finished or signed off, the first round's result is kept (runs/top_wires.rst)"
+top_signoff_m,vtx_top,signoff,-0.588,-11.94,0.0208,,,,"signoff run -j 7 of every check but drc and mutants on the layout of top_wires_a finished again after the second round's trial (make final-vtx_top with TOP_LAST_STAGE = wires): the same verdict and figures as top_signoff_l (runs/top_wires.rst)"

@@ -97,7 +97,10 @@ stage so that paths near failing are mended as well.
 
 ``make final-vtx_top`` with the flow of commit 7a9a54a (the stage's
 first attempt stopped on a clock tree's dummy load, mended in 26d07a9),
-10 threads, 40 minutes. The stage's log::
+10 threads, 40 minutes. It ran again with the flow of commit 2f35fdc,
+whose change to ``wires_lib.tcl`` touches only nets on tile pins that the
+first round did not edit, and repeated the figures below exactly (10
+threads). The stage's log::
 
     resize: func as routed               -0.637 / -0.004 ns   TNS -15.46
     wires: 414 endpoints within 0.3 ns, 1203 slow stages, 362 buffers
@@ -142,3 +145,34 @@ the road builder's ``beat[2]`` into ``ev_p_pos`` (-0.367 ns). The load
 misses are nets that the round made anew, whose routes came out longer
 than their estimates (``place47868`` at 363.9 fF, a feeder register's
 output at 324.1 fF).
+
+5 Second wire round (top_wires_b)
+=================================
+
+The same script on the first round's routed result (stage ``wires2``,
+flow of commit 2f35fdc, 10 threads; its first attempt stopped with
+ODB-0372 on a tile-input delay cell over its load limit, whose net was
+marked dont_touch, mended in that commit). Its log::
+
+    resize: func as routed               -0.588 / +0.021 ns   TNS -11.94
+    wires: 4 nets over a limit, 4 buffers
+    wires: 266 endpoints within 0.3 ns, 621 slow stages, 84 buffers
+    wires: 221 endpoints within 0.3 ns, 403 slow stages, 6 buffers
+    wires: 65 cells sized on failing paths
+    wires: u_ingest.g_counters[0].u_gate_count.u_gate, 80 registers,
+           slack -0.622 ns, room 0.100 ns setup, 0.244 ns hold, left
+    resize: func after setup repair      -0.622 / -0.011 ns   TNS -9.28
+    resize: wires of 5252 nets removed   (0 violations; 20 diodes)
+    resize: func as routed after the round  -0.678 / +0.016 ns  TNS -12.64
+
+The round made the worst path worse already on its estimates: the nets
+that it made anew are timed on placement estimates, and the first
+round's skew had used up the counters' room (0.100 and 0.000 ns), so no
+further delay went in. As routed, 9 drivers were still over the load
+limit at slow (worst ``tile_hold_1451`` at 350 fF) and new wire buffers
+over the fanout limit of 8. The stage's own timing as routed had equalled
+sign-off's in the first round, so the second round's result was not
+taken to sign-off: the first round's result is the one finished
+(``TOP_LAST_STAGE`` is ``wires``; ``wires2`` stays as a stage that can be
+finished by name). A second round of this kind does not converge on the
+load limits while every changed net is rerouted on estimates.
