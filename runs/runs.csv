@@ -118,3 +118,6 @@ top_drc_l,vtx_top,signoff,,,,,0,,"signoff run --only drc -j 4 on the finished la
 ci_2f35fdc,both,ci,,,,,,,".ci/run in a fresh clone with an empty HOME on commit 2f35fdc (nice 19 beside the wire rounds and a drc run): 9 passed, 0 failed, 9 min 21 s"
 top_wires_b,vtx_top,wires,-0.678,-12.64,0.016,,0,,"second wire round (stage wires2, flow of commit 2f35fdc) on the routed result of top_wires_a, 10 threads: 90 wire buffers, 65 cells sized, no skew (room used), -0.622 on estimates, -0.678 / +0.016 as routed on its own extraction, 9 load pins over; not finished or signed off, the first round's result is kept (runs/top_wires.rst)"
 top_signoff_m,vtx_top,signoff,-0.588,-11.94,0.0208,,,,"signoff run -j 7 of every check but drc and mutants on the layout of top_wires_a finished again after the second round's trial (make final-vtx_top with TOP_LAST_STAGE = wires): the same verdict and figures as top_signoff_l (runs/top_wires.rst)"
+top_power_m,vtx_top,final,,,,,,,"make power-vtx_top SCRIPTS_THREADS=1 on the final netlist of top_wires_a: 72.85 / 26.04 / 10.34 mW, idle 14.2%, quarter 35.8%, 100.0% gated, POWER PASS"
+top_scan_m,vtx_top,final,,,,,,,"make scan-sim-vtx_top on the final netlist of top_wires_a: 8 chains of 4,044-4,045 bits, 0 wrong, SCAN PASS"
+top_flat_m,vtx_top,final,-0.761,-32.0,-0.023,,,,"make -j 4 flat-timing on the layout of top_wires_a: func slow setup -0.761 / hold +0.006 ns, func fast hold -0.023 ns (TNS -0.371) inside the tiles at agree_cut[14]; tile edges setup +0.475, hold +0.088 slow / +0.005 fast (runs/top_wires.rst)"

@@ -176,3 +176,30 @@ taken to sign-off: the first round's result is the one finished
 (``TOP_LAST_STAGE`` is ``wires``; ``wires2`` stays as a stage that can be
 finished by name). A second round of this kind does not converge on the
 load limits while every changed net is rerouted on estimates.
+
+6 The finished layout (top_signoff_m, top_drc_l, top_power_m, top_scan_m, top_flat_m)
+=====================================================================================
+
+The first round's result was finished again after the second round's
+trial (``make final-vtx_top``, ``TOP_LAST_STAGE`` = ``wires``), and
+sign-off of it (top_signoff_m) gave top_signoff_l's verdict and figures
+to the last digit (setup -0.58833 ns, hold +0.02082 ns). drc, run on the
+first finish of the same result with -j 4, passed 3 of 3 items in
+6,890 s (top_drc_l). The clocks check reads 125.35 ps of clock-pin slew
+at typ and 0.496 ns of port register skew at slow (0.448 ns on the
+touch-up's layout; the limit is 0.5 ns), and IR drop 0.747% on VDD and
+0.692% on VSS.
+
+The power script: 72.85 / 26.04 / 10.34 mW at full load, a quarter of the
+rate and idle, idle 14.2%, quarter 35.8%, 100.0% gated, POWER PASS
+(top_power_m). The scan shift simulation passes, 8 chains of 4,044 to
+4,045 bits, 0 wrong (top_scan_m). Flat timing::
+
+    flat: result func  slow_1p08V_125C setup  -0.761 ns (TNS -32.024)  hold +0.006 ns
+    flat: result func  fast_1p32V_m40C setup  +2.112 ns  hold -0.023 ns (TNS -0.371)
+          tile edges setup +2.555 hold +0.005  VIOLATED
+    FLAT FAIL
+
+The fast hold misses are inside the tiles, from ``u_label_delay`` into
+``agree_cut[14]``, as on the touch-up's layout (-0.027 ns, top_flat_k);
+they are the tile's own margin, not the top's.

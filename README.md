@@ -14,10 +14,11 @@ primitive per event.
 
 The picture shows vtx_top after routing and the repairs on its routed
 layout, with fill, of the current RTL (runs top_cts_m, top_route_h,
-top_eco_e, top_resize_b, top_resize_c, top_closure_a and top_touchup_a):
-the four tiles in two columns, the spine of eight hit SRAMs between them,
-and the south band with the four table SRAMs and the stream pins. The
-placed layout of run top_place_g is in `doc/img/vtx_top_placed.png`.
+top_eco_e, top_resize_b, top_resize_c, top_closure_a, top_touchup_a and
+top_wires_a): the four tiles in two columns, the spine of eight hit SRAMs
+between them, and the south band with the four table SRAMs and the stream
+pins. The placed layout of run top_place_g is in
+`doc/img/vtx_top_placed.png`.
 
 ## Status
 
@@ -29,62 +30,70 @@ files).
 
 The top is placed, clocked, routed, repaired on its routed layout and
 finished to GDS. Its current layout was built from the RTL of commit
-`9dc9179` by the flow of commit `08aa550`, whose stage inputs are
+`9dc9179` by the flow of commit `165e050`, whose stage inputs are
 unchanged since: the stages synth, floorplan, place, cts, route, eco,
-resize, resize2, closure, touchup and final (`make final-vtx_top`). The
-tree stage gives each tile a clock feed of its own and balances branch
-arrivals by delay cells; the routing stage repairs setup on the global
-routes; the ECO stage and two sizing rounds repair the routed layout on
-its own extraction and route the changed nets again (`runs/top_route_g.rst`,
-`runs/top_resize.rst`). The closure round (`flow/vtx_top/closure.tcl`,
-`runs/top_closure.rst`) reads the extraction at the sign-off tool's
-capacitance scale for each corner (1.12 slow, 0.88 fast; the sizing
-rounds had read 1.12 at both, so that their fast hold repair did not
-hold), times the tiles by views written at the top's margins (0.10 ns of
-clock slew at the tile's clock pin), puts a buffer beside each tile's
-clock pin, splits far clock sinks, buffers slow clock-gate outputs, sizes
-cells along failing paths and repairs hold; the touch-up
-(`flow/vtx_top/touchup.tcl`) then mends what the round's routing left on
-the routed layout's own extraction, which read sign-off's figures at both
-corners.
+resize, resize2, closure, touchup, wires and final (`make
+final-vtx_top`). The tree stage gives each tile a clock feed of its own
+and balances branch arrivals by delay cells; the routing stage repairs
+setup on the global routes; the ECO stage and two sizing rounds repair
+the routed layout on its own extraction and route the changed nets again
+(`runs/top_route_g.rst`, `runs/top_resize.rst`). The closure round and the
+touch-up (`flow/vtx_top/closure.tcl`, `touchup.tcl`,
+`runs/top_closure.rst`) read the extraction at the sign-off tool's
+capacitance scale for each corner, time the tiles by views written at the
+top's margins (0.10 ns of clock slew at the tile's clock pin), put a
+buffer beside each tile's clock pin, split far clock sinks, size cells on
+failing paths and repair hold. The wire round (`flow/vtx_top/wires.tcl`,
+`runs/top_wires.rst`) found that the worst paths were weak cells driving
+hundreds of um of wire, and counters clocked 0.67 ns before the register
+that launches them: it buffers the long wires of every path within
+0.3 ns of failing (384 buffers), sizes, puts 0.22 ns of skew before the
+counters' clock gates, mends the load limits that sizing leaves and the
+hold at SRAM inputs, routes what changed, and times the routed result on
+its own extraction, which read sign-off's figures exactly. A second such
+round made setup worse (-0.678 ns, top_wires_b) and is not the one
+finished.
 
 Sign-off of that layout, every check but drc and mutants in one run
-(top_signoff_k): `SIGNOFF PARTIAL vtx_top (not signed off): 24 passed;
-open: size, rtl, slack, electrical, record; not applicable: frozen,
-rebuilt, faults; not run: mutants, drc`. LVS (13 of 13), clocks, levels,
-goals, bench, coverage, equiv, gatesim, antenna, placement, routing,
-power, IR drop, parasitics, grid, macros, structure, crossings, corners
-and the constraint checks pass. The clocks check is now met: 124.5 ps of
-clock-pin slew at typ (440 ps on the first sizing round's layout,
-top_signoff_h) and 0.448 ns of port register skew at slow (0.677 ns).
-Open there: setup -0.637 ns at func slow on 52 of 38,865 endpoints (TNS
--15.46 ns; -1.331 ns on 132 endpoints in top_signoff_h), from the
-ingest's region flag through the counter select into its event counters;
-hold met at slow and typ and -0.0036 ns at fast on one SRAM data input;
-2 pins 3 ps over the slew limit and 12 over the load limit; 77,235
-cells; and the rtl tool row.
-drc passed on this layout in a run of its own (3 of 3 items, 6,292 s,
-top_drc_k: `PASS drc 3 of 3 items passed`), and mutants in another
-(29 of 30, control 19 of 20 with one more proved equivalent;
-top_mutants_k).
+(top_signoff_l, repeated on the layout finished again in top_signoff_m):
+`SIGNOFF PARTIAL vtx_top (not signed off): 24 passed; open: size, rtl,
+slack, electrical, record; not applicable: frozen, rebuilt, faults; not
+run: mutants, drc`. LVS (13 of 13), clocks, levels, goals, bench,
+coverage, equiv, gatesim, antenna, placement, routing, power, IR drop,
+parasitics, grid, macros, structure, crossings, corners and the
+constraint checks pass. Hold is now met at every corner (+0.0208 ns;
+-0.0036 ns on the touch-up's layout, top_signoff_k). Open there: setup
+-0.588 ns at func slow on 64 of 38,865 endpoints (TNS -11.94 ns; -0.637 ns
+and -15.46 ns in top_signoff_k), still from the ingest's region flag into
+its event counters; one SRAM data input over its slew limit and 10
+drivers over the load limit at slow; 77,235 cells; and the rtl tool row.
+drc passed on this layout in a run of its own (3 of 3 items, 6,890 s,
+top_drc_l: `PASS drc 3 of 3 items passed`). Mutants ran on this RTL in
+top_mutants_k (29 of 30, control 19 of 20 with one more proved
+equivalent); the wire round changed no RTL.
 
-The power script passes on this layout (idle 14.2%, quarter 35.8%,
-100.0% of flip-flops gated; top_power_k), and the scan shift simulation
-passes (top_scan_k). Flat timing across both levels (top_flat_k) has
-setup -0.803 ns at func slow and hold -0.027 ns at fast inside the tiles;
-the tile-input hold misses of the earlier layout (-0.162 ns) are gone.
+The power script passes on this layout (72.85 / 26.04 / 10.34 mW at full
+load, a quarter of the rate and idle: idle 14.2%, quarter 35.8%, 100.0% of
+flip-flops gated; top_power_m), and the scan shift simulation passes
+(top_scan_m). Flat timing across both levels (top_flat_m) has setup
+-0.761 ns at func slow and hold -0.023 ns at fast inside the tiles.
 
 The tile, rebuilt from the committed files, gives SIGNOFF PASS
 (tile_rebuild_3), and the top's function checks pass on the current RTL
 (top_function_g; lock, design, bench and coverage again in
-top_signoff_k). CI passed 9 of 9 steps on commit `d7c7145` in a fresh
-clone with an empty HOME (6 min 59 s), and on `76971bd` (7 min 45 s).
+top_signoff_l). CI passed 9 of 9 steps on commit `2f35fdc` in a fresh
+clone with an empty HOME (9 min 21 s, beside layout runs), and on
+`d7c7145` (6 min 59 s).
 
 A change of the ingest's counters (branch `rtl-ingest-counters`, commit
 `7d56520`) takes the region flag off the worst setup paths; its bench,
 coverage and mutants pass, and its placement reads -0.427 ns before
-repair against -0.462 ns (top_place_h). It is not yet built to a
-finished layout, so the layout judged here keeps the RTL of `9dc9179`.
+repair against -0.462 ns (top_place_h). Its tree stage is built; its
+routing stopped once on GRT-0183 in the flow's antenna repair on a clock
+net of the tree's non-default rule, and runs again with those rules taken
+off the clock nets (commit `02d548a` on the branch). It is not yet built
+to a finished layout, so the layout judged here keeps the RTL of
+`9dc9179`.
 
 Unless a row names another run, the figures come from these runs: bench
 figures from `signoff run --only lock,design,bench,coverage,mutants`, the
@@ -102,22 +111,22 @@ has been measured.
 | Decision latency, empty block            | at most 192 cycles  | 142 cycles                           | bench run workload                  |
 | Tile setup at 7.30 ns, slow corner       | slack >= 0          | +0.508 ns, extracted, every mode     | tile_rebuild                        |
 | Tile hold, fast corner                   | slack >= 0          | +0.0004 ns, extracted                | tile_rebuild                        |
-| Top setup at 7.30 ns, slow corner        | slack >= 0          | -0.637 ns extracted (52 endpoints, TNS -15.46 ns); -1.331 ns on the first sizing round's layout | top_signoff_k; top_signoff_h |
-| Top hold, fast corner                    | slack >= 0          | -0.0036 ns fast (1 endpoint, an SRAM data input), met at slow and typ, extracted, tiles by their views at the top's margins | top_signoff_k |
-| Clock-pin slew, typical corner           | at most 150 ps      | 124.5 ps, 0 of 18,318 pins over      | top_signoff_k                       |
-| Port register skew                       | at most 0.5 ns      | 0.448 ns at slow, 0.302 typ, 0.268 fast | top_signoff_k                    |
+| Top setup at 7.30 ns, slow corner        | slack >= 0          | -0.588 ns extracted (64 endpoints, TNS -11.94 ns); -0.637 ns on the touch-up's layout | top_signoff_l; top_signoff_k |
+| Top hold, fast corner                    | slack >= 0          | +0.0208 ns, met at every corner, extracted, tiles by their views at the top's margins | top_signoff_l |
+| Clock-pin slew, typical corner           | at most 150 ps      | 125.35 ps, 0 of 18,318 pins over     | top_signoff_l                       |
+| Port register skew                       | at most 0.5 ns      | 0.496 ns at slow, 0.339 typ, 0.297 fast | top_signoff_l                    |
 | Top placed setup, before repair          | about -0.37 ns      | -0.462 ns (TNS -26.5 ns) on the current RTL; -0.427 ns (TNS -13.3 ns) on branch rtl-ingest-counters | top_place_g; top_place_h |
 | Tile starting utilization                | 58%                 | 58.0% at floorplan, 59.9% placed     | tile_square, floorplan check        |
 | Top starting utilization                 | 52%                 | 53.4% at floorplan                   | top_place_c, floorplan check        |
 | Plain channels between tiles             | at most 40 um       | 30.24 um                             | floorplan check                     |
-| Scan chains, top                         | 8, within 10% of the mean | 8 x 4,044-4,045 bits through 16 tile chains; shift simulation passes on the final netlist | scan-sim on the layout of top_touchup_a (top_scan_k) |
+| Scan chains, top                         | 8, within 10% of the mean | 8 x 4,044-4,045 bits through 16 tile chains; shift simulation passes on the final netlist | scan-sim on the layout of top_wires_a (top_scan_m) |
 | Tile registers against top registers     | within 150 ps       | -34 to +63 ps (mean arrivals)        | clock report on top_cts_g, placement estimates |
-| Flat timing, func, slow / fast           | slack >= 0          | setup -0.803 ns slow (TNS -41.1 ns), hold -0.002 / -0.027 ns slow / fast, the fast misses inside the tiles | flat-timing on the layout of top_touchup_a (top_flat_k) |
+| Flat timing, func, slow / fast           | slack >= 0          | setup -0.761 ns slow (TNS -32.0 ns), hold +0.006 / -0.023 ns slow / fast, the fast misses inside the tiles | flat-timing on the layout of top_wires_a (top_flat_m) |
 | SRAM clock pins against capture registers | within 150 ps      | 17 of 20 within; worst 323 ps        | clock report on top_cts_g, placement estimates |
-| Flip-flops behind clock gates            | at least 90%        | tile 94.6%, top 100.0% (18,280 of 18,286) | power script on final netlists (top: top_power_k) |
-| Idle power / full load                   | at most 15%         | tile 3.7%; top 14.2% (10.32 of 72.66 mW) | power script on final netlists, extracted (top: top_power_k) |
-| Quarter rate power / full load           | at most 40%         | tile 29.1%, interpolated; top 35.8% (25.99 of 72.66 mW) | power script on final netlists, extracted (top: top_power_k) |
-| Static IR drop per rail                  | 1.5% per level      | tile within its 1.5%; top 0.75% (signoff ir, top_signoff_k) | tile_rebuild; top_signoff_k |
+| Flip-flops behind clock gates            | at least 90%        | tile 94.6%, top 100.0% (18,280 of 18,286) | power script on final netlists (top: top_power_m) |
+| Idle power / full load                   | at most 15%         | tile 3.7%; top 14.2% (10.34 of 72.85 mW) | power script on final netlists, extracted (top: top_power_m) |
+| Quarter rate power / full load           | at most 40%         | tile 29.1%, interpolated; top 35.8% (26.04 of 72.85 mW) | power script on final netlists, extracted (top: top_power_m) |
+| Static IR drop per rail                  | 1.5% per level      | tile within its 1.5%; top 0.747% VDD, 0.692% VSS (signoff ir, top_signoff_l) | tile_rebuild; top_signoff_l |
 | Mutants caught, top (all / control)      | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20, 1 more proved equivalent | signoff --only mutants (top_mutants_k) |
 | Mutants caught, tile (all / control)     | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20                  | signoff --only mutants              |
 | Line and branch coverage                 | 90%                 | pass on both levels                  | signoff --only coverage             |
@@ -135,29 +144,31 @@ Closed:
   a whole sign-off run with every applicable check passing.
 - The top through placement, clock tree, routing, the repairs on its
   routed layout, finishing and GDS, and the project's scan shift, power,
-  flat timing and clock scripts. On the current layout (top_touchup_a,
-  sign-off run top_signoff_k) LVS, clocks (clock-pin slew and port
-  register skew), levels, goals, equiv, placement, routing, antennas,
-  power, IR drop, parasitics, grid, macros, structure, crossings,
-  gatesim, corners and the constraint checks pass.DRC passed in a run
-  of its own (top_drc_k).
+  flat timing and clock scripts. On the current layout (top_wires_a,
+  sign-off run top_signoff_l) LVS, clocks (clock-pin slew and port
+  register skew), hold, levels, goals, equiv, placement, routing,
+  antennas, power, IR drop, parasitics, grid, macros, structure,
+  crossings, gatesim, corners and the constraint checks pass. DRC passed
+  in a run of its own (top_drc_l).
 
 Open, each with a row in `signoff/pending`:
 
-- The top's setup on the current layout (sign-off run top_signoff_k):
-  -0.637 ns at func slow on 52 endpoints (TNS -15.46 ns), from the
-  ingest's `p5_region` through the region select of the counter flags
-  into its event counters, which sizing does not shorten. The change on
-  branch `rtl-ingest-counters` removes that path (section Status); it
-  needs a full top build (about five hours of stages) before it can be
-  judged. Hold is met at slow and typ and misses by 3.6 ps at fast on one
-  SRAM data input.
-- The top's electrical limits on the current layout: two SRAM data
-  inputs 3 ps over their slew limit and 12 drivers over the 300 fF load
-  limit at slow (worst 338.8 fF), two of them nor2_2 cells with no
-  larger size.
-- Flat timing across both levels (top_flat_k): setup -0.803 ns at func
-  slow, and hold -0.027 ns at fast inside the tiles, at `agree_cut[14]`,
+- The top's setup on the current layout (sign-off run top_signoff_l):
+  -0.588 ns at func slow on 64 endpoints (TNS -11.94 ns), from the
+  ingest's `p5_region` through the region select into its event
+  counters, a path that crosses the die's middle several times; the wire
+  round took it from -0.637 ns, and a second round made it worse
+  (top_wires_b). The counters' skew is used up (their own outgoing paths
+  have 0.1 ns left). The change on branch `rtl-ingest-counters` removes
+  that path (section Status); it needs a full top build before it can be
+  judged.
+- The top's electrical limits on the current layout: one SRAM data input
+  over its slew limit (0.619 ns against 0.595 ns) and 10 drivers over the
+  300 fF load limit at slow (worst 363.9 fF), nets that the wire round
+  made anew and whose routes came out longer than their placement
+  estimates.
+- Flat timing across both levels (top_flat_m): setup -0.761 ns at func
+  slow, and hold -0.023 ns at fast inside the tiles, at `agree_cut[14]`,
   where the tile's own sign-off leaves only +0.0004 ns with an ideal
   clock edge at its pin. The tile needs a hold margin of its own for the
   top's clock edge (a tile rebuild, then a top build). The tile's views
@@ -167,8 +178,8 @@ Open, each with a row in `signoff/pending`:
   pins lay up to 323 ps from their capture registers (placement
   estimates, not measured since).
 - The RTL check of the top (tool row, tried again with the tool's
-  version 1.6d on the current layout in top_signoff_k, with the same
-  result as in top_signoff_g and top_signoff_h): 663 road-builder
+  version 1.6d on the current layout in top_signoff_l, with the same
+  result as in top_signoff_g, top_signoff_h and top_signoff_k): 663 road-builder
   registers and four tile inputs are not paired, because Yosys widens the
   dist_q memories by four and ties no-reset index bits that only ever
   load 1; equiv proves every register of the final netlist against
@@ -188,10 +199,10 @@ Open, each with a row in `signoff/pending`:
   cycles an event.
 - `flow/vtx_top/eco.tcl` still holds its own copies of the snapshot,
   parasitics and routing steps that `flow/vtx_top/eco_lib.tcl` now
-  serves to the sizing rounds, and `closure.tcl` and `touchup.tcl`
-  repeat the sizing rounds' repair and routing commands; they move onto
-  shared procedures when those stages are next run, since any edit to a
-  stage's script reruns it.
+  serves to the sizing rounds, and `closure.tcl`, `touchup.tcl` and
+  `wires.tcl` repeat the tile-view swap and the legalization and routing
+  tail; they move onto shared procedures when those stages are next run,
+  since any edit to a stage's script reruns it and every stage after it.
 - RTL freeze and the final outline are not declared, because the timing
   still calls for the counter change of branch `rtl-ingest-counters`
   first. The
@@ -235,7 +246,8 @@ Other targets:
 | `make eco-vtx_top`       | repair of the routed top on its own extraction             |
 | `make resize-vtx_top`    | first sizing round on the ECO stage's layout (`resize2-vtx_top` the second) |
 | `make closure-vtx_top`   | closure round on the second round's layout, tile views at the top's margins |
-| `make touchup-vtx_top`   | last repairs before finishing; `TOP_LAST_STAGE` names another stage to finish |
+| `make touchup-vtx_top`   | repairs after the closure round                            |
+| `make wires-vtx_top`     | wire round, last before finishing; `TOP_LAST_STAGE` names another stage to finish |
 | `make cells-check`       | the scripts' cell models against the kit's own             |
 | `make scan-sim-B`        | scan shift simulation through every chain                  |
 | `make power-B`           | power of a netlist from the three activity runs            |
