@@ -121,3 +121,4 @@ top_signoff_m,vtx_top,signoff,-0.588,-11.94,0.0208,,,,"signoff run -j 7 of every
 top_power_m,vtx_top,final,,,,,,,"make power-vtx_top SCRIPTS_THREADS=1 on the final netlist of top_wires_a: 72.85 / 26.04 / 10.34 mW, idle 14.2%, quarter 35.8%, 100.0% gated, POWER PASS"
 top_scan_m,vtx_top,final,,,,,,,"make scan-sim-vtx_top on the final netlist of top_wires_a: 8 chains of 4,044-4,045 bits, 0 wrong, SCAN PASS"
 top_flat_m,vtx_top,final,-0.761,-32.0,-0.023,,,,"make -j 4 flat-timing on the layout of top_wires_a: func slow setup -0.761 / hold +0.006 ns, func fast hold -0.023 ns (TNS -0.371) inside the tiles at agree_cut[14]; tile edges setup +0.475, hold +0.088 slow / +0.005 fast (runs/top_wires.rst)"
+ci_f738768,both,ci,,,,,,,".ci/run in a fresh clone with an empty HOME on commit f738768 (nice 19 beside a routing run): 9 passed, 0 failed, 11 min 6 s"

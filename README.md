@@ -81,9 +81,9 @@ flip-flops gated; top_power_m), and the scan shift simulation passes
 The tile, rebuilt from the committed files, gives SIGNOFF PASS
 (tile_rebuild_3), and the top's function checks pass on the current RTL
 (top_function_g; lock, design, bench and coverage again in
-top_signoff_l). CI passed 9 of 9 steps on commit `2f35fdc` in a fresh
-clone with an empty HOME (9 min 21 s, beside layout runs), and on
-`d7c7145` (6 min 59 s).
+top_signoff_l). CI passed 9 of 9 steps on commit `f738768` in a fresh
+clone with an empty HOME (11 min 6 s, beside a routing run), and on
+`2f35fdc` (9 min 21 s).
 
 A change of the ingest's counters (branch `rtl-ingest-counters`, commit
 `7d56520`) takes the region flag off the worst setup paths; its bench,
