@@ -122,3 +122,4 @@ top_power_m,vtx_top,final,,,,,,,"make power-vtx_top SCRIPTS_THREADS=1 on the fin
 top_scan_m,vtx_top,final,,,,,,,"make scan-sim-vtx_top on the final netlist of top_wires_a: 8 chains of 4,044-4,045 bits, 0 wrong, SCAN PASS"
 top_flat_m,vtx_top,final,-0.761,-32.0,-0.023,,,,"make -j 4 flat-timing on the layout of top_wires_a: func slow setup -0.761 / hold +0.006 ns, func fast hold -0.023 ns (TNS -0.371) inside the tiles at agree_cut[14]; tile edges setup +0.475, hold +0.088 slow / +0.005 fast (runs/top_wires.rst)"
 ci_f738768,both,ci,,,,,,,".ci/run in a fresh clone with an empty HOME on commit f738768 (nice 19 beside a routing run): 9 passed, 0 failed, 11 min 6 s"
+top_route_i,vtx_top,route,,,,,,,"route stage of branch rtl-ingest-counters (commit 02d548a, clock nets without non-default rules), 4 threads, 4 h 22 min: detailed routing to 0 violations, then the flow's post-route antenna repair (329 nets, 627 diodes) passed the GRT-0183 stop of the first attempt, and the detailed routing after it stopped with DRT-0352 (input route guides are congested); no routed database"

@@ -89,9 +89,11 @@ A change of the ingest's counters (branch `rtl-ingest-counters`, commit
 `7d56520`) takes the region flag off the worst setup paths; its bench,
 coverage and mutants pass, and its placement reads -0.427 ns before
 repair against -0.462 ns (top_place_h). Its tree stage is built; its
-routing stopped once on GRT-0183 in the flow's antenna repair on a clock
-net of the tree's non-default rule, and runs again with those rules taken
-off the clock nets (commit `02d548a` on the branch). It is not yet built
+routing stopped first on GRT-0183 in the flow's antenna repair on a clock
+net of the tree's non-default rule, and, with those rules taken off the
+clock nets (commit `02d548a` on the branch), routed to 0 violations but
+stopped in the detailed routing after the antenna repair's 627 diodes
+with DRT-0352, congested route guides (top_route_i). It is not yet built
 to a finished layout, so the layout judged here keeps the RTL of
 `9dc9179`.
 
