@@ -349,34 +349,40 @@ module vtx_feeder #(
     logic         window;
     logic         valid_q;
     logic         valid_next;
-    logic [2:0]   index_q;
+    logic [2:0]   index;
     logic [3:0]   tag_q;
     logic [127:0] pos_q;
     logic         pair_q;
 
     // Round 0 takes road t from the hand-off, round 1 road N_TILES + t
-    // from the store.
+    // from the store. The road number is a constant of the tile and the
+    // round, so only the round is registered.
     if (t < SPARE) begin : g_two
+      logic store_q;
+
       assign load      = (beat && (in_road == 3'(t)))
                       || (active && two_rounds && (tick == 5'(15 + t)));
       assign bus_valid = tile_receiving[t] ? in_e_valid[t] : info_e_valid[N_TILES + t];
 
       always_ff @(posedge electron_clk) begin
         valid_q <= bus_valid;
-        index_q <= tile_receiving[t] ? 3'(t) : 3'(N_TILES + t);
+        store_q <= !tile_receiving[t];
         tag_q   <= in_number[3:0];
         pos_q   <= tile_receiving[t] ? in_e_pos : spare_pos[t];
       end
+
+      assign index = store_q ? 3'(N_TILES + t) : 3'(t);
     end else begin : g_one
       assign load      = beat && (in_road == 3'(t));
       assign bus_valid = in_e_valid[t];
 
       always_ff @(posedge electron_clk) begin
         valid_q <= bus_valid;
-        index_q <= 3'(t);
         tag_q   <= in_number[3:0];
         pos_q   <= in_e_pos;
       end
+
+      assign index = 3'(t);
     end
 
     vtx_clock_gate u_gate (
@@ -401,7 +407,7 @@ module vtx_feeder #(
 
     assign pair_valid[t]                 = pair_q;
     assign pair_tag[4 * t +: 4]          = tag_q;
-    assign pair_index[6 * t +: 6]        = {index_q, ring_index[STAGE]};
+    assign pair_index[6 * t +: 6]        = {index, ring_index[STAGE]};
     assign pair_electron[128 * t +: 128] = pos_q;
     assign pair_positron[128 * t +: 128] = ring_pos[STAGE];
   end

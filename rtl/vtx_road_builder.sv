@@ -619,7 +619,9 @@ module vtx_road_builder (
     logic [16:0] distance [8];
     logic        arm_q;
     logic [15:0] pos_q;
-    logic [16:0] dist_q [8];
+    // Packed, so that synthesis keeps each road's distance register under
+    // its own index rather than reshaping the array as a memory.
+    logic [7:0][16:0] dist_q;
 
     vtx_clock_gate u_edge_gate (
       .clk       (clk),
