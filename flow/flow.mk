@@ -71,7 +71,7 @@ INPUTS_floorplan = flow/$1/floorplan.tcl flow/$1/pdn.tcl flow/common/scan_replac
                    flow/common/tracks.tcl flow/common/fastroute.tcl
 INPUTS_place     = flow/common/scan_stitch.tcl
 INPUTS_cts       = flow/$1/clock.tcl $(wildcard flow/$1/clock_balance.tcl flow/$1/clock_tiles.tcl flow/$1/clock_fanout.tcl flow/$1/buffer_chains.tcl)
-INPUTS_route     = $(wildcard flow/$1/global_route.tcl flow/$1/antenna.tcl flow/$1/grt_repair.tcl flow/$1/clock_balance.tcl) \
+INPUTS_route     = $(wildcard flow/$1/global_route.tcl flow/$1/antenna.tcl flow/$1/grt_repair.tcl flow/$1/drt_antenna.tcl flow/$1/clock_balance.tcl) \
                    $(if $(filter vtx_top,$1),constraints/$1_func.sdc constraints/$1_shift.sdc)
 INPUTS_eco       = flow/$1/eco.tcl flow/$1/hold_fix.tcl flow/$1/extract.tcl flow/common/fastroute.tcl constraints/$1_func.sdc constraints/$1_shift.sdc
 INPUTS_resize    = flow/$1/resize.tcl flow/$1/eco_lib.tcl flow/$1/buffer_chains.tcl flow/$1/hold_fix.tcl flow/$1/extract.tcl \

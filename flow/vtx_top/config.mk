@@ -122,6 +122,11 @@ export TNS_END_PERCENT        = 100
 # which fails on buffers placed over a tile.
 export PRE_GLOBAL_ROUTE_TCL    = $(BLOCK_DIR)/global_route.tcl
 export PRE_DETAIL_ROUTE_TCL    = $(BLOCK_DIR)/grt_repair.tcl
+# The antenna rounds after detailed routing are the block's own
+# (drt_antenna.tcl), which carry on where the flow's stopped on congested
+# route guides (DRT-0352).
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL   = $(BLOCK_DIR)/drt_antenna.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export FILL_CELLS              = sg13g2_fill_1 sg13g2_fill_2
 

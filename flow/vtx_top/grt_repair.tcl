@@ -140,3 +140,14 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "grt_repair: $ndr_nets nets left their non-default rule"
+
+# ============================================================================
+# Antennas on the repaired global routes
+# ============================================================================
+# The flow's antenna repair at global routing ran before the repair above,
+# whose nets then broke the rule in the detailed routes (329 nets and 627
+# diodes after the first detailed routing of top_route_i). The repaired
+# global routes are checked again here with a margin of 20% on the ratio,
+# since the detailed routes run longer than the global ones.
+repair_antennas -iterations 3 -ratio_margin 20
+puts "grt_repair: [check_antennas] nets over the antenna rule on the global routes"
