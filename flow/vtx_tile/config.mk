@@ -66,7 +66,12 @@ export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
-export HOLD_SLACK_MARGIN      = 0.03
+# Hold is repaired to 0.10 ns. With 0.03 ns the tile's own sign-off left
+# +0.0004 ns, and flat timing with the top's clock feed read -0.023 ns at
+# the fast corner inside the tile, from the label delay line into the
+# agreement cut, where the launch branch passes two clock gates and the
+# capture branch a chain of delay buffers (run top_flat_m).
+export HOLD_SLACK_MARGIN      = 0.10
 export TNS_END_PERCENT        = 100
 
 # ============================================================================
