@@ -123,3 +123,11 @@ top_scan_m,vtx_top,final,,,,,,,"make scan-sim-vtx_top on the final netlist of to
 top_flat_m,vtx_top,final,-0.761,-32.0,-0.023,,,,"make -j 4 flat-timing on the layout of top_wires_a: func slow setup -0.761 / hold +0.006 ns, func fast hold -0.023 ns (TNS -0.371) inside the tiles at agree_cut[14]; tile edges setup +0.475, hold +0.088 slow / +0.005 fast (runs/top_wires.rst)"
 ci_f738768,both,ci,,,,,,,".ci/run in a fresh clone with an empty HOME on commit f738768 (nice 19 beside a routing run): 9 passed, 0 failed, 11 min 6 s"
 top_route_i,vtx_top,route,,,,,,,"route stage of branch rtl-ingest-counters (commit 02d548a, clock nets without non-default rules), 4 threads, 4 h 22 min: detailed routing to 0 violations, then the flow's post-route antenna repair (329 nets, 627 diodes) passed the GRT-0183 stop of the first attempt, and the detailed routing after it stopped with DRT-0352 (input route guides are congested); no routed database"
+top_rtl_n,vtx_top,signoff,,,,,,,"signoff run --only rtl -j 2 on the layout of top_wires_a (RTL of commit 9dc9179), tried again with the tool's version 1.6d: OPEN, 4 of 6 items, 663 registers and 4 tile inputs not paired, as in top_signoff_l; 214 s (runs/top_rebuild.rst)"
+top_rtl_probe_n,vtx_top,synth,,,,,,,"signoff run --only rtl -j 2 with -D top naming a folder whose final netlist is the synthesized netlist of the RTL of commit 9c6e6ea (packed per-road distance registers, the feeder's tile round registered in place of its constant road number): PASS, 7 of 7 items, 18 of 59,637 compare points on 20,000 random cycles; 264 s (runs/top_rebuild.rst)"
+top_function_n,vtx_top,function,,,,,,,"signoff run --only lock,design,bench,coverage -j 4 on the RTL of commit 9c6e6ea: 4 passed, bench 13 of 13, coverage 3 of 3, 64 cycles an event, decision latency 142 cycles"
+top_mutants_n,vtx_top,function,,,,,,,"signoff run --only mutants -j 4 on the RTL of commit 9c6e6ea: PASS, 2 of 2 items, 369 s; survivors 27 (road builder state == IDLE) and 94 (feeder head_receiving without reset), the two of top_mutants_k"
+tile_hold_n,vtx_tile,signoff,0.457,0.000,0.0459,0,0,585795,"tile rebuilt with a hold margin of 0.10 ns (commit 9c04c9f; make final-vtx_tile abstract-vtx_tile, 4 threads, 37 min; 650 hold buffers after the tree, 75 after global routing) and a whole signoff run -j 4: SIGNOFF PASS vtx_tile, 29 passed, 16 min; hold +0.0459 ns at fast (+0.0004 with 0.03 ns), setup +0.457 ns; LEF unchanged (runs/top_rebuild.rst)"
+tile_scripts_n,vtx_tile,final,,,,,,,"scan shift simulation and power script on the tile of tile_hold_n: SCAN PASS (4 chains of 879 to 880 bits, 0 wrong); POWER PASS 82.00 / 23.88 / 2.98 mW full load, quarter, idle: idle 3.6%, quarter 29.1%, 94.6% gated"
+top_antenna_strict_l,vtx_top,final,,,,,,,"the kit's antenna deck made stricter at run time (a diode counts only on its own net, no net is passed for a diode elsewhere), klayout -b 3 threads on the GDS of top_wires_a, 41 min: 3 nets over the cumulative ratio of 200 (Ant.b), at 200.6 to 201.3, gates at (1157.4, 1066.6), (1610.3, 779.4) and (2253.3, 2208.1) um (runs/top_rebuild.rst)"
+top_place_n,vtx_top,place,-0.730,-36.5,-0.669,,,,"synthesis to placement of commit 9c6e6ea with the tile of tile_hold_n (make report-vtx_top, 6 threads): func slow before repair -0.730 ns (TNS -36.5 ns) against -0.427 in top_place_h; worst road builder step[1] into pair_a_dist (-0.73) and scan_en into the feeder's tile-3 registers (-0.65, a path that sign-off holds by case analysis); after the tree stage's repair -0.18 ns"
