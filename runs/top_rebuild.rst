@@ -1,0 +1,121 @@
+.. ============================================================================
+.. top_rebuild.rst   RTL forms, tile hold margin and the top's rebuild
+.. ============================================================================
+
+##############################################################################################
+Runs top_rtl_n, top_rtl_probe_n, top_function_n, top_mutants_n, tile_hold_n, tile_scripts_n,
+top_antenna_strict_l, top_place_n
+##############################################################################################
+
+These runs prepare a full rebuild of the top on the RTL of branch
+``rtl-ingest-counters`` (each region's counters on their own flags, runs
+top_place_h and top_route_i in ``runs/top_closure.rst`` and
+``runs/top_wires.rst``), with two further RTL changes and a tile that
+leaves more hold margin.
+
+1 The rtl check, tried again (top_rtl_n)
+========================================
+
+``signoff run signoff/vtx_top.toml --only rtl`` on the layout of
+top_wires_a, with the tool's version 1.6d, gave the result of
+top_signoff_l again (214 s)::
+
+    OPEN  rtl          4 of 6 items passed, 214 s
+          fail registers: 663 of 18906 registers' next states differ from the RTL:
+               u_road_builder.g_stage_1[0].dist_q[1][0], ...
+          fail macros: 4 of 4428 macro inputs differ from the RTL:
+               u_tile_3/pair_in_index[3], u_tile_3/pair_in_index[4],
+               u_tile_2/pair_in_index[4], u_tile_1/pair_in_index[3]
+
+2 Two RTL forms that the check could not pair (top_rtl_probe_n)
+===============================================================
+
+Both causes that the pending row names lie in how two registers were
+written, and both have a form that keeps the function:
+
+- The road builder's per-road distance registers of each layer and
+  projection (``g_stage_1[*].dist_q``) were an unpacked array of eight
+  17-bit words, which synthesis treated as a memory and reshaped, so that
+  the netlist's ``dist_q[1][0..16]`` held the RTL's ``dist_q[4]``. They are
+  now a packed ``logic [7:0][16:0]``, with the same reads and writes.
+- The feeder's electron stage of each tile registered the tile's road
+  number (``index_q``), which is a constant of the tile and, for the tiles
+  that take a second road from the store, of the round. Registers without
+  a reset that only ever load a constant are tied by synthesis and start
+  at 0 in the check. Only the round (``store_q``) is registered now, and
+  the road number is formed from it.
+
+The check ran on the synthesized netlist of that RTL (commit 9c6e6ea),
+given to the tool as the final netlist of a scratch folder with
+``-D top=FOLDER``::
+
+    PASS  rtl          7 of 7 items passed, 264 s
+          note: not a full proof: 18 of 59637 compare points rest on 20000 random cycles
+          note: nothing fails under the pending row vtx_top:rtl in signoff 1.6d: remove the row if its fault is mended
+
+The row stays until the check passes on the final netlist of a layout of
+this RTL. Bench and coverage pass on it (top_function_n: 64 cycles an
+event, decision latency 142 cycles), and mutants too (top_mutants_n, 369 s,
+with the two survivors of top_mutants_k, which the README lists).
+
+3 The tile's hold margin (tile_hold_n, tile_scripts_n)
+======================================================
+
+Flat timing of the wire round's layout read -0.023 ns of hold at fast
+inside the tiles, from ``u_label_delay`` into ``agree_cut[14]``
+(top_flat_m), where the tile's own sign-off left +0.0004 ns. On that path
+the launch branch of the tile's tree passes the tile gate and a stage gate
+(``sg13g2_slgcp_1``), 0.73 ns from the tile's clock buffer to the
+register, and the capture branch a chain of fourteen ``buf_16`` delay
+cells, 0.93 ns, so that the derate acts on branches that the two registers
+do not share (clock reconvergence pessimism took back 0.147 ns, the
+shared part), and the tile's clock edge as the top drives it moves both. The tile's flow now repairs hold to 0.10 ns
+(``HOLD_SLACK_MARGIN``, 0.03 before): 650 hold buffers after the tree and
+75 after global routing, 37 min at 4 threads to the views. Sign-off of
+the rebuilt tile::
+
+    SIGNOFF PASS vtx_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    figures: setup_slack_ns=0.45675 hold_slack_ns=0.045948 cell_area_um2=5.858e+05
+
+(+0.508 and +0.0004 ns, 578,659 um2 before), drc included, 16 min at
+-j 4. The tile's LEF is unchanged byte for byte; its Liberty views change,
+so the top is built again from synthesis. runs/signoff.csv carries the
+new figures. The tile's scan shift simulation passes (4 chains of 879 to
+880 bits) and its power script gives 82.00 / 23.88 / 2.98 mW, idle 3.6%,
+quarter 29.1%, 94.6% of flip-flops gated.
+
+4 A stricter antenna reading of the current GDS (top_antenna_strict_l)
+======================================================================
+
+The kit's antenna deck passes a gate's net when a diode stands anywhere
+on it and counts a driver that only a higher metal joins, so a net across
+a tile's edge can pass there while its metal is collected before the
+driver joins. A copy of the deck made at run time (a diode counts only
+where it is, and the ratio is taken as if no other diode were on the net)
+was run on the GDS of top_wires_a with klayout -b at 3 threads (41 min).
+It reports three nets over the cumulative ratio of 200 (Ant.b), at 200.6
+to 201.3, none of them across a tile's edge:
+
+- a hold delay cell ``hold57733`` at (1157.4, 1066.6) um, driven by an
+  ``o21ai_1``, on Metal2 (201.2);
+- the scan input of ``u_road_builder.g_road[7].g_lp[0].pos_q[14]`` at
+  (1610.3, 779.4) um, on Metal3 (201.3);
+- ``u_road_builder.g_centre[2].centre_q[0][1]`` at (2253.3, 2208.1) um, on
+  Metal3 (200.6).
+
+The sign-off tool's antenna and drc checks pass this layout. The reading
+is a probe, not a project check; the three nets stay listed as a
+weakness, and the rebuilt layout is to be read the same way.
+
+5 Placement of the new RTL (top_place_n)
+========================================
+
+Synthesis to placement of commit 9c6e6ea with the rebuilt tile's views
+(6 threads; place 10 min, tree 6 min): func slow before repair -0.730 ns
+(TNS -36.5 ns), against -0.427 ns in top_place_h on the RTL before the two
+forms above. The worst endpoints are the road builder's ``step[1]`` into
+``pair_a_dist[0][*]`` (-0.73 ns) and ``scan_en`` into the feeder's tile-3
+registers (-0.65 ns), which sign-off holds at 0 by case analysis in func.
+The tree stage's repair left -0.18 ns. The placement is not the same as
+top_place_h's (other views and netlist), and the figure moved by 0.3 ns
+with it.
