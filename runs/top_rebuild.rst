@@ -119,3 +119,35 @@ registers (-0.65 ns), which sign-off holds at 0 by case analysis in func.
 The tree stage's repair left -0.18 ns. The placement is not the same as
 top_place_h's (other views and netlist), and the figure moved by 0.3 ns
 with it.
+
+6 The next paths on the wire round's layout (top_paths_n)
+=========================================================
+
+With the counter paths gone on the new RTL, the next failing paths of
+the wire round's layout (top_signoff_l) decide what the rebuilt top must
+still mend. Its sign-off database was read in OpenROAD with the func
+constraints at slow, and the worst path of every endpoint within
+0.15 ns of failing listed (124 endpoints). Besides the 40 counter paths
+(-0.588 ns)::
+
+    start                                       end                                worst    endpoints
+    u_road_builder.beat                         u_road_builder.ev_p_pos            -0.367   14
+    u_road_builder.beat                         u_road_builder.ev_e_pos            -0.246   10
+    u_road_builder.conv_y                       u_road_builder.pair_d_centre       -0.165   17
+    u_hit_buffer.u_hit_buffer_3x (SRAM B_DOUT)  u_hit_buffer.g_port.read_data      -0.164    2
+    u_road_builder.step                         u_road_builder.pair_a_dist         -0.056    4
+    u_collector.engine_acc                      u_collector.num_x                  -0.036    8
+    u_ingest.p5_gain_high                       u_ingest.p6_calibrated             -0.009    2
+
+The worst of them, ``beat[2]`` into ``ev_p_pos[73]``, carries four hold
+delay cells (``sg13g2_dlygate4sd3_1``, 0.65 to 0.70 ns each at slow) that
+serve the short paths from the road registers ``g_road[*].pos_q`` into the
+same mux. Those paths need them because the event registers are clocked
+late: at slow, ``ev_p_pos[73]`` receives its clock at 4.983 ns and
+``g_road[15].g_lp[1].pos_q[9]`` at 3.961 ns. On the beat gate's branch,
+``clkbuf_leaf_23_clk`` (``buf_4``) drives 0.293 pF at 0.430 ns of slew,
+the gate's output takes 0.674 ns, and ``clock_split_159`` (``buf_8``)
+0.922 ns behind a ``buf_8`` that drives 0.500 pF. The same hold path
+then has +1.590 ns at slow. A faster beat branch would let those delay
+cells go and give the setup path back about 2.7 ns; the rebuilt top is
+to be read for such branches once it is routed.
