@@ -792,7 +792,10 @@ module vtx_road_builder (
     end
   end
 
-  // Position vector: x of layers 0 to 3 in 63:0, y of layers 0 to 3 above
+  // Position vector: x of layers 0 to 3 in 63:0, y of layers 0 to 3 above.
+  // Each layer and projection has a clock gate of its own, so that each
+  // gate clocks 32 registers that stand near their road registers rather
+  // than one gate a branch across the road builder.
   logic beat_clk;
 
   vtx_clock_gate u_beat_gate (
@@ -804,11 +807,24 @@ module vtx_road_builder (
 
   always_ff @(posedge beat_clk) begin
     ev_road <= beat;
-    for (int q = 0; q < 2; q++) begin
-      for (int k = 0; k < 4; k++) begin
-        ev_e_pos[64 * q + 16 * k +: 16] <= match_pos[{1'b0, beat}][2 * k + q];
-        ev_p_pos[64 * q + 16 * k +: 16] <= match_pos[{1'b1, beat}][2 * k + q];
-      end
+  end
+
+  for (genvar lp = 0; lp < 8; lp++) begin : g_event
+    localparam int Q = lp % 2;
+    localparam int K = lp / 2;
+
+    logic lane_clk;
+
+    vtx_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (handing),
+      .scan_en   (scan_en),
+      .gated_clk (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      ev_e_pos[64 * Q + 16 * K +: 16] <= match_pos[{1'b0, beat}][lp];
+      ev_p_pos[64 * Q + 16 * K +: 16] <= match_pos[{1'b1, beat}][lp];
     end
   end
 
