@@ -131,3 +131,7 @@ tile_hold_n,vtx_tile,signoff,0.457,0.000,0.0459,0,0,585795,"tile rebuilt with a 
 tile_scripts_n,vtx_tile,final,,,,,,,"scan shift simulation and power script on the tile of tile_hold_n: SCAN PASS (4 chains of 879 to 880 bits, 0 wrong); POWER PASS 82.00 / 23.88 / 2.98 mW full load, quarter, idle: idle 3.6%, quarter 29.1%, 94.6% gated"
 top_antenna_strict_l,vtx_top,final,,,,,,,"the kit's antenna deck made stricter at run time (a diode counts only on its own net, no net is passed for a diode elsewhere), klayout -b 3 threads on the GDS of top_wires_a, 41 min: 3 nets over the cumulative ratio of 200 (Ant.b), at 200.6 to 201.3, gates at (1157.4, 1066.6), (1610.3, 779.4) and (2253.3, 2208.1) um (runs/top_rebuild.rst)"
 top_place_n,vtx_top,place,-0.730,-36.5,-0.669,,,,"synthesis to placement of commit 9c6e6ea with the tile of tile_hold_n (make report-vtx_top, 6 threads): func slow before repair -0.730 ns (TNS -36.5 ns) against -0.427 in top_place_h; worst road builder step[1] into pair_a_dist (-0.73) and scan_en into the feeder's tile-3 registers (-0.65, a path that sign-off holds by case analysis); after the tree stage's repair -0.18 ns"
+top_paths_n,vtx_top,final,-0.588,-11.94,,,,,"probe on the sign-off database of top_signoff_l at func slow: worst path of each of 124 endpoints within 0.15 ns of failing; after the counters, road builder beat into ev_p_pos (-0.367) and ev_e_pos (-0.246) through four hold delay cells, whose registers are clocked 1.02 ns after the road registers (runs/top_rebuild.rst)"
+top_route_j,vtx_top,route,-2.25,-74.51,-0.74,0,,,"route stage of commit 18eb50c on the tree of commit 9c04c9f (12 threads), stopped by hand as detailed routing began: global route without overflow, clock balance on the global routes with sinks from 4.213 to 6.852 ns against a target of 5.320, setup repair to -0.207 ns, then hold repair left -0.682 ns at ev_e_pos[60] and took setup to -2.25 ns (TNS -74.51); the antenna check on the repaired global routes found 139 nets, 163 jumpers, 1 net left (runs/top_rebuild.rst)"
+top_late_j,vtx_top,route,,,,,,,"probe on the global route of top_route_j: 254 of the sinks after 5.6 ns are behind the road builder's beat gate (latest 6.852 ns), 10 behind the counters' gates (5.710) and 9 behind the centre gates (5.670) (runs/top_rebuild.rst)"
+top_function_o,vtx_top,function,,,,,,,"signoff run --only lock,design,bench,coverage -j 4 on the RTL of commit 4b449e1 (a clock gate for each event-position lane): 4 passed, 64 cycles an event, decision latency 142 cycles"

@@ -151,3 +151,35 @@ the gate's output takes 0.674 ns, and ``clock_split_159`` (``buf_8``)
 then has +1.590 ns at slow. A faster beat branch would let those delay
 cells go and give the setup path back about 2.7 ns; the rebuilt top is
 to be read for such branches once it is routed.
+
+7 Routing of the new RTL, stopped (top_route_j, top_late_j)
+===========================================================
+
+The route stage with the antenna changes of commit 18eb50c ran on the
+tree of the new RTL (12 threads). Global routing ended without overflow.
+Its own clock balance on the global routes read::
+
+    clock_balance: before: 18310 sinks, earliest 4.213, mean 4.787, 98% 5.320, latest 6.852 ns
+    clock_balance: after: 18310 sinks, earliest 4.586, mean 5.238, 98% 5.457, latest 6.858 ns
+
+and the repairs::
+
+    grt_repair: func before repair             -2.86 / -1.29 ns   TNS -470.42
+    setup repair                               -0.207 ns, 433 buffers, 652 cells sized
+    hold repair                                -0.682 ns left at u_road_builder.ev_e_pos[60] (RSZ-0064), 98 hold buffers
+    grt_repair: func after repair              -2.25 / -0.74 ns   TNS -74.51
+    antennas on the repaired global routes     139 nets, 163 jumpers, 1 net left
+
+The balance only delays early branches, so the sinks that the global
+routes make late stay late. A probe on the global route (top_late_j)
+found 254 of the sinks after 5.6 ns behind the road builder's single beat
+gate, up to 6.852 ns, which clocks the 256 event position registers and
+the road number across the road builder; 10 more behind the counters'
+gates (5.710 ns) and 9 behind the centre gates (5.670 ns). Those
+registers capture from the road registers, so hold there asks for more
+than 1.5 ns of delay, which the hold repair put on paths that setup
+needs. The run was stopped as detailed routing began. The event position
+registers now have a clock gate for each layer and projection (commit
+4b449e1, bench and coverage pass, top_function_o), so that each gate
+clocks 32 registers beside their road registers, and the top is built
+again from synthesis.
