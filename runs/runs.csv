@@ -135,3 +135,4 @@ top_paths_n,vtx_top,final,-0.588,-11.94,,,,,"probe on the sign-off database of t
 top_route_j,vtx_top,route,-2.25,-74.51,-0.74,0,,,"route stage of commit 18eb50c on the tree of commit 9c04c9f (12 threads), stopped by hand as detailed routing began: global route without overflow, clock balance on the global routes with sinks from 4.213 to 6.852 ns against a target of 5.320, setup repair to -0.207 ns, then hold repair left -0.682 ns at ev_e_pos[60] and took setup to -2.25 ns (TNS -74.51); the antenna check on the repaired global routes found 139 nets, 163 jumpers, 1 net left (runs/top_rebuild.rst)"
 top_late_j,vtx_top,route,,,,,,,"probe on the global route of top_route_j: 254 of the sinks after 5.6 ns are behind the road builder's beat gate (latest 6.852 ns), 10 behind the counters' gates (5.710) and 9 behind the centre gates (5.670) (runs/top_rebuild.rst)"
 top_function_o,vtx_top,function,,,,,,,"signoff run --only lock,design,bench,coverage -j 4 on the RTL of commit 4b449e1 (a clock gate for each event-position lane): 4 passed, 64 cycles an event, decision latency 142 cycles"
+top_mutants_o,vtx_top,function,,,,,,,"signoff run --only mutants -j 4 on the RTL of commit 4b449e1: PASS, 2 of 2 items, 341 s; survivors 27 and 94, as in top_mutants_n"
