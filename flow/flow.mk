@@ -73,7 +73,7 @@ INPUTS_place     = flow/common/scan_stitch.tcl
 INPUTS_cts       = flow/$1/clock.tcl $(wildcard flow/$1/clock_balance.tcl flow/$1/clock_tiles.tcl flow/$1/clock_fanout.tcl flow/$1/buffer_chains.tcl)
 INPUTS_route     = $(wildcard flow/$1/global_route.tcl flow/$1/antenna.tcl flow/$1/grt_repair.tcl flow/$1/drt_antenna.tcl flow/$1/clock_balance.tcl) \
                    $(if $(filter vtx_top,$1),constraints/$1_func.sdc constraints/$1_shift.sdc)
-INPUTS_eco       = flow/$1/eco.tcl flow/$1/hold_fix.tcl flow/$1/extract.tcl flow/common/fastroute.tcl constraints/$1_func.sdc constraints/$1_shift.sdc
+INPUTS_eco       = flow/$1/eco.tcl flow/$1/hold_trim.tcl flow/$1/hold_fix.tcl flow/$1/extract.tcl flow/common/fastroute.tcl constraints/$1_func.sdc constraints/$1_shift.sdc
 INPUTS_resize    = flow/$1/resize.tcl flow/$1/eco_lib.tcl flow/$1/buffer_chains.tcl flow/$1/hold_fix.tcl flow/$1/extract.tcl \
                    flow/common/fastroute.tcl constraints/$1_func.sdc constraints/$1_shift.sdc
 INPUTS_resize2   = $(INPUTS_resize)
@@ -83,7 +83,7 @@ INPUTS_closure   = flow/$1/closure.tcl flow/$1/closure_lib.tcl flow/$1/eco_lib.t
 INPUTS_touchup   = flow/$1/touchup.tcl flow/$1/closure_lib.tcl flow/$1/eco_lib.tcl flow/$1/hold_fix.tcl \
                    flow/$1/extract.tcl flow/common/fastroute.tcl constraints/$1_func.sdc constraints/$1_shift.sdc \
                    $(wildcard $(TILE_MARGIN_VIEWS))
-INPUTS_wires     = flow/$1/wires.tcl flow/$1/wires_lib.tcl flow/$1/closure_lib.tcl flow/$1/eco_lib.tcl \
+INPUTS_wires     = flow/$1/wires.tcl flow/$1/wires_lib.tcl flow/$1/hold_trim.tcl flow/$1/closure_lib.tcl flow/$1/eco_lib.tcl \
                    flow/$1/hold_fix.tcl flow/$1/extract.tcl flow/common/fastroute.tcl \
                    constraints/$1_func.sdc constraints/$1_shift.sdc $(wildcard $(TILE_MARGIN_VIEWS))
 INPUTS_wires2    = $(INPUTS_wires)

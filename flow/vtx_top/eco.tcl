@@ -213,6 +213,12 @@ proc drive_routed_loads {cell} {
 puts "eco: [drive_routed_loads sg13g2_buf_8] nets driven by a buffer at their driver"
 report_state "func after driver buffers"
 
+# Hold delay cells of the earlier stages that failing setup paths pass and
+# hold no longer needs on the extraction go first (hold_trim.tcl); the
+# hold repair below puts delay back where it is still needed.
+source $::env(BLOCK_DIR)/hold_trim.tcl
+puts "eco: [llength [hold_trim_cells 600 0.05]] hold delay cells removed from failing setup paths"
+report_state "func after hold cell trim"
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 report_state "func after setup repair"
 repair_timing -hold -hold_margin 0.05 -max_iterations 1500 -verbose

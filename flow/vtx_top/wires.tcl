@@ -29,6 +29,7 @@ source $::env(BLOCK_DIR)/hold_fix.tcl
 source $::env(BLOCK_DIR)/eco_lib.tcl
 source $::env(BLOCK_DIR)/closure_lib.tcl
 source $::env(BLOCK_DIR)/wires_lib.tcl
+source $::env(BLOCK_DIR)/hold_trim.tcl
 # Nets that this round makes anew are missing from the extraction, and
 # the coupling entries that name the old ones are dropped (wires_lib.tcl)
 suppress_message STA 1650
@@ -63,6 +64,11 @@ eco_report "func after the limits"
 # leave room. The margin reaches the counters' own outgoing paths, whose
 # 0.274 ns of setup slack held their gate's delay to 0.22 ns in a trial on
 # the sign-off database of top_signoff_k (run top_paths_k).
+# Hold delay cells that failing setup paths pass and hold no longer needs
+# go first (hold_trim.tcl); the hold repair below puts delay back where it
+# is still needed.
+puts "wires: [llength [hold_trim_cells 600 0.05]] hold delay cells removed from failing setup paths"
+closure_parasitics $spef
 for {set pass 0} {$pass < 2} {incr pass} {
   wires_buffer_long_stages 600 0.3 0.2 100 sg13g2_buf_8
   closure_parasitics $spef
