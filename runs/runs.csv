@@ -136,3 +136,8 @@ top_route_j,vtx_top,route,-2.25,-74.51,-0.74,0,,,"route stage of commit 18eb50c 
 top_late_j,vtx_top,route,,,,,,,"probe on the global route of top_route_j: 254 of the sinks after 5.6 ns are behind the road builder's beat gate (latest 6.852 ns), 10 behind the counters' gates (5.710) and 9 behind the centre gates (5.670) (runs/top_rebuild.rst)"
 top_function_o,vtx_top,function,,,,,,,"signoff run --only lock,design,bench,coverage -j 4 on the RTL of commit 4b449e1 (a clock gate for each event-position lane): 4 passed, 64 cycles an event, decision latency 142 cycles"
 top_mutants_o,vtx_top,function,,,,,,,"signoff run --only mutants -j 4 on the RTL of commit 4b449e1: PASS, 2 of 2 items, 341 s; survivors 27 and 94, as in top_mutants_n"
+top_trim_probe_n,vtx_top,final,-0.59,-9.74,0.02,,,,"probe of hold_trim.tcl on the sign-off database of top_signoff_l, slow and fast corners with the sign-off parasitics (3 threads): 39 hold delay cells on the 64 failing setup paths, 11 with more hold slack than their delay and 0.05 ns removed; TNS -11.94 to -9.74 ns, worst setup (counters) and hold (+0.02 ns) unchanged; removed cells' nets timed without their new wire (runs/top_rebuild.rst)"
+top_place_o,vtx_top,place,-0.737,-18.0,-0.664,,,,"synthesis to placement of commit 4b449e1 with the tile of tile_hold_n (make report-vtx_top, 6 threads): func slow before repair -0.737 ns (TNS -18.0 ns); worst road builder step[1] into pair_a_dist (runs/top_rebuild.rst)"
+top_cts_o,vtx_top,cts,-0.04,,0.04,,,,"tree stage of commit 4b449e1, 6 threads, 6 min: balance 18,310 sinks from 2.956-4.397 to 3.504-4.283 ns (98% at 3.942), 1,267 hold buffers on placement estimates"
+top_route_o,vtx_top,route,-4.27,-62.05,-0.79,0,0,,"route stage of commit 18eb50c on the tree of top_cts_o, 12 threads, 62 min: sinks 3.838-5.659 ns on the global routes, setup repair to -0.519 ns, hold repair on the global routes then -4.27 ns (TNS -62.05), -0.815 ns hold left at a scan input; detailed routing 0 violations in 16 min, own antenna rounds 323 and 20 diodes, 0 congested guides, 0 nets over the rule (runs/top_rebuild.rst)"
+top_hold_chain_o,vtx_top,route,-4.16,,,,,,"probe of 5_1_grt_repaired.odb of top_route_o on placement estimates: worst setup arm_q into g_road[4].g_lp[4].found_q through nine dlygate4sd3_1 hold cells with +1.10 to +2.24 ns of hold at fast; none in the tree stage's database (runs/top_rebuild.rst)"

@@ -183,3 +183,48 @@ registers now have a clock gate for each layer and projection (commit
 4b449e1, bench and coverage pass, top_function_o), so that each gate
 clocks 32 registers beside their road registers, and the top is built
 again from synthesis.
+
+8 The top of the new RTL to placement, tree and routing (top_place_o, top_cts_o, top_route_o)
+=============================================================================================
+
+Synthesis to the tree of commit 4b449e1 with the tile of tile_hold_n
+(place 10 min and tree 6 min at 6 threads): func slow at placement
+before repair -0.737 ns (TNS -18.0 ns), the road builder's ``step[1]``
+into ``pair_a_dist`` again the worst (-0.58 ns and below on the next
+endpoints). The tree stage's balance on placement estimates::
+
+    clock_balance: before: 18310 sinks, earliest 2.956, mean 3.520, 98% 3.967, latest 4.397 ns
+    clock_balance: after: 18310 sinks, earliest 3.504, mean 3.836, 98% 3.942, latest 4.283 ns
+
+and on the global routes of the routing stage::
+
+    clock_balance: before: 18310 sinks, earliest 3.838, mean 4.417, 98% 4.742, latest 5.659 ns
+    clock_balance: after: 18310 sinks, earliest 4.319, mean 4.697, 98% 4.834, latest 5.761 ns
+
+so the latest sinks now end 0.93 ns after the target (1.53 ns with the
+single beat gate, top_route_j; 0.91 ns on the judged layout's route
+stage). The routing stage (12 threads, global route 8 min, the rest
+54 min)::
+
+    grt_repair: func before repair             -4.37 / -0.88 ns   TNS -377.95
+    setup repair                               -0.519 ns, 212 buffers, 543 cells sized
+    hold repair under func                     890 passes, -0.815 ns left at hit_valid[5]/SCD (RSZ-0064)
+    grt_repair: func after repair              -4.27 / -0.79 ns   TNS -62.05
+    antennas on the repaired global routes     99 nets, 129 jumpers, 0 nets left
+    first detailed routing                     0 violations, 16 min
+    drt_antenna: round 1                       323 diodes, 0 congested guides, routed to 0 violations
+    drt_antenna: round 2                       20 diodes, 0 congested guides, routed to 0 violations
+    drt_antenna: 2 rounds, 0 nets over the antenna rule
+
+The detailed routing after the antenna rounds met no DRT-0352: no guide
+came out congested, and the block's own rounds stood where the flow's
+had stopped. The hold repair on the global routes made setup worse
+again: on the repaired database read with placement estimates
+(top_hold_chain_o), the worst setup path, ``g_stage_1[4].arm_q`` into
+``g_road[4].g_lp[4].found_q`` (-4.16 ns), passes nine
+``sg13g2_dlygate4sd3_1`` cells that the repair put after each gate of the
+road's match logic, while the hold paths through them have +1.10 to
++2.24 ns at fast there. None of them was in the tree stage's database.
+The ECO stage, the first on the routed layout's own extraction, now
+takes out such cells first (``hold_trim.tcl``, section 6 and
+top_trim_probe_n) before its setup and hold repairs.
