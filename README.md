@@ -13,7 +13,8 @@ primitive per event.
 ![vtx_top after routing](doc/img/vtx_top_routed.png)
 
 The picture shows vtx_top after routing and the repairs on its routed
-layout, with fill, of the current RTL (runs top_cts_m, top_route_h,
+layout, with fill, of the last finished top layout (RTL of commit
+`9dc9179`; runs top_cts_m, top_route_h,
 top_eco_e, top_resize_b, top_resize_c, top_closure_a, top_touchup_a and
 top_wires_a): the four tiles in two columns, the spine of eight hit SRAMs
 between them, and the south band with the four table SRAMs and the stream
@@ -25,13 +26,37 @@ pins. The placed layout of run top_place_g is in
 The design is **not signed off**. The RTL and the testbench are complete
 and pass. The fit tile is routed and gives **SIGNOFF PASS** at its own
 level (`signoff run signoff/vtx_tile.toml`: 29 checks passed, DRC and LVS
-included; run tile_rebuild_3, which rebuilt the tile from the committed
-files).
+included; run tile_hold_n, which rebuilt the tile from the committed
+files with 0.10 ns of hold margin: setup +0.457 ns, hold +0.0459 ns).
+
+The repository's RTL and tile are newer than the last finished top
+layout, which the figures of the top below come from. Since that layout:
+the ingest's counters test each region's own flags, so that the region
+flag leaves their setup paths (commit `7d56520`); the road builder's
+per-road distance registers are a packed array and the feeder registers
+only each tile's round, not its constant road number, after which the
+sign-off tool's rtl check passes on the synthesized netlist (7 of 7
+items, top_rtl_probe_n), where it had left 663 registers and four tile
+inputs unpaired; the road builder's event position registers have a
+clock gate for each layer and projection in place of one gate across the
+road builder (commit `4b449e1`), whose branch had reached 6.85 ns on the
+global routes against a target of 5.32 ns (top_route_j); and the tile
+repairs hold to 0.10 ns (commit `9c04c9f`), because flat timing had read
+-0.023 ns inside the tiles with the top's clock edge. Bench, coverage and
+mutants pass on this RTL (top_function_o, top_mutants_o). The top of
+this RTL is built through routing (top_place_o, top_cts_o,
+top_route_o: 0 routing violations, 0 nets over the antenna rule, with the
+block's own antenna rounds after detailed routing, which the flow's
+rounds had stopped on with DRT-0352 in top_route_i), and its repair
+stages on the routed layout are not yet finished; `runs/top_rebuild.rst`
+records these runs. The ECO and wire stages now first remove hold delay
+cells that failing setup paths pass and hold no longer needs
+(`flow/vtx_top/hold_trim.tcl`).
 
 The top is placed, clocked, routed, repaired on its routed layout and
-finished to GDS. Its current layout was built from the RTL of commit
-`9dc9179` by the flow of commit `165e050`, whose stage inputs are
-unchanged since: the stages synth, floorplan, place, cts, route, eco,
+finished to GDS. Its last finished layout was built from the RTL of commit
+`9dc9179` by the flow of commit `165e050`, with the tile of
+tile_rebuild_3: the stages synth, floorplan, place, cts, route, eco,
 resize, resize2, closure, touchup, wires and final (`make
 final-vtx_top`). The tree stage gives each tile a clock feed of its own
 and balances branch arrivals by delay cells; the routing stage repairs
@@ -85,21 +110,9 @@ top_signoff_l). CI passed 9 of 9 steps on commit `f738768` in a fresh
 clone with an empty HOME (11 min 6 s, beside a routing run), and on
 `2f35fdc` (9 min 21 s).
 
-A change of the ingest's counters (branch `rtl-ingest-counters`, commit
-`7d56520`) takes the region flag off the worst setup paths; its bench,
-coverage and mutants pass, and its placement reads -0.427 ns before
-repair against -0.462 ns (top_place_h). Its tree stage is built; its
-routing stopped first on GRT-0183 in the flow's antenna repair on a clock
-net of the tree's non-default rule, and, with those rules taken off the
-clock nets (commit `02d548a` on the branch), routed to 0 violations but
-stopped in the detailed routing after the antenna repair's 627 diodes
-with DRT-0352, congested route guides (top_route_i). It is not yet built
-to a finished layout, so the layout judged here keeps the RTL of
-`9dc9179`.
-
 Unless a row names another run, the figures come from these runs: bench
 figures from `signoff run --only lock,design,bench,coverage,mutants`, the
-tile from run tile_rebuild_3, and the top from the runs named in the rows.
+tile from run tile_hold_n, and the top from the runs named in the rows.
 Earlier layouts and runs are described in their records. Every run is in
 `runs/runs.csv`, with records of the runs that decided something.
 
@@ -111,13 +124,13 @@ has been measured.
 | Sustained event rate                     | 64 cycles per event | 64 cycles per event                  | bench run workload                  |
 | Tile latency, pair to result             | at most 16 cycles   | 16 cycles                            | tile bench, all runs                |
 | Decision latency, empty block            | at most 192 cycles  | 142 cycles                           | bench run workload                  |
-| Tile setup at 7.30 ns, slow corner       | slack >= 0          | +0.508 ns, extracted, every mode     | tile_rebuild                        |
-| Tile hold, fast corner                   | slack >= 0          | +0.0004 ns, extracted                | tile_rebuild                        |
+| Tile setup at 7.30 ns, slow corner       | slack >= 0          | +0.457 ns, extracted, every mode     | tile_hold_n                         |
+| Tile hold, fast corner                   | slack >= 0          | +0.0459 ns, extracted (+0.0004 ns with 0.03 ns of margin, tile_rebuild_3) | tile_hold_n |
 | Top setup at 7.30 ns, slow corner        | slack >= 0          | -0.588 ns extracted (64 endpoints, TNS -11.94 ns); -0.637 ns on the touch-up's layout | top_signoff_l; top_signoff_k |
 | Top hold, fast corner                    | slack >= 0          | +0.0208 ns, met at every corner, extracted, tiles by their views at the top's margins | top_signoff_l |
 | Clock-pin slew, typical corner           | at most 150 ps      | 125.35 ps, 0 of 18,318 pins over     | top_signoff_l                       |
 | Port register skew                       | at most 0.5 ns      | 0.496 ns at slow, 0.339 typ, 0.297 fast | top_signoff_l                    |
-| Top placed setup, before repair          | about -0.37 ns      | -0.462 ns (TNS -26.5 ns) on the current RTL; -0.427 ns (TNS -13.3 ns) on branch rtl-ingest-counters | top_place_g; top_place_h |
+| Top placed setup, before repair          | about -0.37 ns      | -0.737 ns (TNS -18.0 ns) on the current RTL; -0.462 ns (TNS -26.5 ns) on the RTL of the finished layout | top_place_o; top_place_g |
 | Tile starting utilization                | 58%                 | 58.0% at floorplan, 59.9% placed     | tile_square, floorplan check        |
 | Top starting utilization                 | 52%                 | 53.4% at floorplan                   | top_place_c, floorplan check        |
 | Plain channels between tiles             | at most 40 um       | 30.24 um                             | floorplan check                     |
@@ -126,10 +139,10 @@ has been measured.
 | Flat timing, func, slow / fast           | slack >= 0          | setup -0.761 ns slow (TNS -32.0 ns), hold +0.006 / -0.023 ns slow / fast, the fast misses inside the tiles | flat-timing on the layout of top_wires_a (top_flat_m) |
 | SRAM clock pins against capture registers | within 150 ps      | 17 of 20 within; worst 323 ps        | clock report on top_cts_g, placement estimates |
 | Flip-flops behind clock gates            | at least 90%        | tile 94.6%, top 100.0% (18,280 of 18,286) | power script on final netlists (top: top_power_m) |
-| Idle power / full load                   | at most 15%         | tile 3.7%; top 14.2% (10.34 of 72.85 mW) | power script on final netlists, extracted (top: top_power_m) |
-| Quarter rate power / full load           | at most 40%         | tile 29.1%, interpolated; top 35.8% (26.04 of 72.85 mW) | power script on final netlists, extracted (top: top_power_m) |
+| Idle power / full load                   | at most 15%         | tile 3.6% (2.98 of 82.00 mW, tile_scripts_n); top 14.2% (10.34 of 72.85 mW) | power script on final netlists, extracted (top: top_power_m) |
+| Quarter rate power / full load           | at most 40%         | tile 29.1% (tile_scripts_n); top 35.8% (26.04 of 72.85 mW) | power script on final netlists, extracted (top: top_power_m) |
 | Static IR drop per rail                  | 1.5% per level      | tile within its 1.5%; top 0.747% VDD, 0.692% VSS (signoff ir, top_signoff_l) | tile_rebuild; top_signoff_l |
-| Mutants caught, top (all / control)      | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20, 1 more proved equivalent | signoff --only mutants (top_mutants_k) |
+| Mutants caught, top (all / control)      | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 on the current RTL; the same on the finished layout's RTL, with 1 more proved equivalent | signoff --only mutants (top_mutants_o; top_mutants_k) |
 | Mutants caught, tile (all / control)     | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20                  | signoff --only mutants              |
 | Line and branch coverage                 | 90%                 | pass on both levels                  | signoff --only coverage             |
 
@@ -161,31 +174,54 @@ Open, each with a row in `signoff/pending`:
   counters, a path that crosses the die's middle several times; the wire
   round took it from -0.637 ns, and a second round made it worse
   (top_wires_b). The counters' skew is used up (their own outgoing paths
-  have 0.1 ns left). The change on branch `rtl-ingest-counters` removes
-  that path (section Status); it needs a full top build before it can be
-  judged.
+  have 0.1 ns left). The current RTL removes that path; its top is routed
+  (top_route_o) and awaits its repair stages. The next paths of the
+  finished layout (top_paths_n) are the road builder's beat into its
+  event position registers (-0.367 ns), through four hold delay cells that
+  the event registers' late clock (1.02 ns after the road registers)
+  called for, the centre sums (-0.165 ns), an SRAM read (-0.164 ns) and
+  `step` into `pair_a_dist` (-0.056 ns).
+- The routing stage's hold repair on global-route parasitics puts delay
+  cells on setup paths that the extraction later finds it does not need
+  (top_route_o: setup -0.519 ns after its setup repair, -4.27 ns after
+  its hold repair, through nine delay cells with over 1 ns of hold slack
+  on placement estimates). The ECO and wire stages remove such cells
+  first (hold_trim.tcl, tried on the finished layout in top_trim_probe_n);
+  the routing stage's repair itself is unchanged.
 - The top's electrical limits on the current layout: one SRAM data input
   over its slew limit (0.619 ns against 0.595 ns) and 10 drivers over the
   300 fF load limit at slow (worst 363.9 fF), nets that the wire round
   made anew and whose routes came out longer than their placement
   estimates.
-- Flat timing across both levels (top_flat_m): setup -0.761 ns at func
-  slow, and hold -0.023 ns at fast inside the tiles, at `agree_cut[14]`,
-  where the tile's own sign-off leaves only +0.0004 ns with an ideal
-  clock edge at its pin. The tile needs a hold margin of its own for the
-  top's clock edge (a tile rebuild, then a top build). The tile's views
+- Flat timing across both levels (top_flat_m, on the finished layout):
+  setup -0.761 ns at func slow, and hold -0.023 ns at fast inside the
+  tiles, at `agree_cut[14]`, where that layout's tile left only
+  +0.0004 ns with an ideal clock edge at its pin. The current tile repairs
+  hold to 0.10 ns and signs off with +0.0459 ns (tile_hold_n); flat timing
+  with it waits for a finished top of the current RTL. The tile's views
   leave out the 5% derate on the tile's own tree (`write_timing_model`
   ignores it), which the top's tile-input hold repair covers by a 0.1 ns
   margin. On the balanced tree of top_cts_g three of twenty SRAM clock
   pins lay up to 323 ps from their capture registers (placement
   estimates, not measured since).
-- The RTL check of the top (tool row, tried again with the tool's
-  version 1.6d on the current layout in top_signoff_l, with the same
-  result as in top_signoff_g, top_signoff_h and top_signoff_k): 663 road-builder
-  registers and four tile inputs are not paired, because Yosys widens the
-  dist_q memories by four and ties no-reset index bits that only ever
-  load 1; equiv proves every register of the final netlist against
-  synthesis.
+- The RTL check of the top on the finished layout (tried again with the
+  tool's version 1.6d in top_rtl_n, as asked, with the result of
+  top_signoff_g to top_signoff_l): 663 road-builder registers and four
+  tile inputs are not paired, because synthesis reshaped the road
+  builder's distance registers as a memory and tied the feeder's no-reset
+  road-number registers, which only ever load a constant. Both lay in how
+  the RTL wrote those registers: on the current RTL, which writes them
+  otherwise with the same function, the check passes on the synthesized
+  netlist (top_rtl_probe_n, 7 of 7 items). The pending row stays until
+  the final netlist of a layout of the current RTL passes it; its reason
+  no longer begins with 'tool:', since the cause lay in the RTL's forms.
+- A stricter reading of the finished layout's antennas (the kit's deck
+  changed at run time so that a diode counts only on its own net, run
+  top_antenna_strict_l, 41 min) finds three top nets over the cumulative
+  ratio of 200 at 200.6 to 201.3 (a hold cell's input and two road
+  builder register inputs, none across a tile's edge); the sign-off
+  tool's antenna and drc checks pass them. The reading is a probe, not a
+  project check.
 - Two top mutants survive and are judged equivalent by reasoning, which
   was not proved: `state == IDLE` in the road builder's `start` reduced
   to the two low state bits (it also asserts `start` in FORM, which clocks
@@ -205,9 +241,10 @@ Open, each with a row in `signoff/pending`:
   `wires.tcl` repeat the tile-view swap and the legalization and routing
   tail; they move onto shared procedures when those stages are next run,
   since any edit to a stage's script reruns it and every stage after it.
-- RTL freeze and the final outline are not declared, because the timing
-  still calls for the counter change of branch `rtl-ingest-counters`
-  first. The
+- RTL freeze and the final outline are not declared: the current RTL's
+  top is not yet finished and judged, and its placed setup (-0.737 ns,
+  top_place_o, at `step` into `pair_a_dist`) is off the -0.37 ns aimed
+  at. The
   outline in use is the die of 3,568.80 x 2,379.26 um (core 20.16, 22.68
   to 3,548.64, 2,370.06) with tiles of 926.88 x 979.02 um.
 
