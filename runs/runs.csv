@@ -141,3 +141,5 @@ top_place_o,vtx_top,place,-0.737,-18.0,-0.664,,,,"synthesis to placement of comm
 top_cts_o,vtx_top,cts,-0.04,,0.04,,,,"tree stage of commit 4b449e1, 6 threads, 6 min: balance 18,310 sinks from 2.956-4.397 to 3.504-4.283 ns (98% at 3.942), 1,267 hold buffers on placement estimates"
 top_route_o,vtx_top,route,-4.27,-62.05,-0.79,0,0,,"route stage of commit 18eb50c on the tree of top_cts_o, 12 threads, 62 min: sinks 3.838-5.659 ns on the global routes, setup repair to -0.519 ns, hold repair on the global routes then -4.27 ns (TNS -62.05), -0.815 ns hold left at a scan input; detailed routing 0 violations in 16 min, own antenna rounds 323 and 20 diodes, 0 congested guides, 0 nets over the rule (runs/top_rebuild.rst)"
 top_hold_chain_o,vtx_top,route,-4.16,,,,,,"probe of 5_1_grt_repaired.odb of top_route_o on placement estimates: worst setup arm_q into g_road[4].g_lp[4].found_q through nine dlygate4sd3_1 hold cells with +1.10 to +2.24 ns of hold at fast; none in the tree stage's database (runs/top_rebuild.rst)"
+top_eco_o,vtx_top,eco,-0.868,-9.40,-0.134,,0,,"ECO stage of commit fd2bb7c on the layout of top_route_o, 12 threads, 36 min: as routed -4.033 / -0.512 ns (TNS -168.02) on its own extraction; hold_trim removed 39 of 63 delay cells on 393 failing paths; setup repair to +0.033 ns on estimates; after the ECO route -0.868 / -0.134 ns (TNS -9.40), changed nets on placement estimates (runs/top_rebuild.rst)"
+top_resize_o,vtx_top,resize,,,,,,,"sizing rounds and closure round of the chain after top_eco_o (make wires-vtx_top, still running at the record): inputs as routed read -1.665 / +0.003 ns (TNS -22.88) for the first sizing round, -1.242 / -0.041 (TNS -6.91) for the second, -1.691 / -0.051 (TNS -23.48) for the closure round; results of these stages were not yet read"

@@ -228,3 +228,19 @@ road's match logic, while the hold paths through them have +1.10 to
 The ECO stage, the first on the routed layout's own extraction, now
 takes out such cells first (``hold_trim.tcl``, section 6 and
 top_trim_probe_n) before its setup and hold repairs.
+
+9 The repair stages of the new RTL's top (top_eco_o, top_resize_o)
+==================================================================
+
+The ECO stage (12 threads, 36 min) read the routed layout on its own
+extraction at -4.033 / -0.512 ns (TNS -168.02). Its new first step took
+out 39 of the 63 hold delay cells on the 393 failing setup paths; timed
+with their nets on placement estimates, setup then read -11.312 ns, and
+its setup repair brought it to +0.033 ns on those estimates. After its
+hold repair and the route of 6,415 nets: -0.868 / -0.134 ns (TNS -9.40),
+changed nets still on estimates. The chain went on through the sizing
+rounds and the closure round (make wires-vtx_top); their inputs, each the
+previous stage's routed result on its own extraction, read -1.665 ns
+(TNS -22.88), -1.242 ns (TNS -6.91) and -1.691 ns (TNS -23.48). The
+touch-up, the wire round, finishing and sign-off of this layout had not
+run when this record was written.
