@@ -106,9 +106,9 @@ flip-flops gated; top_power_m), and the scan shift simulation passes
 The tile, rebuilt from the committed files, gives SIGNOFF PASS
 (tile_rebuild_3), and the top's function checks pass on the current RTL
 (top_function_g; lock, design, bench and coverage again in
-top_signoff_l). CI passed 9 of 9 steps on commit `f738768` in a fresh
-clone with an empty HOME (11 min 6 s, beside a routing run), and on
-`2f35fdc` (9 min 21 s).
+top_signoff_l). CI passed 9 of 9 steps on commit `2412a1e` in a fresh clone with an
+empty HOME (10 min 26 s, beside the top's repair stages), and on
+`c5ba212` (8 min 31 s).
 
 Unless a row names another run, the figures come from these runs: bench
 figures from `signoff run --only lock,design,bench,coverage,mutants`, the
