@@ -104,9 +104,8 @@ flip-flops gated; top_power_m), and the scan shift simulation passes
 -0.761 ns at func slow and hold -0.023 ns at fast inside the tiles.
 
 The tile, rebuilt from the committed files, gives SIGNOFF PASS
-(tile_rebuild_3), and the top's function checks pass on the current RTL
-(top_function_g; lock, design, bench and coverage again in
-top_signoff_l). CI passed 9 of 9 steps on commit `2412a1e` in a fresh clone with an
+(tile_hold_n), and the top's function checks pass on the current RTL
+(top_function_o, top_mutants_o). CI passed 9 of 9 steps on commit `2412a1e` in a fresh clone with an
 empty HOME (10 min 26 s, beside the top's repair stages), and on
 `c5ba212` (8 min 31 s).
 
