@@ -310,20 +310,43 @@ module vtx_road_builder (
   logic [1:0]  exists;
   logic [10:0] seed_gap [2][8];
 
+  // The x seed's energy is selected a cycle ahead, for the step that comes
+  // next, so that the gaps start from a register. A region's seeds stay
+  // unchanged from the cycle that starts it until it is released.
+  logic [2:0] step_next;
+  logic [9:0] energy_x_q [2];
+
+  always_comb begin
+    if (state != PAIR) begin
+      step_next = 3'd0;
+    end else if (step != 3'd7) begin
+      step_next = step + 3'd1;
+    end else begin
+      step_next = step;
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    for (int a = 0; a < 2; a++) begin
+      energy_x_q[a] <= seed_energy[a][0][step_next];
+    end
+  end
+
+  // Both differences are formed side by side and the positive one is kept.
   always_comb begin
     for (int a = 0; a < 2; a++) begin
-      logic [9:0]  energy_x;
-      logic [10:0] gap;
-      energy_x  = seed_energy[a][0][step];
+      logic [10:0] gap_xy;
+      logic [10:0] gap_yx;
       exists[a] = ({1'b0, step} < seed_count[a][0]) && (seed_count[a][1] != 4'd0);
       for (int j = 0; j < 8; j++) begin
-        gap = {1'b0, energy_x} - {1'b0, seed_energy[a][1][j]};
+        gap_xy = {1'b0, energy_x_q[a]} - {1'b0, seed_energy[a][1][j]};
+        gap_yx = {1'b0, seed_energy[a][1][j]} - {1'b0, energy_x_q[a]};
         if (j >= seed_count[a][1]) begin
           seed_gap[a][j] = 11'h400;
-        end else if (gap[10]) begin
-          seed_gap[a][j] = -gap;
+        end else if (gap_xy[10]) begin
+          seed_gap[a][j] = gap_yx;
         end else begin
-          seed_gap[a][j] = gap;
+          seed_gap[a][j] = gap_xy;
         end
       end
     end
