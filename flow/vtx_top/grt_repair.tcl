@@ -6,7 +6,7 @@
 # SRAMs run around the SRAMs, up to three times the placement estimate that
 # the repair after the tree saw, so slew, load, setup and hold are repaired
 # again here, on the global routes. Setup is repaired under the func
-# constraints and hold under func and shift. Changed nets are routed again
+# constraints and hold under shift. Changed nets are routed again
 # incrementally, and the flow's own constraints are read back at the end,
 # since the stage writes them out with its database.
 
@@ -95,11 +95,15 @@ proc repair {args} {
   }
 }
 
+# Hold under func is left to the ECO stage, on the routed layout's own
+# extraction. Repaired here, on the global routes, it strung delay cells
+# after each gate of the road builder's match logic, whose hold paths then
+# had 1.10 to 2.24 ns to spare, and the worst setup path through them read
+# -4.16 ns (run top_hold_chain_o); the ECO stage took out 39 of 63 such
+# cells again (top_eco_o). Shift paths keep their repair here.
 read_mode func
 report_state "func after slew and load repair"
 repair -setup -setup_margin 0.05 -repair_tns 100
-read_mode func
-repair -hold -hold_margin 0.03 -max_iterations 1500
 read_mode shift
 repair -hold -hold_margin 0.03 -max_iterations 1500
 write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
