@@ -75,6 +75,17 @@ puts "clock: [llength [clock_fanout::split $slow_drivers 120]] buffers added for
 detailed_placement
 clock_state "slow leaves split"
 
+# Clock loads more than 1,000 um from their driver get relay buffers
+# (clock_fanout.tcl). Tried on the balanced and repaired tree of top_cts_p
+# (top_relay_probe_p, placement estimates): at 1,000 um 23 relays
+# took the latest register from 4.536 to 4.252 ns with the 98th
+# percentile unchanged at 4.03 ns; at 800 um 74 relays left it at 4.532,
+# and at 500 um 546 relays, each a buffer level more on short hops, made
+# it 7.291 ns.
+puts "clock: [llength [clock_fanout::relay 1000 sg13g2_buf_8]] relay buffers on far clock loads"
+detailed_placement -max_displacement {2000 400}
+clock_state "far loads relayed"
+
 # Branch arrivals are balanced on the timed tree before any repair. The
 # delay cells need the legalizer's grid.
 balance_clock_tree clk 0.98 0.1 $::tile_offsets

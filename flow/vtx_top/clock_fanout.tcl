@@ -207,3 +207,120 @@ proc clock_fanout::split {drivers span_um} {
   }
   return $made
 }
+
+# ============================================================================
+# Relays on far clock loads
+# ============================================================================
+# A split copy stands at its group's centre, so the wire to it runs on its
+# input net: on the tree of top_cts_p a buf_8 drove a split copy 1.66 mm
+# away, at 1.35 ns of slew, and the 230 registers of the road builder's
+# g_centre[3] branch behind it came 0.49 ns after the balance target. Each
+# clock net whose loads lie more than a given Manhattan distance from its
+# driver gets relay buffers: the far loads are grouped as in a split, and
+# each group is driven by a new buffer placed that distance from the
+# driver along the line to the group's centre, stepped back toward the
+# driver while it would stand on a macro. The new nets are treated alike,
+# so a load that is several distances away gets a chain of relays. A net
+# that would then exceed the fanout limit is reported and left. Clock pins
+# of tiles and SRAMs are not moved.
+
+# Bounding boxes of the placed macros and tiles, in database units
+proc clock_fanout::macro_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc clock_fanout::on_macro {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if { $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 } { return 1 }
+  }
+  return 0
+}
+
+proc clock_fanout::relay {max_um master_name} {
+  variable limit
+  variable serial
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if { $master eq "NULL" } {
+    utl::error FLW 990 "clock_fanout: no master $master_name"
+  }
+  set in_term  {}
+  set out_term {}
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] ne "SIGNAL" } { continue }
+    if { [$mterm getIoType] eq "INPUT" }  { set in_term  [$mterm getName] }
+    if { [$mterm getIoType] eq "OUTPUT" } { set out_term [$mterm getName] }
+  }
+  set max_dbu [expr {int($max_um * [$block getDbUnitsPerMicron])}]
+  set boxes [macro_boxes]
+  set queue {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] eq "CLOCK" } { lappend queue $net }
+  }
+  set made {}
+  while { [llength $queue] } {
+    set queue [lassign $queue net]
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } { continue }
+    lassign [$driver getAvgXY] ok dx dy
+    if { !$ok } { continue }
+    set loads [loads $net]
+    set far {}
+    foreach load $loads {
+      lassign $load iterm x y
+      # Tiles' and SRAMs' clock pins keep their feeds
+      if { [[[$iterm getInst] getMaster] isBlock] } { continue }
+      if { abs($x - $dx) + abs($y - $dy) > $max_dbu } { lappend far $load }
+    }
+    if { ![llength $far] } { continue }
+    set groups [groups $far [expr {$max_dbu / 2}]]
+    set after [expr {[llength $loads] - [llength $far] + [llength $groups]}]
+    if { $after > $limit } {
+      puts "clock_fanout: [$net getName] left: relays would give it $after loads"
+      continue
+    }
+    foreach group $groups {
+      set xs [lmap l $group { lindex $l 1 }]
+      set ys [lmap l $group { lindex $l 2 }]
+      set cx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+      set cy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+      set d  [expr {abs($cx - $dx) + abs($cy - $dy)}]
+      set f  [expr {$d > $max_dbu ? double($max_dbu) / $d : 1.0}]
+      # Stepped back toward the driver while on a macro
+      while { 1 } {
+        set x [expr {int($dx + ($cx - $dx) * $f)}]
+        set y [expr {int($dy + ($cy - $dy) * $f)}]
+        if { $f <= 0.05 || ![on_macro $x $y $boxes] } { break }
+        set f [expr {$f - 0.05}]
+      }
+      incr serial
+      while { [$block findInst "clock_relay_$serial"] ne "NULL"
+              || [$block findNet "clock_relay_net_$serial"] ne "NULL" } {
+        incr serial
+      }
+      set relay [odb::dbInst_create $block $master "clock_relay_$serial"]
+      set relay_net [odb::dbNet_create $block "clock_relay_net_$serial"]
+      $relay_net setSigType CLOCK
+      [$relay findITerm $in_term] connect $net
+      [$relay findITerm $out_term] connect $relay_net
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $relay_net
+      }
+      $relay setLocation $x $y
+      $relay setPlacementStatus PLACED
+      lappend made "clock_relay_$serial"
+      lappend queue $relay_net
+    }
+  }
+  return $made
+}
