@@ -218,7 +218,13 @@ module vtx_collector #(
   } engine_t;
 
   engine_t            engine;
+  // engine_acc selects the accumulator that the engine works on. Two
+  // copies of it, toggled alike, drive the multiplier operands' selects
+  // and the primitive fields' selects, so that no one register drives
+  // every accumulator select.
   logic               engine_acc;
+  logic               engine_acc_math;
+  logic               engine_acc_pack;
   logic [3:0]         engine_step;
   logic               engine_y;
   logic               engine_start;
@@ -247,12 +253,12 @@ module vtx_collector #(
   logic [15:0]        start_weight_e;
   logic [15:0]        start_weight_p;
 
-  assign u_ex           = acc_slope[engine_acc][15:0];
-  assign u_ey           = acc_slope[engine_acc][31:16];
-  assign u_px           = acc_slope[engine_acc][47:32];
-  assign u_py           = acc_slope[engine_acc][63:48];
-  assign start_weight_e = acc_energy_e[engine_acc][19:4];
-  assign start_weight_p = acc_energy_p[engine_acc][19:4];
+  assign u_ex           = acc_slope[engine_acc_math][15:0];
+  assign u_ey           = acc_slope[engine_acc_math][31:16];
+  assign u_px           = acc_slope[engine_acc_math][47:32];
+  assign u_py           = acc_slope[engine_acc_math][63:48];
+  assign start_weight_e = acc_energy_e[engine_acc_math][19:4];
+  assign start_weight_p = acc_energy_p[engine_acc_math][19:4];
   assign engine_found   = acc_found[engine_acc];
 
   assign engine_start = (engine == E_IDLE) && (acc_state[engine_acc] == CLOSED);
@@ -267,6 +273,8 @@ module vtx_collector #(
     if (!rst_n) begin
       engine      <= E_IDLE;
       engine_acc  <= 1'b0;
+      engine_acc_math <= 1'b0;
+      engine_acc_pack <= 1'b0;
       engine_step <= 4'd0;
       engine_y    <= 1'b0;
     end else begin
@@ -310,6 +318,8 @@ module vtx_collector #(
           if (packed_out) begin
             engine     <= E_IDLE;
             engine_acc <= ~engine_acc;
+            engine_acc_math <= ~engine_acc_math;
+            engine_acc_pack <= ~engine_acc_pack;
           end
         end
         default: begin
@@ -450,10 +460,10 @@ module vtx_collector #(
   logic signed [15:0] dir_y_shifted;
   logic [63:0]        packed_word;
 
-  assign energy_sum   = {1'b0, acc_energy_e[engine_acc]} + {1'b0, acc_energy_p[engine_acc]};
+  assign energy_sum   = {1'b0, acc_energy_e[engine_acc_pack]} + {1'b0, acc_energy_p[engine_acc_pack]};
   assign energy_field = (energy_sum[20:18] != 3'd0) ? 12'hFFF : energy_sum[17:6];
 
-  assign z_shifted = 15'(signed'(acc_z[engine_acc]) >>> 4);
+  assign z_shifted = 15'(signed'(acc_z[engine_acc_pack]) >>> 4);
 
   always_comb begin
     if (z_shifted > 15'sd2047) begin
@@ -472,11 +482,11 @@ module vtx_collector #(
 
   always_comb begin
     packed_word        = 64'd0;
-    packed_word[55:48] = acc_number[engine_acc];
+    packed_word[55:48] = acc_number[engine_acc_pack];
     packed_word[47:36] = energy_field;
     if (engine_found) begin
       packed_word[62]    = 1'b1;
-      packed_word[61:56] = acc_index[engine_acc];
+      packed_word[61:56] = acc_index[engine_acc_pack];
       packed_word[35:24] = z_field;
       packed_word[23:12] = dir_x_shifted[11:0];
       packed_word[11:0]  = dir_y_shifted[11:0];

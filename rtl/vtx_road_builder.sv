@@ -57,6 +57,11 @@ module vtx_road_builder (
   state_t     state;
   logic [2:0] step;
   logic       region;
+  // Copies of region, toggled alike, for the read selects and for each
+  // arm's and projection's seed selects, so that no one register drives
+  // every record select
+  logic       region_read;
+  logic       region_seed [2][2];
   logic       start;
   logic       clear;
   logic       reads_open;
@@ -81,7 +86,7 @@ module vtx_road_builder (
 
   always_comb begin
     for (int lp = 0; lp < 8; lp++) begin
-      hit_count[lp] = region ? rec_hit_count[8 * (8 + lp) +: 8] : rec_hit_count[8 * lp +: 8];
+      hit_count[lp] = region_read ? rec_hit_count[8 * (8 + lp) +: 8] : rec_hit_count[8 * lp +: 8];
     end
   end
 
@@ -114,6 +119,12 @@ module vtx_road_builder (
       state          <= IDLE;
       step           <= 3'd0;
       region         <= 1'b0;
+      region_read    <= 1'b0;
+      for (int a = 0; a < 2; a++) begin
+        for (int q = 0; q < 2; q++) begin
+          region_seed[a][q] <= 1'b0;
+        end
+      end
       release_valid  <= 1'b0;
       release_region <= 1'b0;
     end else begin
@@ -146,7 +157,13 @@ module vtx_road_builder (
         end
         FORM: begin
           state  <= IDLE;
-          region <= ~region;
+          region      <= ~region;
+          region_read <= ~region_read;
+          for (int a = 0; a < 2; a++) begin
+            for (int q = 0; q < 2; q++) begin
+              region_seed[a][q] <= ~region_seed[a][q];
+            end
+          end
         end
         default: begin
           state <= IDLE;
@@ -242,7 +259,7 @@ module vtx_road_builder (
     logic [7:0] next_count;
 
     assign next_count = read_count[lp] + 8'd1;
-    assign rd_addr[8 * lp +: 8] = {region, read_count[lp][6:0]};
+    assign rd_addr[8 * lp +: 8] = {region_read, read_count[lp][6:0]};
 
     always_ff @(posedge read_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -281,12 +298,12 @@ module vtx_road_builder (
   always_comb begin
     for (int a = 0; a < 2; a++) begin
       for (int q = 0; q < 2; q++) begin
-        seed_count[a][q] = region ? rec_seed_count[4 * (4 + 2 * a + q) +: 4]
+        seed_count[a][q] = region_seed[a][q] ? rec_seed_count[4 * (4 + 2 * a + q) +: 4]
                                   : rec_seed_count[4 * (2 * a + q) +: 4];
         for (int i = 0; i < 8; i++) begin
-          seed_pos[a][q][i]    = region ? rec_seed_pos[16 * (32 + 16 * a + 8 * q + i) +: 16]
+          seed_pos[a][q][i]    = region_seed[a][q] ? rec_seed_pos[16 * (32 + 16 * a + 8 * q + i) +: 16]
                                         : rec_seed_pos[16 * (16 * a + 8 * q + i) +: 16];
-          seed_energy[a][q][i] = region ? rec_seed_energy[10 * (32 + 16 * a + 8 * q + i) +: 10]
+          seed_energy[a][q][i] = region_seed[a][q] ? rec_seed_energy[10 * (32 + 16 * a + 8 * q + i) +: 10]
                                         : rec_seed_energy[10 * (16 * a + 8 * q + i) +: 10];
         end
       end
