@@ -6,7 +6,9 @@
 # make reruns a stage when an input's content changes, or when the stage
 # before it was run again, and never for a newer date alone. A stage's
 # inputs are its scripts and the config.mk lines up to the end of its own
-# section, without comments. The kit, the tools and ORFS are not hashed.
+# section, without comments, and for the top's closure round and finishing
+# the name of the stage whose database they take. The kit, the tools and
+# ORFS are not hashed.
 
 FLOW_BLOCKS := vtx_tile vtx_top
 FLOW_BUILD  ?= build/flow
@@ -114,6 +116,7 @@ PREVIOUS_final     := route
 # one finished.
 TOP_LAST_STAGE ?= wires
 PREVIOUS_final_vtx_top := $(TOP_LAST_STAGE)
+SUM_EXTRA_final_vtx_top := finished from $(TOP_LAST_STAGE)
 
 # ORFS targets run without its own date checks
 ORFS_synth     := do-yosys-canonicalize do-yosys do-1_synth
@@ -142,10 +145,18 @@ ORFS_resize2   := FLOW_VARIANT=resize2 ECO_SDC_DIR=constraints RUN_SCRIPT=flow/v
                   RUN_LOG_NAME_STEM=5_resize run
 POST_resize2   = cp $(call resize2_results,$1)/5_route.odb $(call flow_results,$1)/5_route.odb
 # The closure round, in a flow variant of its own, on the second round's
-# result; its 5_route.odb goes back to base/.
+# result, or with CLOSURE_FROM=eco or resize on the ECO stage's or the first
+# sizing round's; its 5_route.odb goes back to base/. The stage named is
+# part of the closure round's inputs.
+CLOSURE_FROM      ?= resize2
+closure_input_eco     = $(call flow_results,$1)/5_eco.odb
+closure_input_resize  = $(call flow_results,$1)/5_resize1.odb
+closure_input_resize2 = $(call resize2_results,$1)/5_route.odb
+PREVIOUS_closure_vtx_top := $(CLOSURE_FROM)
+SUM_EXTRA_closure_vtx_top := closure from $(CLOSURE_FROM)
 closure_results = $(FLOW_BUILD)/$1/results/ihp-sg13g2/$1/closure
 PRE_closure    = mkdir -p $(call closure_results,$1) && \
-                 cp $(call resize2_results,$1)/5_route.odb $(call closure_results,$1)/5_eco.odb && \
+                 cp $(call closure_input_$(CLOSURE_FROM),$1) $(call closure_results,$1)/5_eco.odb && \
                  cp $(call flow_results,$1)/5_1_grt.sdc $(call closure_results,$1)/5_1_grt.sdc
 ORFS_closure   := FLOW_VARIANT=closure ECO_SDC_DIR=constraints TILE_CLOCK_SLEW=$(TILE_CLOCK_SLEW) \
                   RUN_SCRIPT=flow/vtx_top/closure.tcl RUN_LOG_NAME_STEM=5_closure run
@@ -198,6 +209,7 @@ define flow_stage
 $(FLOW_BUILD)/$1/$2.sum: flow-always
 	@mkdir -p $$(@D)
 	@{ $(if $(strip $(INPUTS_$2)),sha256sum $(INPUTS_$2) ;) \
+	   $(if $(SUM_EXTRA_$2_$1),echo '$(SUM_EXTRA_$2_$1)' ;) \
 	   $(if $(CONFIG_END_$2),sed '/^# $(CONFIG_END_$2)$$$$/$(comma)$$$$d',cat) flow/$1/config.mk \
 	   | grep -v '^ *#' | sha256sum ; } > $$@.new
 	@cmp -s $$@.new $$@ || { mv $$@.new $$@ ; echo "$1 $2: inputs changed" ; }

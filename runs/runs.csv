@@ -143,3 +143,9 @@ top_route_o,vtx_top,route,-4.27,-62.05,-0.79,0,0,,"route stage of commit 18eb50c
 top_hold_chain_o,vtx_top,route,-4.16,,,,,,"probe of 5_1_grt_repaired.odb of top_route_o on placement estimates: worst setup arm_q into g_road[4].g_lp[4].found_q through nine dlygate4sd3_1 hold cells with +1.10 to +2.24 ns of hold at fast; none in the tree stage's database (runs/top_rebuild.rst)"
 top_eco_o,vtx_top,eco,-0.868,-9.40,-0.134,,0,,"ECO stage of commit fd2bb7c on the layout of top_route_o, 12 threads, 36 min: as routed -4.033 / -0.512 ns (TNS -168.02) on its own extraction; hold_trim removed 39 of 63 delay cells on 393 failing paths; setup repair to +0.033 ns on estimates; after the ECO route -0.868 / -0.134 ns (TNS -9.40), changed nets on placement estimates (runs/top_rebuild.rst)"
 top_resize_o,vtx_top,resize,,,,,,,"sizing rounds and closure round of the chain after top_eco_o (make wires-vtx_top, still running at the record): inputs as routed read -1.665 / +0.003 ns (TNS -22.88) for the first sizing round, -1.242 / -0.041 (TNS -6.91) for the second, -1.691 / -0.051 (TNS -23.48) for the closure round; results of these stages were not yet read"
+tile_rebuild_p,vtx_tile,final,0.457,0,0.0459,0,0,585795,"the tile rebuilt from the committed files on a new machine (make final-vtx_tile abstract-vtx_tile, 4 threads, 28 min) and signoff run signoff/vtx_tile.toml -j 5: SIGNOFF PASS, 29 passed, setup +0.45675 and hold +0.045948 ns as in tile_hold_n; scan shift pass, power 82.00 / 23.88 / 2.98 mW (idle 3.6%, quarter 29.1%, 94.6% gated)"
+top_function_p,vtx_top,function,,,,,,,"signoff run --only lock,design,bench,coverage,mutants -j 6 on the road builder's registered x-seed energy (commit 3c0d477): PASS, mutants 272 s, survivors 27 and 94 as before"
+top_place_p,vtx_top,place,-1.408,-62.0,-0.663,,,,"synthesis to placement of commit 3c0d477 (make report-vtx_top): func slow before repair -1.408 ns (TNS -62.0); the step into pair_a_dist is gone from the list; worst from the collector's engine_acc through its accumulator selects (-1.408, -0.901 into num_x), the road builder's region flag into pair_b_pos (-0.657) and scan_en (-0.541); placement buffers of buf_1 at 1.19 ns of slew on engine_acc's fanout (runs/top_rebuild.rst)"
+top_cts_p,vtx_top,cts,-1.25,,0.04,,,,"tree stage of commit 520147f on top_place_p, 6 threads, 24 min: balance target 4.044 ns, latest register 4.535 ns, 751 delay cells; the 230 latest registers in the road builder's g_centre branches, one behind a buf_8 that drove a split copy 1.66 mm away at 1.35 ns of slew; stopped for the relay change (runs/top_rebuild.rst)"
+top_relay_probe_p,vtx_top,cts,,,,,,,"probe of relay buffers on the tree of top_cts_p (clock_fanout::relay, placement estimates, 2 threads): latest register 4.536 ns before; 1,000 um: 23 relays, latest 4.252, 98% 4.028; 800 um: 74 relays, latest 4.532; 500 um: 546 relays, latest 7.291 (runs/top_rebuild.rst)"
+top_place_q,vtx_top,place,-0.315,-9.275,-0.666,,,,"synthesis to placement of the RTL with copies of engine_acc and of region (commit d415afd; built in a side folder and taken over for the chain), make report-vtx_top: func slow before repair -0.315 ns (TNS -9.275); worst pair_c_x into pair_d_centre, then scan_en (-0.19); 110,287 cells, 78.7% of the core with the macros (runs/top_rebuild.rst)"

@@ -1,0 +1,116 @@
+.. ============================================================================
+.. top_rebuild_p.rst   Rebuild on a new machine: placement selects, clock relays
+.. ============================================================================
+
+##############################################################################################
+Runs tile_rebuild_p, top_function_p, top_place_p, top_cts_p, top_relay_probe_p, top_place_q,
+top_function_q and the chain after them
+##############################################################################################
+
+The build folder was empty at the start of these runs, so both levels
+were built again from the committed files. Between the tile and the
+top's synthesis the road builder's x-seed energy became a register
+(commit ``3c0d477``), and the routing stage stopped repairing func hold
+on the global routes (commit ``520147f``).
+
+1 The tile, rebuilt (tile_rebuild_p)
+====================================
+
+``make -f flow/flow.mk final-vtx_tile abstract-vtx_tile`` (4 threads,
+28 min) and ``signoff run signoff/vtx_tile.toml -j 5`` (16 min) gave the
+figures of tile_hold_n again, to the last digit::
+
+    figures: ... cell_area_um2=5.858e+05 ... setup_slack_ns=0.45675 hold_slack_ns=0.045948
+    SIGNOFF PASS vtx_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+``make scan-sim-vtx_tile power-vtx_tile``: SCAN PASS (4 chains of 879 and
+880 bits) and POWER PASS (81.9975 / 23.8827 / 2.9841 mW; idle 3.6%,
+quarter 29.1%, 94.6% of flip-flops gated).
+
+2 The x-seed energy as a register (top_function_p, top_place_p)
+===============================================================
+
+The placed worst path of top_place_o, ``step`` into ``pair_a_dist``,
+ran through an eight-way select of the x seed's energy, a subtraction and
+a negation. The energy is now selected a cycle ahead, for the step that
+comes next, into ``energy_x_q``, and both differences are formed side by
+side. A region's seeds stay unchanged from the cycle that starts it until
+it is released (the ingest sets ``region_full`` after its last seed write
+and clears it on the release), so the register holds the same value that
+the select gave. Bench, coverage and mutants pass (top_function_p; the
+same two survivors, 27 and 94).
+
+Placed (``make report-vtx_top``, func slow, ideal clock, before
+repair)::
+
+    slow   setup WNS   -1.408  TNS    -62.019  hold WNS   -0.663  TNS -198.686
+
+The step path is gone from the list. The worst endpoint groups
+(``place_paths.tcl``-style probe, worst endpoint of each group):
+
+====================================================================  =========
+group                                                                 worst ns
+====================================================================  =========
+collector ``engine_acc`` into ``prim_data``                            -1.408
+collector ``engine_acc`` into ``num_x``                                -0.901
+road builder ``region`` into ``pair_b_pos``                            -0.657
+``scan_en`` into the road builder's ``dist_q`` scan enables            -0.541
+road builder ``pair_c_x`` into ``pair_d_centre``                       -0.237
+====================================================================  =========
+
+The engine_acc path passes a buf_16, a buf_8 and four buf_1 that the
+placement's repair strung on its fanout (one buf_1 drives 0.188 pF at
+1.19 ns of slew) before the accumulator selects: both flags drive every
+select of their records, several hundred pins each.
+
+3 The clock relays (top_cts_p, top_relay_probe_p)
+=================================================
+
+The tree stage of top_place_p balanced 18,330 sinks to a target of
+4.044 ns (751 delay cells), but its latest register stayed at 4.535 ns.
+The 230 latest registers were the road builder's ``g_centre`` branches.
+Traced from ``g_centre[3].centre_q[1][5]``::
+
+    4.341  0.081  clock_split_188     buf_8  at 2062 2196
+    3.932  1.347  clkbuf_3_4_0_u_road_builder.g_centre[3].centre_clk  buf_8  at 1471 1126
+
+(arrival and slew at the input of each cell, ns). The slow-leaf split
+puts each copy of a buffer at its group's centre, on the buffer's own
+input net, so the long wire moved one level up: a buf_8 drove a copy
+1.66 mm away at 1.35 ns of slew. ``clock_fanout::relay`` gives each clock
+load more than a set distance from its driver a relay buffer on the way
+(tiles' and SRAMs' clock pins keep their feeds). Tried on the finished
+tree of top_cts_p (placement estimates):
+
+==========  ========  ===================  =============
+distance    relays    latest register ns   98% ns
+==========  ========  ===================  =============
+none        0         4.536                4.030
+1,000 um    23        4.252                4.028
+800 um      74        4.532                4.030
+500 um      546       7.291                n/a
+==========  ========  ===================  =============
+
+At 500 um every short hop gained a buffer level. The tree stage now runs
+the relays at 1,000 um after the slow-leaf split and before the balance
+(commit ``40a724f``); top_cts_p was stopped during the routing stage.
+
+4 Copies of the select flags (top_place_q, top_function_q)
+==========================================================
+
+The collector's ``engine_acc`` and the road builder's ``region`` each get
+copies, reset and toggled alike: ``engine_acc_math`` for the multiplier
+operands, ``engine_acc_pack`` for the primitive fields, ``region_read``
+for the read selects and ``region_seed[a][q]`` for each arm's and
+projection's seed selects. Synthesis keeps them apart, since each copy's
+next state is its own inverse. Placed, on a side folder whose synthesis,
+floorplan and placement the chain then took over (their inputs hash the
+same)::
+
+    slow   setup WNS   -0.315  TNS     -9.275  hold WNS   -0.666  TNS -201.405
+
+110,287 cells (98,821 without buffers) at 78.7% of the core with the
+macros. The worst paths left are ``pair_c_x`` into ``pair_d_centre``
+(-0.315 ns), ``scan_en`` into the feeder's ring scan enables (-0.19 ns),
+``conv_x`` into ``pair_d_centre`` (-0.143 ns) and the collector's
+``num_x`` into its divider remainder (-0.131 ns).
