@@ -149,3 +149,4 @@ top_place_p,vtx_top,place,-1.408,-62.0,-0.663,,,,"synthesis to placement of comm
 top_cts_p,vtx_top,cts,-1.25,,0.04,,,,"tree stage of commit 520147f on top_place_p, 6 threads, 24 min: balance target 4.044 ns, latest register 4.535 ns, 751 delay cells; the 230 latest registers in the road builder's g_centre branches, one behind a buf_8 that drove a split copy 1.66 mm away at 1.35 ns of slew; stopped for the relay change (runs/top_rebuild.rst)"
 top_relay_probe_p,vtx_top,cts,,,,,,,"probe of relay buffers on the tree of top_cts_p (clock_fanout::relay, placement estimates, 2 threads): latest register 4.536 ns before; 1,000 um: 23 relays, latest 4.252, 98% 4.028; 800 um: 74 relays, latest 4.532; 500 um: 546 relays, latest 7.291 (runs/top_rebuild.rst)"
 top_place_q,vtx_top,place,-0.315,-9.275,-0.666,,,,"synthesis to placement of the RTL with copies of engine_acc and of region (commit d415afd; built in a side folder and taken over for the chain), make report-vtx_top: func slow before repair -0.315 ns (TNS -9.275); worst pair_c_x into pair_d_centre, then scan_en (-0.19); 110,287 cells, 78.7% of the core with the macros (runs/top_rebuild.rst)"
+top_function_q,vtx_top,function,,,,,,,"signoff run --only lock,design,bench,coverage,mutants -j 6 on the RTL with copies of engine_acc and region (commit d415afd): PASS, mutants 268 s, survivors 27 and 94 as before"

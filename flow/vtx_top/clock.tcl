@@ -84,6 +84,10 @@ clock_state "slow leaves split"
 # it 7.291 ns.
 puts "clock: [llength [clock_fanout::relay 1000 sg13g2_buf_8]] relay buffers on far clock loads"
 detailed_placement -max_displacement {2000 400}
+# The timing graph is built anew after the relays: with it kept, the
+# balance's first insert_buffer stopped on a level check (STA-2300 at a
+# lockup latch's input, top_cts_q).
+sta::network_changed
 clock_state "far loads relayed"
 
 # Branch arrivals are balanced on the timed tree before any repair. The
