@@ -150,3 +150,5 @@ top_cts_p,vtx_top,cts,-1.25,,0.04,,,,"tree stage of commit 520147f on top_place_
 top_relay_probe_p,vtx_top,cts,,,,,,,"probe of relay buffers on the tree of top_cts_p (clock_fanout::relay, placement estimates, 2 threads): latest register 4.536 ns before; 1,000 um: 23 relays, latest 4.252, 98% 4.028; 800 um: 74 relays, latest 4.532; 500 um: 546 relays, latest 7.291 (runs/top_rebuild.rst)"
 top_place_q,vtx_top,place,-0.315,-9.275,-0.666,,,,"synthesis to placement of the RTL with copies of engine_acc and of region (commit d415afd; built in a side folder and taken over for the chain), make report-vtx_top: func slow before repair -0.315 ns (TNS -9.275); worst pair_c_x into pair_d_centre, then scan_en (-0.19); 110,287 cells, 78.7% of the core with the macros (runs/top_rebuild.rst)"
 top_function_q,vtx_top,function,,,,,,,"signoff run --only lock,design,bench,coverage,mutants -j 6 on the RTL with copies of engine_acc and region (commit d415afd): PASS, mutants 268 s, survivors 27 and 94 as before"
+top_cts_q,vtx_top,cts,,,,,,,"tree stage of commit 40a724f on top_place_q, 6 threads: 22 relays, then the balance's first insert_buffer stopped on STA-2300 (vertex scan_lockup_3_14/D level 60 != bfs level 50) after 3.5 min; the graph is now built anew after the relays (runs/top_rebuild_p.rst)"
+top_cts_r,vtx_top,cts,-0.04,,0.03,,,,"tree stage of commit 6b190c6 on top_place_q, 6 threads, 7 min: 22 relays at 1,000 um, balance target 4.123 ns, 827 delay cells, registers 3.565-4.478 ns (98% 4.094); after repair -0.04 / +0.03 ns on placement estimates, 54 hold buffers; the 214 latest registers in the road builder's g_centre branches, whose gated trees run up to 800 um north and back (runs/top_rebuild_p.rst)"

@@ -114,3 +114,31 @@ macros. The worst paths left are ``pair_c_x`` into ``pair_d_centre``
 (-0.315 ns), ``scan_en`` into the feeder's ring scan enables (-0.19 ns),
 ``conv_x`` into ``pair_d_centre`` (-0.143 ns) and the collector's
 ``num_x`` into its divider remainder (-0.131 ns).
+
+5 The tree with relays (top_cts_q, top_cts_r)
+=============================================
+
+The first tree stage with relays (top_cts_q) stopped in the balance's
+first ``insert_buffer``::
+
+    [ERROR STA-2300] vertex scan_lockup_3_14/D level 60 != bfs level 50
+
+The relays are made by database edits, after which the timing graph's
+levels no longer matched; the stage now builds the graph anew
+(``sta::network_changed``) after them. top_cts_r (7 min at 6 threads)::
+
+    clock: 22 relay buffers on far clock loads
+    clock_balance: before: 18337 sinks, earliest 2.995, mean 3.648, 98% 4.123, latest 4.542 ns
+    clock_balance: 827 delay cells
+    clock_balance: after: 18337 sinks, earliest 3.565, mean 3.984, 98% 4.094, latest 4.478 ns
+    worst slack max -0.04
+    worst slack min 0.03
+
+(placement estimates, after the stage's repair with 54 hold buffers,
+against -1.25 ns after the repair of top_cts_p). The latest registers
+are still the road builder's ``g_centre`` branches (214 of the 400
+latest). Traced from ``g_centre[4].centre_q[0][88]``, the gated tree
+below ``g_centre[4].u_gate`` at (1232, 1217) climbs through four levels
+to (1416, 2045) and comes back down to (2228, 1070): 2.1 ns from the gate
+to the register, because the branch's registers stand near their many
+readers across the south half of the die.
