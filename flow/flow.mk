@@ -103,8 +103,9 @@ PREVIOUS_touchup   := closure
 PREVIOUS_wires     := touchup
 PREVIOUS_wires2    := wires
 PREVIOUS_final     := route
-# The top's routed database passes the ECO stage, two sizing rounds, the
-# closure round, the touch-up and the wire round before it is finished.
+# The top's routed database passes the ECO stage, the closure round (after
+# two sizing rounds where CLOSURE_FROM says so), the touch-up and the wire
+# round before it is finished.
 # TOP_LAST_STAGE names the stage whose result is finished instead (route,
 # eco, resize, resize2, closure, touchup or wires2). The second
 # sizing round alone took setup from -1.331 to -0.695 ns at sign-off but
@@ -144,11 +145,14 @@ PRE_resize2    = mkdir -p $(call resize2_results,$1) && \
 ORFS_resize2   := FLOW_VARIANT=resize2 ECO_SDC_DIR=constraints RUN_SCRIPT=flow/vtx_top/resize.tcl \
                   RUN_LOG_NAME_STEM=5_resize run
 POST_resize2   = cp $(call resize2_results,$1)/5_route.odb $(call flow_results,$1)/5_route.odb
-# The closure round, in a flow variant of its own, on the second round's
-# result, or with CLOSURE_FROM=eco or resize on the ECO stage's or the first
+# The closure round, in a flow variant of its own, on the ECO stage's
+# result, or with CLOSURE_FROM=resize or resize2 on the first or second
 # sizing round's; its 5_route.odb goes back to base/. The stage named is
-# part of the closure round's inputs.
-CLOSURE_FROM      ?= resize2
+# part of the closure round's inputs. The sizing rounds are left out by
+# default: on the RTL of commit 4b449e1 the routed results of the ECO stage
+# and of the two rounds read -1.665, -1.242 and -1.691 ns (top_resize_o),
+# and each round takes about half an hour.
+CLOSURE_FROM      ?= eco
 closure_input_eco     = $(call flow_results,$1)/5_eco.odb
 closure_input_resize  = $(call flow_results,$1)/5_resize1.odb
 closure_input_resize2 = $(call resize2_results,$1)/5_route.odb
