@@ -142,3 +142,27 @@ below ``g_centre[4].u_gate`` at (1232, 1217) climbs through four levels
 to (1416, 2045) and comes back down to (2228, 1070): 2.1 ns from the gate
 to the register, because the branch's registers stand near their many
 readers across the south half of the die.
+
+6 Routing without func hold repair on the global routes (top_route_r)
+=====================================================================
+
+The routing stage of top_cts_r (12 threads, 77 min), whose repair on the
+global routes no longer repairs hold under func::
+
+    clock_balance: before: 18337 sinks, earliest 4.193, mean 4.922, 98% 5.531, latest 6.484 ns
+    clock_balance: 788 delay cells
+    clock_balance: after: 18337 sinks, earliest 4.913, mean 5.411, 98% 5.627, latest 6.454 ns
+    grt_repair: func before repair          worst -2.96 / -1.13 ns, TNS -733.74
+    grt_repair: func after clock balance    worst -2.64 / -0.49 ns, TNS -494.75
+    grt_repair: func after slew and load    worst -2.29 / -0.49 ns, TNS -344.89
+    grt_repair: shift after repair          worst +17.33 / -0.24 ns
+    grt_repair: func after repair           worst -1.05 / -0.24 ns, TNS -15.75
+    grt_repair: 0 nets over the antenna rule on the global routes
+
+(setup / hold, global-route parasitics; top_route_o ended this step at
+-4.27 ns, TNS -62.05, after its func hold repair). The global routes put
+the whole tree about 0.94 ns later than the placement estimates did. The
+first detailed routing ended with no violations; the block's own antenna
+rounds found 140, 16, 2, 2 and 2 nets over the rule (244, 34, 5, 3 and
+3 diodes) and ended with none after the fifth round, each round a
+detailed routing of about 8 minutes.
