@@ -282,8 +282,8 @@ Other targets:
 | `make abstract-vtx_tile` | the tile's LEF and Liberty views, plain and at the top's margins |
 | `make check-floorplan-B` | the floorplan and scan check of a placed block             |
 | `make eco-vtx_top`       | repair of the routed top on its own extraction             |
-| `make resize-vtx_top`    | first sizing round on the ECO stage's layout (`resize2-vtx_top` the second) |
-| `make closure-vtx_top`   | closure round on the second round's layout, tile views at the top's margins |
+| `make resize-vtx_top`    | first sizing round on the ECO stage's layout (`resize2-vtx_top` the second); left out of the chain unless `CLOSURE_FROM` names it |
+| `make closure-vtx_top`   | closure round on the ECO stage's layout (`CLOSURE_FROM=resize` or `resize2` for a sizing round's), tile views at the top's margins |
 | `make touchup-vtx_top`   | repairs after the closure round                            |
 | `make wires-vtx_top`     | wire round, last before finishing; `TOP_LAST_STAGE` names another stage to finish |
 | `make cells-check`       | the scripts' cell models against the kit's own             |
