@@ -166,3 +166,23 @@ first detailed routing ended with no violations; the block's own antenna
 rounds found 140, 16, 2, 2 and 2 nets over the rule (244, 34, 5, 3 and
 3 diodes) and ended with none after the fifth round, each round a
 detailed routing of about 8 minutes.
+
+7 The ECO stage (top_eco_r)
+===========================
+
+The ECO stage on the routed layout's own extraction (12 threads,
+38 min)::
+
+    eco: func as routed                     worst -2.330 / -0.704 ns, TNS -95.91
+    eco: func after driver buffers          worst -2.201 / -0.704 ns, TNS -68.38
+    eco: 4 hold delay cells removed from failing setup paths
+    eco: func after setup repair            worst -0.494 / -0.704 ns, TNS -1.30
+    [INFO RSZ-0032] Inserted 245 hold buffers.     (-0.294 ns left at scan_lockup_1_7/D)
+    eco: func after the ECO route, changed nets on placement estimates
+                                            worst -0.716 / -0.445 ns, TNS -14.66
+
+(setup / hold at slow and fast; top_eco_o read -4.033 / -0.512 ns,
+TNS -168.02, as routed, with 63 hold delay cells from the routing stage
+on failing setup paths, where this layout had 4). The ECO route left one
+net over the antenna rule. The chain then went on to the closure round on
+this result, leaving out the two sizing rounds.
