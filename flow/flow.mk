@@ -115,7 +115,10 @@ PREVIOUS_final     := route
 # result took setup from -0.588 to -0.678 ns as routed and left 9 drivers
 # over the load limit (top_wires_b), so the first round's result is the
 # one finished.
-TOP_LAST_STAGE ?= wires
+# The layout of top_touchup_r is finished from the touch-up, without the
+# wire round, so that its sign-off and scripts ran in the same working day
+# as its build.
+TOP_LAST_STAGE ?= touchup
 PREVIOUS_final_vtx_top := $(TOP_LAST_STAGE)
 SUM_EXTRA_final_vtx_top := finished from $(TOP_LAST_STAGE)
 
