@@ -115,9 +115,8 @@ PREVIOUS_final     := route
 # result took setup from -0.588 to -0.678 ns as routed and left 9 drivers
 # over the load limit (top_wires_b), so the first round's result is the
 # one finished.
-# The layout of top_touchup_r is finished from the touch-up, without the
-# wire round, so that its sign-off and scripts ran in the same working day
-# as its build.
+# The layout after top_eco_r and top_closure_r is finished from the
+# touch-up's result; the wire round was not run on it.
 TOP_LAST_STAGE ?= touchup
 PREVIOUS_final_vtx_top := $(TOP_LAST_STAGE)
 SUM_EXTRA_final_vtx_top := finished from $(TOP_LAST_STAGE)
