@@ -104,10 +104,10 @@ PREVIOUS_wires     := touchup
 PREVIOUS_wires2    := wires
 PREVIOUS_final     := route
 # The top's routed database passes the ECO stage, the closure round (after
-# two sizing rounds where CLOSURE_FROM says so), the touch-up and the wire
-# round before it is finished.
-# TOP_LAST_STAGE names the stage whose result is finished instead (route,
-# eco, resize, resize2, closure, touchup or wires2). The second
+# two sizing rounds where CLOSURE_FROM says so) and the touch-up, and
+# where TOP_LAST_STAGE says so the wire round, before it is finished.
+# TOP_LAST_STAGE names the stage whose result is finished (route, eco,
+# resize, resize2, closure, touchup, wires or wires2). The second
 # sizing round alone took setup from -1.331 to -0.695 ns at sign-off but
 # fast hold from -0.025 ns on 17 endpoints to -0.083 ns on 332 and left a
 # net over the antenna ratio (runs top_resize_c, top_signoff_i), which the
