@@ -154,3 +154,4 @@ top_cts_q,vtx_top,cts,,,,,,,"tree stage of commit 40a724f on top_place_q, 6 thre
 top_cts_r,vtx_top,cts,-0.04,,0.03,,,,"tree stage of commit 6b190c6 on top_place_q, 6 threads, 7 min: 22 relays at 1,000 um, balance target 4.123 ns, 827 delay cells, registers 3.565-4.478 ns (98% 4.094); after repair -0.04 / +0.03 ns on placement estimates, 54 hold buffers; the 214 latest registers in the road builder's g_centre branches, whose gated trees run up to 800 um north and back (runs/top_rebuild_p.rst)"
 top_route_r,vtx_top,route,-1.05,-15.75,-0.24,0,0,,"route stage of commit 520147f's routing scripts on the tree of top_cts_r, 12 threads, 77 min: sinks 4.193-6.484 ns on the global routes (98% 5.531), balance 788 delay cells to 4.913-6.454; func -2.96 / -1.13 ns before repair, -1.05 / -0.24 (TNS -15.75) after setup repair and shift hold repair (func hold left to the ECO stage), -4.27 in top_route_o; 0 nets over the antenna rule on the global routes; detailed routing 0 violations; own antenna rounds 140, 16, 2, 2, 2 nets (244, 34, 5, 3, 3 diodes), 0 nets left after the fifth (runs/top_rebuild_p.rst)"
 top_eco_r,vtx_top,eco,-0.716,-14.66,-0.445,,0,,"ECO stage of commit 616c9b9 on the layout of top_route_r, 12 threads, 38 min: as routed -2.330 / -0.704 ns (TNS -95.91) on its own extraction (top_eco_o: -4.033 / -0.512, TNS -168.02); 98 driver buffers, 4 hold delay cells trimmed, setup repair to -0.494 on estimates (355 endpoints), 245 hold buffers with -0.294 ns left at scan_lockup_1_7/D, 6 delay cells at tile inputs; after the ECO route of 6,368 nets -0.716 / -0.445 ns (TNS -14.66), changed nets on placement estimates, 1 net over the antenna rule (runs/top_rebuild_p.rst)"
+top_closure_r,vtx_top,closure,-0.603,-8.59,-0.542,,0,,"closure round of commit 616c9b9 on the ECO stage's result of top_eco_r (sizing rounds left out), 10 threads, 40 min: as routed at sign-off's scale -1.114 / -0.079 ns (TNS -42.24), tile views at the top's margins; 1 antenna buffer, 4 tile clock buffers, 129 buffers for far clock sinks, 3 clock gates buffered; 254 cells sized on failing paths, 26 drivers sized, 491 delay cells at tile inputs: -0.597 / +0.032 (TNS -11.06) on estimates; after its route -0.603 / -0.542 (TNS -8.59) with changed nets on estimates (runs/top_rebuild_p.rst)"

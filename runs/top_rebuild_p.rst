@@ -186,3 +186,25 @@ TNS -168.02, as routed, with 63 hold delay cells from the routing stage
 on failing setup paths, where this layout had 4). The ECO route left one
 net over the antenna rule. The chain then went on to the closure round on
 this result, leaving out the two sizing rounds.
+
+8 The closure round on the ECO stage's result (top_closure_r)
+=============================================================
+
+The closure round now takes the ECO stage's result (``CLOSURE_FROM``
+defaults to ``eco``); the two sizing rounds, whose routed results did not
+converge on the previous RTL (top_resize_o), were left out. 10 threads,
+40 min::
+
+    as routed, sign-off scale, tile views at the top's margins   -1.114 / -0.079 ns, TNS -42.24
+    closure: 1 antenna buffers
+    closure: 4 tile clock buffers
+    closure: 129 buffers for far clock sinks
+    closure: 3 clock gates buffered          (the ingest's two count gates 1.154 and 1.025 ns late)
+    after the clock edits                    -1.292 / -0.341 ns, TNS -82.90
+    closure: 254 cells sized on failing paths -0.688 / -0.341 ns, TNS -17.78
+    closure: 26 drivers sized up              -0.597 / -0.341 ns, TNS -11.06
+    closure: 491 delay cells at drivers of tile inputs under func
+                                              -0.597 / +0.032 ns
+    after its route, changed nets on estimates -0.603 / -0.542 ns, TNS -8.59
+
+The touch-up then reads the routed result on its own extraction.
