@@ -155,3 +155,8 @@ top_cts_r,vtx_top,cts,-0.04,,0.03,,,,"tree stage of commit 6b190c6 on top_place_
 top_route_r,vtx_top,route,-1.05,-15.75,-0.24,0,0,,"route stage of commit 520147f's routing scripts on the tree of top_cts_r, 12 threads, 77 min: sinks 4.193-6.484 ns on the global routes (98% 5.531), balance 788 delay cells to 4.913-6.454; func -2.96 / -1.13 ns before repair, -1.05 / -0.24 (TNS -15.75) after setup repair and shift hold repair (func hold left to the ECO stage), -4.27 in top_route_o; 0 nets over the antenna rule on the global routes; detailed routing 0 violations; own antenna rounds 140, 16, 2, 2, 2 nets (244, 34, 5, 3, 3 diodes), 0 nets left after the fifth (runs/top_rebuild_p.rst)"
 top_eco_r,vtx_top,eco,-0.716,-14.66,-0.445,,0,,"ECO stage of commit 616c9b9 on the layout of top_route_r, 12 threads, 38 min: as routed -2.330 / -0.704 ns (TNS -95.91) on its own extraction (top_eco_o: -4.033 / -0.512, TNS -168.02); 98 driver buffers, 4 hold delay cells trimmed, setup repair to -0.494 on estimates (355 endpoints), 245 hold buffers with -0.294 ns left at scan_lockup_1_7/D, 6 delay cells at tile inputs; after the ECO route of 6,368 nets -0.716 / -0.445 ns (TNS -14.66), changed nets on placement estimates, 1 net over the antenna rule (runs/top_rebuild_p.rst)"
 top_closure_r,vtx_top,closure,-0.603,-8.59,-0.542,,0,,"closure round of commit 616c9b9 on the ECO stage's result of top_eco_r (sizing rounds left out), 10 threads, 40 min: as routed at sign-off's scale -1.114 / -0.079 ns (TNS -42.24), tile views at the top's margins; 1 antenna buffer, 4 tile clock buffers, 129 buffers for far clock sinks, 3 clock gates buffered; 254 cells sized on failing paths, 26 drivers sized, 491 delay cells at tile inputs: -0.597 / +0.032 (TNS -11.06) on estimates; after its route -0.603 / -0.542 (TNS -8.59) with changed nets on estimates (runs/top_rebuild_p.rst)"
+top_touchup_r,vtx_top,touchup,-0.656,-6.75,0.025,,0,,"touch-up of commit 855cbf4 on top_closure_r, 10 threads, 37 min: as routed at sign-off's scale -1.207 / -0.079 ns (TNS -21.72); 4 SRAM outputs buffered, 17 drivers sized up (-0.977, TNS -11.87), 33 cells sized on failing paths, 531 delay cells at tile inputs: -0.656 / +0.025 ns (TNS -6.75) on estimates; antenna rounds after its route 15 and 1 nets; finished from this result (TOP_LAST_STAGE = touchup, wire round not run) (runs/top_rebuild_p.rst)"
+top_final_r,vtx_top,final,,,,,,,"finishing of the touch-up's result of top_touchup_r (make final-vtx_top, 8 threads, 6 min): fill, report and GDS; picture doc/img/vtx_top_routed.png made from its 6_final database"
+top_signoff_r,vtx_top,signoff,-0.663,-6.32,0.0033,,,,"signoff run -j 7 of every check but drc and mutants on the finished layout of top_touchup_r (RTL d415afd), 20 min: SIGNOFF FAIL, 23 passed incl. LVS 13/13, equiv, gatesim, antenna, routing, power, IR 0.751% / 0.696%; failed rtl (only its pending row, which nothing failed under: removed) and clocks (port skew 0.590 ns at slow at rd_addr[18], against 0.5); open size (78,607 cells), slack (32 endpoints), electrical (4 slew pins, 8 load pins at slow), record; hold met at every corner; clock-pin slew 109.36 ps at typ (runs/top_rebuild_p.rst)"
+top_rtl_probe_r,vtx_top,signoff,,,,,,,"signoff run --only rtl -D top=<folder with the synthesized netlist of top_place_q as 6_final.odb>: 7 of 8 items passed, the eighth the pending row with nothing under it (228 s)"
+top_scan_r,vtx_top,signoff,,,,,,,"make scan-sim-vtx_top on the layout of top_touchup_r (1 thread): SCAN PASS, 8 chains of 4,048 to 4,049 bits, 0 wrong, 320 s"

@@ -208,3 +208,42 @@ converge on the previous RTL (top_resize_o), were left out. 10 threads,
     after its route, changed nets on estimates -0.603 / -0.542 ns, TNS -8.59
 
 The touch-up then reads the routed result on its own extraction.
+
+9 The touch-up and sign-off of the finished layout (top_touchup_r, top_final_r, top_signoff_r)
+===============================================================================================
+
+The touch-up (10 threads, 37 min) read the closure round's routed result
+at -1.207 / -0.079 ns (TNS -21.72) on its own extraction at sign-off's
+scale, buffered four SRAM outputs, sized 17 drivers and 33 cells on
+failing paths and put 531 delay cells at tile inputs: -0.656 / +0.025 ns
+(TNS -6.75) with the changed nets on estimates; two antenna rounds after
+its route (15 and 1 nets). The layout was finished from this result
+(``TOP_LAST_STAGE = touchup``; the wire round was not run) in 6 minutes.
+
+``signoff run signoff/vtx_top.toml --only <every check but drc and
+mutants> -j 7`` (top_signoff_r, 20 min)::
+
+    OPEN  size         1 of 2 items passed
+          fail cells: 78607 cells (at most 42000), buffers and ties aside; 28000 planned
+    OPEN  electrical   15 of 19 items passed
+          fail slew/func/slow_1p08V_125C: 4 pins over; worst u_road_builder.ev_e_pos[1]$_DFF_P_/D 2.941 ns (at most 2.507)
+          fail capacitance/func/slow_1p08V_125C: 8 pins over; worst place50230/X 325.3 fF (at most 300)
+    OPEN  slack        41 of 42 items passed
+          fail setup/func/slow_1p08V_125C: -0.66324 ns (at least 0), u_collector.engine_acc_math$_DFFE_PN0P_/Q
+               to u_collector.num_y[2]$_SDFFCE_PN0P_/D; 32 of 38927 endpoints miss, by 6.323 ns in all
+    FAIL  clocks       9 of 10 items passed
+          fail port_skew/func/slow_1p08V_125C/clk: 0.58964 ns (at most 0.5), u_road_builder.rd_addr[18]$_DFFE_PN0P_/CLK
+               at 5.223, mean 4.634; 1 of 249 port registers over
+    FAIL  rtl          7 of 8 items passed
+          fail pending/*: nothing fails under the pending row vtx_top:rtl: remove the row
+    PASS  lvs          13 of 13 items passed
+    figures: ... setup_slack_ns=-0.66324 hold_slack_ns=0.003256 timed_endpoints=79304 ...
+    SIGNOFF FAIL vtx_top (not signed off): 23 passed; failed: rtl, clocks; open: size, slack, electrical, record;
+    not applicable: frozen, rebuilt, faults; not run: mutants, drc
+
+The rtl row is removed: the final netlist of this RTL pairs with it. The
+port skew gets a pending row of its own. The worst setup endpoints are
+the collector's multiplier registers from ``engine_acc_math`` (-0.663,
+-0.602, -0.450 ns) and the ingest's event counters from ``p5_lp``
+(-0.469, -0.358 ns). Clock-pin slew at typ is 109.36 ps (0 of 18,345
+pins over 150 ps); IR drop 0.751% on VDD and 0.696% on VSS.
