@@ -160,3 +160,5 @@ top_final_r,vtx_top,final,,,,,,,"finishing of the touch-up's result of top_touch
 top_signoff_r,vtx_top,signoff,-0.663,-6.32,0.0033,,,,"signoff run -j 7 of every check but drc and mutants on the finished layout of top_touchup_r (RTL d415afd), 20 min: SIGNOFF FAIL, 23 passed incl. LVS 13/13, equiv, gatesim, antenna, routing, power, IR 0.751% / 0.696%; failed rtl (only its pending row, which nothing failed under: removed) and clocks (port skew 0.590 ns at slow at rd_addr[18], against 0.5); open size (78,607 cells), slack (32 endpoints), electrical (4 slew pins, 8 load pins at slow), record; hold met at every corner; clock-pin slew 109.36 ps at typ (runs/top_rebuild_p.rst)"
 top_rtl_probe_r,vtx_top,signoff,,,,,,,"signoff run --only rtl -D top=<folder with the synthesized netlist of top_place_q as 6_final.odb>: 7 of 8 items passed, the eighth the pending row with nothing under it (228 s)"
 top_scan_r,vtx_top,signoff,,,,,,,"make scan-sim-vtx_top on the layout of top_touchup_r (1 thread): SCAN PASS, 8 chains of 4,048 to 4,049 bits, 0 wrong, 320 s"
+tile_place_p,vtx_tile,place,0.653,0.000,0.284,,,519016,"make report-vtx_tile on the placed tile of tile_rebuild_p (flow mode, ideal clock, before the tree): slow +0.653 ns, fast hold +0.087 ns; 36,825 cells at 59.9% of the core"
+top_flat_r,vtx_top,signoff,-0.816,-24.558,-0.043,,,,"make -j 4 flat-timing on the sign-off netlists of top_signoff_r and the tile's (4 sessions, 3 min each): FLAT FAIL; func slow setup -0.816 ns (TNS -24.558), hold -0.000; func fast hold -0.043 ns (TNS -0.052) at g_centre[6].centre_q[0][5], -0.009 at g_ring[0].pos_q[46]; tile edges setup +0.881, hold +0.113 slow / +0.018 fast; shift meets setup, same hold figures"

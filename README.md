@@ -88,9 +88,14 @@ the previous layout passed it (top_drc_l). Mutants pass on this RTL
 
 The scan shift simulation passes on this layout's final netlist
 (top_scan_r: 8 chains of 4,048 to 4,049 bits through the tiles' chains,
-0 wrong). The power script and flat timing were running on this layout
-when these lines were written; the power and flat timing rows of the
-table below still give the previous layout's figures.
+0 wrong). Flat timing across both levels on this layout (top_flat_r):
+setup -0.816 ns at func slow (TNS -24.56 ns), hold -0.043 ns at func fast
+(TNS -0.052 ns) at two top registers, the road builder's
+`g_centre[6].centre_q[0][5]` and the feeder's `g_ring[0].pos_q[46]`,
+where the top's own sign-off has hold met at fast; the tiles' edges meet
+setup and hold. The power script was running on this layout when these
+lines were written; the power rows of the table below still give the
+previous layout's figures.
 
 CI passed 9 of 9 steps on commit `0842313` in a fresh clone with an
 empty HOME (8 min 43 s, beside the top's routing stage).
@@ -122,7 +127,7 @@ has been measured.
 | Plain channels between tiles             | at most 40 um       | 30.24 um                             | floorplan check                     |
 | Scan chains, top                         | 8, within 10% of the mean | 8 x 4,048-4,049 bits through 16 tile chains; shift simulation passes on the final netlist | scan-sim on the layout of top_touchup_r (top_scan_r) |
 | Tile registers against top registers     | within 150 ps       | -34 to +63 ps (mean arrivals)        | clock report on top_cts_g, placement estimates |
-| Flat timing, func, slow / fast           | slack >= 0          | setup -0.761 ns slow (TNS -32.0 ns), hold +0.006 / -0.023 ns slow / fast, the fast misses inside the tiles | flat-timing on the layout of top_wires_a (top_flat_m) |
+| Flat timing, func, slow / fast           | slack >= 0          | setup -0.816 ns slow (TNS -24.56 ns), hold -0.000 / -0.043 ns slow / fast, the fast misses at two top registers; tile edges met | flat-timing on the layout of top_touchup_r (top_flat_r) |
 | SRAM clock pins against capture registers | within 150 ps      | 17 of 20 within; worst 323 ps        | clock report on top_cts_g, placement estimates |
 | Flip-flops behind clock gates            | at least 90%        | tile 94.6%, top 100.0% (18,280 of 18,286) | power script on final netlists (top: top_power_m) |
 | Idle power / full load                   | at most 15%         | tile 3.6% (2.98 of 82.00 mW, tile_scripts_n); top 14.2% (10.34 of 72.85 mW) | power script on final netlists, extracted (top: top_power_m) |
@@ -185,10 +190,12 @@ Open, each with a row in `signoff/pending`:
   later than the placement estimates did (top_route_r), and the balance
   there adds delay cells on those parasitics; the ECO stage then reads
   the routed tree on the extraction.
-- Flat timing across both levels, on the previous layout (top_flat_m):
-  setup -0.761 ns at func slow, and hold -0.023 ns at fast inside the
-  tiles, where that layout's tile left only +0.0004 ns with an ideal
-  clock edge at its pin; the current tile repairs hold to 0.10 ns.
+- Flat timing across both levels (top_flat_r): setup -0.816 ns at func
+  slow, and hold -0.043 ns and -0.009 ns at fast at two top registers,
+  which the top's own sign-off times with +0.0033 ns or more; why the
+  two sessions differ there has not been read. The fast misses inside
+  the tiles of the previous layout (top_flat_m, -0.023 ns) are gone with
+  the tile's 0.10 ns of hold margin (tile edges +0.018 ns at fast).
 - On the balanced tree of top_cts_g three of twenty SRAM clock pins lay
   up to 323 ps from their capture registers (placement estimates, not
   measured since).
