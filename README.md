@@ -126,9 +126,9 @@ has been measured.
 | Top starting utilization                 | 52%                 | 53.4% at floorplan                   | top_place_c, floorplan check        |
 | Plain channels between tiles             | at most 40 um       | 30.24 um                             | floorplan check                     |
 | Scan chains, top                         | 8, within 10% of the mean | 8 x 4,048-4,049 bits through 16 tile chains; shift simulation passes on the final netlist | scan-sim on the layout of top_touchup_r (top_scan_r) |
-| Tile registers against top registers     | within 150 ps       | -34 to +63 ps (mean arrivals)        | clock report on top_cts_g, placement estimates |
+| Tile registers against top registers     | within 150 ps       | +31 to +150 ps at slow, +122 to +179 ps at fast (mean arrivals; two tiles over at fast) | clock report on the layout of top_touchup_r (top_clock_r) |
 | Flat timing, func, slow / fast           | slack >= 0          | setup -0.816 ns slow (TNS -24.56 ns), hold -0.000 / -0.043 ns slow / fast, the fast misses at two top registers; tile edges met | flat-timing on the layout of top_touchup_r (top_flat_r) |
-| SRAM clock pins against capture registers | within 150 ps      | 17 of 20 within; worst 323 ps        | clock report on top_cts_g, placement estimates |
+| SRAM clock pins against capture registers | within 150 ps      | 11 of 12 read clock pins within (94 ps at most); u_hit_buffer_1y B_CLK 286 ps at slow | clock report on the layout of top_touchup_r (top_clock_r) |
 | Flip-flops behind clock gates            | at least 90%        | tile 94.6%, top 100.0% (18,280 of 18,286) | power script on final netlists (top: top_power_m) |
 | Idle power / full load                   | at most 15%         | tile 3.6% (2.98 of 82.00 mW, tile_scripts_n); top 14.2% (10.34 of 72.85 mW) | power script on final netlists, extracted (top: top_power_m) |
 | Quarter rate power / full load           | at most 40%         | tile 29.1% (tile_scripts_n); top 35.8% (26.04 of 72.85 mW) | power script on final netlists, extracted (top: top_power_m) |
@@ -196,9 +196,12 @@ Open, each with a row in `signoff/pending`:
   two sessions differ there has not been read. The fast misses inside
   the tiles of the previous layout (top_flat_m, -0.023 ns) are gone with
   the tile's 0.10 ns of hold margin (tile edges +0.018 ns at fast).
-- On the balanced tree of top_cts_g three of twenty SRAM clock pins lay
-  up to 323 ps from their capture registers (placement estimates, not
-  measured since).
+- Clock balance as the plan defines it (`make clock-report`, top_clock_r):
+  one SRAM read clock pin, `u_hit_buffer_1y`'s B_CLK, lies 286 ps after
+  its capture registers at slow (the others within 94 ps), and the tiles'
+  mean register arrivals lie up to 150 ps from the top's at slow and up
+  to 179 ps at fast, against 150 ps. The top's registers span 4.138 to
+  5.339 ns at slow.
 - A stricter reading of the previous layout's antennas (the kit's deck
   changed at run time so that a diode counts only on its own net, run
   top_antenna_strict_l) found three top nets at 200.6 to 201.3 against
