@@ -93,9 +93,12 @@ setup -0.816 ns at func slow (TNS -24.56 ns), hold -0.043 ns at func fast
 (TNS -0.052 ns) at two top registers, the road builder's
 `g_centre[6].centre_q[0][5]` and the feeder's `g_ring[0].pos_q[46]`,
 where the top's own sign-off has hold met at fast; the tiles' edges meet
-setup and hold. The power script was running on this layout when these
-lines were written; the power rows of the table below still give the
-previous layout's figures.
+setup and hold. The power script (top_power_r) gives 73.99 / 27.16 /
+11.47 mW at full load, a quarter of the rate and idle: quarter 36.7%
+passes, 100.0% of flip-flops are gated, and idle is **15.5%** against at
+most 15% (14.2% on the previous layout), nearly all of it (11.31 mW)
+clock power in the tree above the gates, which carries the delay cells
+of the two balance steps.
 
 CI passed 9 of 9 steps on commit `0842313` in a fresh clone with an
 empty HOME (8 min 43 s, beside the top's routing stage).
@@ -129,9 +132,9 @@ has been measured.
 | Tile registers against top registers     | within 150 ps       | +31 to +150 ps at slow, +122 to +179 ps at fast (mean arrivals; two tiles over at fast) | clock report on the layout of top_touchup_r (top_clock_r) |
 | Flat timing, func, slow / fast           | slack >= 0          | setup -0.816 ns slow (TNS -24.56 ns), hold -0.000 / -0.043 ns slow / fast, the fast misses at two top registers; tile edges met | flat-timing on the layout of top_touchup_r (top_flat_r) |
 | SRAM clock pins against capture registers | within 150 ps      | 11 of 12 read clock pins within (94 ps at most); u_hit_buffer_1y B_CLK 286 ps at slow | clock report on the layout of top_touchup_r (top_clock_r) |
-| Flip-flops behind clock gates            | at least 90%        | tile 94.6%, top 100.0% (18,280 of 18,286) | power script on final netlists (top: top_power_m) |
-| Idle power / full load                   | at most 15%         | tile 3.6% (2.98 of 82.00 mW, tile_scripts_n); top 14.2% (10.34 of 72.85 mW) | power script on final netlists, extracted (top: top_power_m) |
-| Quarter rate power / full load           | at most 40%         | tile 29.1% (tile_scripts_n); top 35.8% (26.04 of 72.85 mW) | power script on final netlists, extracted (top: top_power_m) |
+| Flip-flops behind clock gates            | at least 90%        | tile 94.6%, top 100.0% (18,307 of 18,313) | power script on final netlists (top: top_power_r) |
+| Idle power / full load                   | at most 15%         | tile 3.6% (2.98 of 82.00 mW, tile_rebuild_p); top **15.5%** (11.47 of 73.99 mW; 14.2% on the previous layout) | power script on final netlists, extracted (top: top_power_r) |
+| Quarter rate power / full load           | at most 40%         | tile 29.1% (tile_rebuild_p); top 36.7% (27.16 of 73.99 mW) | power script on final netlists, extracted (top: top_power_r) |
 | Static IR drop per rail                  | 1.5% per level      | tile within its 1.5%; top 0.751% VDD, 0.696% VSS | tile_rebuild_p; signoff ir, top_signoff_r |
 | Mutants caught, top (all / control)      | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 on the finished layout's RTL | signoff --only mutants (top_function_q) |
 | Mutants caught, tile (all / control)     | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20                  | signoff --only mutants              |
@@ -158,7 +161,8 @@ Closed:
   RTL), hold at every corner, clock-pin slew, levels, goals, equiv,
   gatesim, placement, routing, antennas, power, IR drop, parasitics,
   grid, macros, structure, crossings, corners and the constraint checks
-  pass.
+  pass. With the port-skew row in place, clocks reads OPEN and rtl PASS
+  (7 of 7) in run top_pending_r.
 
 Open, each with a row in `signoff/pending`:
 
@@ -176,6 +180,10 @@ Open, each with a row in `signoff/pending`:
 - The top's electrical limits at slow: 4 pins over the slew limit (worst
   2.941 ns against 2.507 ns at the road builder's `ev_e_pos[1]`) and 8
   drivers over the 300 fF load limit (worst 325.3 fF).
+- Idle power of the top: 15.5% of full load against at most 15%
+  (top_power_r), 11.31 of its 11.47 mW clock power above the gates, with
+  the delay cells of the tree stage's balance (827) and of the routing
+  stage's (788).
 - The top's own cell count: 78,607 cells without buffers and ties against
   the planned 42,000 (sign-off check size), because the road builder
   compares every buffered hit with eight roads in every cycle to keep 64
