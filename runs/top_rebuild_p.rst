@@ -247,3 +247,42 @@ the collector's multiplier registers from ``engine_acc_math`` (-0.663,
 -0.602, -0.450 ns) and the ingest's event counters from ``p5_lp``
 (-0.469, -0.358 ns). Clock-pin slew at typ is 109.36 ps (0 of 18,345
 pins over 150 ps); IR drop 0.751% on VDD and 0.696% on VSS.
+
+10 The project's scripts on the finished layout (top_scan_r, top_flat_r, top_clock_r, top_power_r)
+==================================================================================================
+
+``make scan-sim-vtx_top`` (top_scan_r, 320 s): SCAN PASS, eight chains of
+4,048 to 4,049 bits through the tiles' chains, 0 wrong.
+
+``make -j 4 flat-timing`` (top_flat_r, four sessions of about 3 minutes)::
+
+    flat: result func  slow_1p08V_125C setup  -0.816 ns (TNS   -24.558)  hold  -0.000 ns (TNS    -0.000)  tile edges setup  +0.881 hold  +0.113
+    flat: result func  fast_1p32V_m40C setup  +2.042 ns (TNS     0.000)  hold  -0.043 ns (TNS    -0.052)  tile edges setup  +2.532 hold  +0.018
+    FLAT FAIL
+
+The fast hold misses are at two top registers, the road builder's
+``g_centre[6].centre_q[0][5]`` (-0.043 ns) and the feeder's
+``g_ring[0].pos_q[46]`` (-0.009 ns), which the top's own sign-off times
+with hold met; why the two sessions differ there was not read.
+
+``make clock-report`` (top_clock_r): CLOCK FAIL. Utilization 67.6% in the
+tile and 63.8% at the top (core less macros, tiles and halos). The top's
+registers span 4.138 to 5.339 ns at slow. The tiles' mean register
+arrivals lie +119, +150, +31 and +32 ps from the top's at slow and +167,
++179, +131 and +122 ps at fast, against 150 ps. Of the twelve SRAM clock
+pins whose outputs reach registers, eleven lie within 94 ps of their
+capture registers and ``u_hit_buffer_1y``'s B_CLK 286 ps at slow.
+
+``make power-vtx_top`` (top_power_r, 30 min)::
+
+    power: workload       6400   1.000      73.9914      44.9585      29.0032       29.684
+    power: quarter        5120   0.250      27.1638      16.4571      10.6769       29.711
+    power: idle           2000   0.000      11.4652       6.8245       4.6116       29.075
+    power: idle             0.1441       0.0123      11.3088      (sequential, logic, clock mW)
+    power: idle / full          15.5%  <=  15.0%  FAIL
+    power: quarter / full       36.7%  <=  40.0%  pass
+    power: gated flip-flops    100.0%  >=  90.0%  pass
+    POWER FAIL
+
+Idle power is nearly all clock power above the gates, where the tree
+stage's balance put 827 delay cells and the routing stage's 788.
