@@ -100,8 +100,9 @@ most 15% (14.2% on the previous layout), nearly all of it (11.31 mW)
 clock power in the tree above the gates, which carries the delay cells
 of the two balance steps.
 
-CI passed 9 of 9 steps on commit `0842313` in a fresh clone with an
-empty HOME (8 min 43 s, beside the top's routing stage).
+CI passed 9 of 9 steps on commit `045e473` in a fresh clone with an
+empty HOME (10 min 29 s, beside the drc run), and on `0842313` (8 min
+43 s).
 
 Unless a row names another run, the figures come from these runs: bench
 figures from `signoff run --only lock,design,bench,coverage,mutants`
