@@ -263,7 +263,11 @@ pins over 150 ps); IR drop 0.751% on VDD and 0.696% on VSS.
 The fast hold misses are at two top registers, the road builder's
 ``g_centre[6].centre_q[0][5]`` (-0.043 ns) and the feeder's
 ``g_ring[0].pos_q[46]`` (-0.009 ns), which the top's own sign-off times
-with hold met; why the two sessions differ there was not read.
+with hold met. The first is a scan chain step, from
+``g_stage_1[7].dist_q[78]`` into the register's scan data input (SCD), timed
+alike in func and shift, with 0.054 ns of reconvergence credit and
+0.050 ns of hold uncertainty; why the two sessions differ there was not
+read.
 
 ``make clock-report`` (top_clock_r): CLOCK FAIL. Utilization 67.6% in the
 tile and 63.8% at the top (core less macros, tiles and halos). The top's

@@ -90,8 +90,9 @@ The scan shift simulation passes on this layout's final netlist
 (top_scan_r: 8 chains of 4,048 to 4,049 bits through the tiles' chains,
 0 wrong). Flat timing across both levels on this layout (top_flat_r):
 setup -0.816 ns at func slow (TNS -24.56 ns), hold -0.043 ns at func fast
-(TNS -0.052 ns) at two top registers, the road builder's
-`g_centre[6].centre_q[0][5]` and the feeder's `g_ring[0].pos_q[46]`,
+(TNS -0.052 ns) at the scan data inputs of two top registers, the road
+builder's `g_centre[6].centre_q[0][5]` and the feeder's
+`g_ring[0].pos_q[46]`, in func and in shift,
 where the top's own sign-off has hold met at fast; the tiles' edges meet
 setup and hold. The power script (top_power_r) gives 73.99 / 27.16 /
 11.47 mW at full load, a quarter of the rate and idle: quarter 36.7%
