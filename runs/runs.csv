@@ -165,3 +165,4 @@ top_flat_r,vtx_top,signoff,-0.816,-24.558,-0.043,,,,"make -j 4 flat-timing on th
 top_clock_r,vtx_top,signoff,,,,,,,"make clock-report on the sign-off netlists of top_signoff_r: CLOCK FAIL; utilization tile 67.6%, top 63.8% of the core less macros, tiles and halos (final); top registers 4.138-5.339 ns at slow; tiles' mean against the top's +31 to +150 ps at slow, +122 to +179 at fast (u_tile_0, u_tile_1 over 150); SRAM read clock pins within 94 ps but u_hit_buffer_1y B_CLK at 286 ps (slow)"
 top_power_r,vtx_top,signoff,,,,,,,"make power-vtx_top SCRIPTS_THREADS=1 on the layout of top_touchup_r, 30 min: POWER FAIL; 73.99 / 27.16 / 11.47 mW at full load, quarter rate and idle; idle 15.5% (at most 15%), quarter 36.7%, 100.0% gated (18,307 of 18,313); idle clock power 11.31 mW"
 top_pending_r,vtx_top,signoff,,,,,,,"signoff run --only clocks,rtl -j 3 after the pending list's update: rtl PASS 7 of 7 (452 s), clocks OPEN 9 of 10 (port skew row), SIGNOFF PARTIAL"
+top_drc_r,vtx_top,signoff,,,,,0,,"signoff run --only drc -j 4 on the finished layout of top_touchup_r: PASS drc, 3 of 3 items, 7,256 s (tile and SRAMs black boxes; density not checked)"

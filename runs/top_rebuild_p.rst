@@ -290,3 +290,12 @@ capture registers and ``u_hit_buffer_1y``'s B_CLK 286 ps at slow.
 
 Idle power is nearly all clock power above the gates, where the tree
 stage's balance put 827 delay cells and the routing stage's 788.
+
+11 drc of the finished layout (top_drc_r)
+=========================================
+
+``signoff run signoff/vtx_top.toml --only drc -j 4``::
+
+    PASS  drc          3 of 3 items passed, 7256 s
+          note: black boxes, not checked inside: vtx_tile (passed in .../signoff/vtx_tile/report.json)
+          note: density was not checked

@@ -81,9 +81,8 @@ from the ingest's `p5_lp` into its event counters; port register skew
 0.590 ns at slow against 0.5 ns at one register, the road builder's
 `rd_addr[18]` behind its read gate (0.373 ns at typ, 0.249 ns at fast);
 4 pins over the slew limit and 8 drivers over the load limit at slow;
-and 78,607 cells against 42,000. drc runs on this layout in a run of its
-own (top_drc_r), which had not finished when these lines were written;
-the previous layout passed it (top_drc_l). Mutants pass on this RTL
+and 78,607 cells against 42,000. drc passed on this layout in a run of
+its own (top_drc_r, 7,256 s: `PASS drc 3 of 3 items passed`). Mutants pass on this RTL
 (top_function_q: 29 of 30, control 19 of 20).
 
 The scan shift simulation passes on this layout's final netlist
@@ -163,7 +162,8 @@ Closed:
   RTL), hold at every corner, clock-pin slew, levels, goals, equiv,
   gatesim, placement, routing, antennas, power, IR drop, parasitics,
   grid, macros, structure, crossings, corners and the constraint checks
-  pass. With the port-skew row in place, clocks reads OPEN and rtl PASS
+  pass, and drc passed in a run of its own (top_drc_r). With the
+  port-skew row in place, clocks reads OPEN and rtl PASS
   (7 of 7) in run top_pending_r.
 
 Open, each with a row in `signoff/pending`:
