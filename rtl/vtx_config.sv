@@ -19,6 +19,7 @@ module vtx_config #(
   output logic        tbl_sel,
   output logic [7:0]  tbl_addr,
   output logic [47:0] tbl_wdata,
+  output logic [31:0] tbl_staging,
   input  logic [47:0] tbl_rdata_align,
   input  logic [15:0] tbl_rdata_gain,
 
@@ -152,6 +153,7 @@ module vtx_config #(
   assign tbl_sel   = ctl_word[25];
   assign tbl_addr  = ctl_word[23:16];
   assign tbl_wdata = ctl_word[25] ? {32'd0, ctl_word[15:0]} : {staging, ctl_word[15:0]};
+  assign tbl_staging = staging;
 
   // Gated registers with a reset keep their clock running during reset, so
   // the clear also takes effect in a simulation that starts with the reset

@@ -22,6 +22,7 @@ module vtx_ingest (
   input  logic          tbl_sel,
   input  logic [7:0]    tbl_addr,
   input  logic [47:0]   tbl_wdata,
+  input  logic [31:0]   tbl_staging,
   output logic [47:0]   tbl_rdata_align,
   output logic [15:0]   tbl_rdata_gain,
 
@@ -75,6 +76,20 @@ module vtx_ingest (
   logic        push;
   logic        pop;
   logic        front_clk;
+
+  // Table writes kept through reset
+  logic        flush_capture;
+  logic        flush_busy;
+  logic [4:0]  flush_found;
+  logic [4:0]  flush_step;
+  logic [4:0]  flush_marks;
+  logic        flush_head;
+  logic [31:0] flush_staging;
+  logic [31:0] flush_word;
+  logic        flush_write;
+  logic        flush_data;
+  logic        flush_clk;
+  logic [31:0] other_word [2];
 
   assign push = hit_in_valid && hit_in_ready;
 
@@ -156,7 +171,8 @@ module vtx_ingest (
     if (!rst_n_clear) begin
       hit_in_ready <= 1'b0;
     end else begin
-      hit_in_ready <= rst_n && released && queue_count_next != 2'd2 && register_pending_next == 2'd0;
+      hit_in_ready <= rst_n && released && queue_count_next != 2'd2 && register_pending_next == 2'd0
+                      && !flush_busy;
     end
   end
 
@@ -301,9 +317,11 @@ module vtx_ingest (
   assign p1_advance = !(p1_control && ctl_stall);
   assign p1_free    = !p1_valid || p1_advance;
 
+  // The slot word stays put from the first reset cycle on, so that the
+  // table words in it can still be written out.
   vtx_clock_gate u_gate_p1 (
     .clk       (clk),
-    .enable    (load_p1),
+    .enable    (load_p1 && rst_n_early),
     .scan_en   (scan_en),
     .gated_clk (p1_clk)
   );
@@ -420,7 +438,7 @@ module vtx_ingest (
 
     vtx_clock_gate u_gate_addr (
       .clk       (clk),
-      .enable    (rst_n_early && (lookup[c] || table_touch[c])),
+      .enable    (rst_n_early && (lookup[c] || table_touch[c]) || flush_write),
       .scan_en   (scan_en),
       .gated_clk (addr_clk)
     );
@@ -428,39 +446,114 @@ module vtx_ingest (
     logic [7:0] addr_q;
 
     always_ff @(posedge addr_clk) begin
-      addr_q <= lookup[c] ? lookup_addr[c] : tbl_addr;
+      addr_q <= flush_write ? flush_word[23:16] : lookup[c] ? lookup_addr[c] : tbl_addr;
     end
 
     assign table_addr_q[c] = addr_q;
 
     always_ff @(posedge table_clk) begin
-      align_men_q[c] <= rst_n_early && align_access[c];
-      align_wen_q[c] <= rst_n_early && !lookup[c] && table_touch[c] && tbl_write && !tbl_sel;
+      align_men_q[c] <= rst_n_early && align_access[c] || flush_write && !flush_word[25];
+      align_wen_q[c] <= rst_n_early && !lookup[c] && table_touch[c] && tbl_write && !tbl_sel
+                        || flush_write && !flush_word[25];
       align_ren_q[c] <= rst_n_early && (lookup[c] || (table_touch[c] && !tbl_write && !tbl_sel));
-      gain_men_q[c]  <= rst_n_early && gain_access[c];
-      gain_wen_q[c]  <= rst_n_early && !lookup[c] && table_touch[c] && tbl_write && tbl_sel;
+      gain_men_q[c]  <= rst_n_early && gain_access[c] || flush_write && flush_word[25];
+      gain_wen_q[c]  <= rst_n_early && !lookup[c] && table_touch[c] && tbl_write && tbl_sel
+                        || flush_write && flush_word[25];
       gain_ren_q[c]  <= rst_n_early && (lookup[c] || (table_touch[c] && !tbl_write && tbl_sel));
     end
 
-    // A lookup and a table access never share a slot.
+    // A lookup and a table access never share a slot, and nothing else
+    // reaches the tables while queued writes go out after a reset.
     always @(posedge clk) begin
       if (rst_n_early) begin
         assert (!(lookup[c] && table_touch[c]));
+        assert (!(flush_write && (lookup[c] || table_touch[c])));
       end
     end
   end
 
   vtx_clock_gate u_gate_din (
     .clk       (clk),
-    .enable    (rst_n_early && tbl_req && tbl_write),
+    .enable    (rst_n_early && tbl_req && tbl_write || flush_write),
     .scan_en   (scan_en),
     .gated_clk (din_clk)
   );
 
   always_ff @(posedge din_clk) begin
-    align_din_q <= tbl_wdata;
-    gain_din_q  <= tbl_wdata[15:0];
+    align_din_q <= flush_write ? {flush_staging, flush_word[15:0]} : tbl_wdata;
+    gain_din_q  <= flush_write ? flush_word[15:0] : tbl_wdata[15:0];
   end
+
+  // ==========================================================================
+  // Table writes kept through reset
+  // ==========================================================================
+
+  // A TABLE_WRITE that waits in the queue behind a blocked word (a register
+  // access before its drain, a read without read-back room, an event start
+  // without a region) would be lost with the queue when the reset clear
+  // arrives. In the cycle between the early reset and the clear, the table
+  // words still in the control slot and the queue are marked in stream
+  // order, with a copy of the staging register, and written out one
+  // position a cycle afterwards. The queue entries and the slot word have
+  // no reset, and beats stay out until the last position has gone. Test
+  // mode has no such cycle.
+  function automatic logic is_table_word(input logic [31:0] word);
+    return word[31:30] == 2'b11 && (word[29:26] == 4'd4 || word[29:26] == 4'd5);
+  endfunction
+
+
+  assign flush_capture = !rst_n_early && rst_n_clear;
+
+  assign other_word[0] = queue_data[!queue_read_ptr][31:0];
+  assign other_word[1] = queue_data[!queue_read_ptr][63:32];
+
+  // Positions: the slot word, the head beat's two words, the next beat's
+  // two words
+  assign flush_found[0] = p1_valid && p1_control && is_table_word(p1_word[0]);
+  assign flush_found[1] = queue_count != 2'd0 && !word_phase && is_table_word(head_word[0]);
+  assign flush_found[2] = queue_count != 2'd0 && is_table_word(head_word[1]);
+  assign flush_found[3] = queue_count == 2'd2 && is_table_word(other_word[0]);
+  assign flush_found[4] = queue_count == 2'd2 && is_table_word(other_word[1]);
+
+  // The step register runs on the free clock and shifts its bit out
+  // within five cycles from any start value, so it needs no reset.
+  always_ff @(posedge clk) begin
+    if (flush_capture && !flush_busy) begin
+      flush_step <= {4'd0, flush_found != 5'd0};
+    end else begin
+      flush_step <= {flush_step[3:0], 1'b0};
+    end
+  end
+
+  vtx_clock_gate u_gate_flush (
+    .clk       (clk),
+    .enable    (flush_capture && !flush_busy || flush_data),
+    .scan_en   (scan_en),
+    .gated_clk (flush_clk)
+  );
+
+  always_ff @(posedge flush_clk) begin
+    if (flush_capture && !flush_busy) begin
+      flush_marks   <= flush_found;
+      flush_head    <= queue_read_ptr;
+      flush_staging <= tbl_staging;
+    end else begin
+      flush_staging <= {flush_staging[15:0], flush_word[15:0]};
+    end
+  end
+
+  assign flush_busy = flush_step != 5'd0;
+
+  always_comb begin
+    flush_word = p1_word[0];
+    if (flush_step[1]) flush_word = queue_data[flush_head][31:0];
+    if (flush_step[2]) flush_word = queue_data[flush_head][63:32];
+    if (flush_step[3]) flush_word = queue_data[!flush_head][31:0];
+    if (flush_step[4]) flush_word = queue_data[!flush_head][63:32];
+  end
+
+  assign flush_write = |(flush_step & flush_marks) && flush_word[29:26] == 4'd5;
+  assign flush_data  = |(flush_step & flush_marks) && flush_word[29:26] == 4'd4;
 
   // ==========================================================================
   // Table macros
@@ -535,7 +628,7 @@ module vtx_ingest (
   // only move while they differ along the pipeline.
   vtx_clock_gate u_gate_table (
     .clk       (clk),
-    .enable    (!rst_n_early || !rst_n_clear || p1_valid || align_men_q != 2'b00 || gain_men_q != 2'b00
+    .enable    (!rst_n_early || !rst_n_clear || flush_busy || p1_valid || align_men_q != 2'b00 || gain_men_q != 2'b00
                 || p2_hit != 2'b00 || p2_close || p3_hit != 2'b00 || p3_close || p4_hit != 2'b00 || p4_close
                 || p3_align_read != 2'b00 || p3_gain_read != 2'b00
                 || (p1_region != p2_region) || (p2_region != p3_region) || (p3_region != p4_region)),

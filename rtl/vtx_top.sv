@@ -66,6 +66,7 @@ module vtx_top #(
   logic          tbl_sel;
   logic [7:0]    tbl_addr;
   logic [47:0]   tbl_wdata;
+  logic [31:0]   tbl_staging;
   logic [47:0]   tbl_rdata_align;
   logic [15:0]   tbl_rdata_gain;
   logic          ingest_idle;
@@ -130,6 +131,7 @@ module vtx_top #(
     .tbl_sel            (tbl_sel),
     .tbl_addr           (tbl_addr),
     .tbl_wdata          (tbl_wdata),
+    .tbl_staging        (tbl_staging),
     .tbl_rdata_align    (tbl_rdata_align),
     .tbl_rdata_gain     (tbl_rdata_gain),
     .cfg_seed_threshold (cfg_seed_threshold),
@@ -182,6 +184,7 @@ module vtx_top #(
     .tbl_sel            (tbl_sel),
     .tbl_addr           (tbl_addr),
     .tbl_wdata          (tbl_wdata),
+    .tbl_staging        (tbl_staging),
     .tbl_rdata_align    (tbl_rdata_align),
     .tbl_rdata_gain     (tbl_rdata_gain),
     .ingest_idle        (ingest_idle),
@@ -304,6 +307,37 @@ module vtx_top #(
   // Fit tiles
   // ==========================================================================
 
+  // Tile clocks
+  // A tile's clock runs from the cycle in which the feeder offers it a pair
+  // until the pair has left the tile's 16 register stages and its valid
+  // flag has dropped, and throughout the reset and its release. A tile
+  // without pairs then draws no clock power.
+  localparam int TILE_HOLD = 18;
+
+  logic [N_TILES-1:0] tile_clk;
+
+  for (genvar t = 0; t < N_TILES; t++) begin : g_tile_clock
+    logic [4:0] hold;
+    logic       enable;
+
+    assign enable = pair_valid[t] || hold != 5'd0 || !released;
+
+    always_ff @(posedge clk) begin
+      if (pair_valid[t] || !released) begin
+        hold <= 5'(TILE_HOLD);
+      end else if (hold != 5'd0) begin
+        hold <= hold - 5'd1;
+      end
+    end
+
+    vtx_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (enable),
+      .scan_en   (scan_en),
+      .gated_clk (tile_clk[t])
+    );
+  end
+
   // Tiles 4 and 5 sit in generate blocks, so their full instance names are
   // g_tile_4.u_tile_4 and g_tile_5.u_tile_5.
   logic [N_TILES-1:0]    result_valid;
@@ -316,7 +350,7 @@ module vtx_top #(
   logic [4*N_TILES-1:0]  tile_scan_unused;
 
   vtx_tile u_tile_0 (
-    .clk                 (clk),
+    .clk                 (tile_clk[0]),
     .rst_n               (rst_n_clear),
     .pair_in_valid       (pair_valid[0]),
     .pair_in_tag         (pair_tag[4 * 0 +: 4]),
@@ -340,7 +374,7 @@ module vtx_top #(
   );
 
   vtx_tile u_tile_1 (
-    .clk                 (clk),
+    .clk                 (tile_clk[1]),
     .rst_n               (rst_n_clear),
     .pair_in_valid       (pair_valid[1]),
     .pair_in_tag         (pair_tag[4 * 1 +: 4]),
@@ -364,7 +398,7 @@ module vtx_top #(
   );
 
   vtx_tile u_tile_2 (
-    .clk                 (clk),
+    .clk                 (tile_clk[2]),
     .rst_n               (rst_n_clear),
     .pair_in_valid       (pair_valid[2]),
     .pair_in_tag         (pair_tag[4 * 2 +: 4]),
@@ -388,7 +422,7 @@ module vtx_top #(
   );
 
   vtx_tile u_tile_3 (
-    .clk                 (clk),
+    .clk                 (tile_clk[3]),
     .rst_n               (rst_n_clear),
     .pair_in_valid       (pair_valid[3]),
     .pair_in_tag         (pair_tag[4 * 3 +: 4]),
@@ -413,7 +447,7 @@ module vtx_top #(
 
   if (N_TILES > 4) begin : g_tile_4
     vtx_tile u_tile_4 (
-      .clk                 (clk),
+      .clk                 (tile_clk[4]),
       .rst_n               (rst_n_clear),
       .pair_in_valid       (pair_valid[4]),
       .pair_in_tag         (pair_tag[4 * 4 +: 4]),
@@ -439,7 +473,7 @@ module vtx_top #(
 
   if (N_TILES > 5) begin : g_tile_5
     vtx_tile u_tile_5 (
-      .clk                 (clk),
+      .clk                 (tile_clk[5]),
       .rst_n               (rst_n_clear),
       .pair_in_valid       (pair_valid[5]),
       .pair_in_tag         (pair_tag[4 * 5 +: 4]),

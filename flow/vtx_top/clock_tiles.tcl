@@ -52,6 +52,52 @@ proc clock_tiles::prune {net} {
   return $removed
 }
 
+# Clock gate that drives a tile's clock pin, through tree buffers or
+# directly, else NULL
+proc clock_tiles::gate_above {pin} {
+  set net [$pin getNet]
+  while { $net ne "NULL" } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } { return "NULL" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match "sg13g2_*lgcp*" $master] } { return $inst }
+    if { ![regexp {^(clkbuf|delaybuf|clock_)} [$inst getName]] } { return "NULL" }
+    set net [[$inst findITerm A] getNet]
+  }
+  return "NULL"
+}
+
+# Puts a tile's clock gate 20 um outside the tile's pin edge, level with
+# the pin, with the pin straight on the gate's output, and returns the
+# gate's clock input as the end of the feed. The tree step's buffers
+# between gate and tile are removed.
+proc clock_tiles::next_to_tile {gate tile pin} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set output [$gate findITerm GCLK]
+  set gated_net [$output getNet]
+  set old [$pin getNet]
+  set removed 0
+  if { $old ne $gated_net } {
+    $pin disconnect
+    $pin connect $gated_net
+    set removed [prune $old]
+  }
+  lassign [$pin getAvgXY] ok px py
+  set box [$tile getBBox]
+  set offset [expr {int(20.0 * $dbu)}]
+  if { $px - [$box xMin] > [$box xMax] - $px } {
+    set gx [expr {[$box xMax] + $offset}]
+  } else {
+    set gx [expr {[$box xMin] - $offset - [[$gate getMaster] getWidth]}]
+  }
+  $gate setLocation $gx $py
+  $gate setPlacementStatus PLACED
+  puts [format "clock_tiles: %s gated by %s, %d buffers between them removed" \
+    [$tile getName] [$gate getName] $removed]
+  return [$gate findITerm CLK]
+}
+
 # Feeds each instance of the given master from beside the root buffer
 proc clock_tiles::feed {root_name tile_master feed_spacing} {
   set block  [ord::get_db_block]
@@ -79,6 +125,10 @@ proc clock_tiles::feed {root_name tile_master feed_spacing} {
     if { [[$inst getMaster] getName] ne $tile_master } { continue }
     set tile [$inst getName]
     set pin [$inst findITerm clk]
+    set gate [gate_above $pin]
+    if { $gate ne "NULL" } {
+      set pin [next_to_tile $gate $inst $pin]
+    }
     lassign [$pin getAvgXY] ok x1 y1
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
     set count [expr {max(1, int(ceil(double($length) / ($feed_spacing * $dbu))) - 1)}]
