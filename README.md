@@ -118,7 +118,7 @@ has been measured.
 |------------------------------------------|---------------------|--------------------------------------|-------------------------------------|
 | Sustained event rate                     | 64 cycles per event | 64 cycles per event                  | bench run workload                  |
 | Tile latency, pair to result             | at most 16 cycles   | 16 cycles                            | tile bench, all runs                |
-| Decision latency, empty block            | at most 192 cycles  | 142 cycles                           | bench run workload                  |
+| Decision latency, empty block            | at most 192 cycles while no layer and projection stores more than 64 of the event's hits, one more per further hit (at most 256) | 142 cycles | bench run workload |
 | Tile setup at 7.30 ns, slow corner       | slack >= 0          | +0.457 ns, extracted, every mode     | tile_rebuild_p (as tile_hold_n)     |
 | Tile hold, fast corner                   | slack >= 0          | +0.0459 ns, extracted (+0.0004 ns with 0.03 ns of margin, tile_rebuild_3) | tile_rebuild_p (as tile_hold_n) |
 | Top setup at 7.30 ns, slow corner        | slack >= 0          | -0.663 ns extracted (32 endpoints, TNS -6.32 ns); -0.588 ns (64 endpoints, TNS -11.94 ns) on the previous layout | top_signoff_r; top_signoff_l |
