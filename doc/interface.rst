@@ -186,8 +186,9 @@ Opcode Name        Last  Operand and action
 7-15   reserved    no    ignored
 ====== =========== ===== ======================================================
 
-Table 0 is the alignment table and table 1 the gain table. The staging
-register is cleared by reset.
+Operand bits that the table does not name are ignored. Table 0 is the
+alignment table and table 1 the gain table. The staging register is cleared
+by reset.
 
 3.2 Table access
 ----------------
@@ -246,9 +247,9 @@ Bits     Field
 Registers are 20 bits wide at most. The following table gives each with its
 address and its value after reset. Signed fields are two's complement.
 
-======= =============== ===== ============ ==============================================
+======= =============== ===== ============ =======================================================
 Address Name            Mode  Reset        Fields
-======= =============== ===== ============ ==============================================
+======= =============== ===== ============ =======================================================
 0x00    ID              R     0xB7C01      identification
 0x01    CONV_X          RW    0x00000      15:0 converter x position, signed, 1/16 strip
 0x02    CONV_Y          RW    0x00000      15:0 converter y position, signed, 1/16 strip
@@ -259,8 +260,8 @@ Address Name            Mode  Reset        Fields
 0x07    AGREE_CUT       RW    0xFFFFF      19:0 largest vertex disagreement, Q10 layers
 0x08    ANGLE_CUT       RW    0xFFFFF      19:0 largest opening-angle measure A / 2
 0x09    EVENT_COUNT     R     0x00000      15:0 events ended since reset, modulo 2^16
-0x0A    DROP_COUNT      R     0x00000      15:0 hits dropped from storage since reset
-======= =============== ===== ============ ==============================================
+0x0A    DROP_COUNT      R     0x00000      15:0 hits dropped from storage since reset, modulo 2^16
+======= =============== ===== ============ =======================================================
 
 Bits of a register above its fields read as 0. Every other address is
 unused.
@@ -407,20 +408,25 @@ output queue holds at least four primitives and four read-back words.
 When it is full, the block stops accepting events stage by stage and
 finally lowers ``hit_in_ready``. No accepted hit, event or request is lost.
 
-The decision latency, from the transfer of an event's last beat to
-``trig_out_valid`` for its primitive with ``trig_out_ready`` high and no
-earlier event in the block, is at most 192 cycles (about 1.4 us).
+The decision latency, from the transfer of the beat that ends an event to
+``trig_out_valid`` for its primitive, with ``trig_out_ready`` high and no
+earlier event in the block, is at most 192 cycles (about 1.4 us) when no
+layer and projection stores more than 64 of the event's hits, and one cycle
+more for each further hit stored in the fullest one (at most 256 cycles).
 
 7 Reset
 =======
 
-``rst_n`` low for one cycle or more resets the block. While it is low and
-for up to 8 cycles after it rises, ``hit_in_ready`` and ``trig_out_valid``
-are low. The first beat can be transferred in the first cycle in which
-``hit_in_ready`` is high. Reset discards every event, request and output
-word that has not been transferred, returns the registers to their reset
-values, restarts the event number at 0, and clears the staging register.
-The tables keep their contents (section 3.2).
+``rst_n`` low for one cycle or more resets the block. After every rising
+edge of ``clk`` that samples ``rst_n`` low, ``hit_in_ready`` and
+``trig_out_valid`` are low, and ``hit_in_ready`` rises within 8 cycles
+after the first edge that samples ``rst_n`` high. The first beat can be
+transferred in the first cycle in which ``hit_in_ready`` is high. Reset
+discards every event, request and output word that has not been
+transferred, returns the registers to their reset values, restarts the
+event number at 0, and clears the staging register. The tables keep their
+contents (section 3.2).
 
 In test mode (``test_mode`` high), every internal reset follows the
 ``rst_n`` pin directly, so that scan shifting never clears a register.
+Test mode changes nothing else.
