@@ -72,11 +72,11 @@ Table SRAM       Macro                            Orient x range
 ================ ================================ ====== ===================
 u_gain_0         RM_IHPSG13_1P_256x16_c2_bm_bist  MX     20.16 - 256.96
 u_align_0        RM_IHPSG13_1P_256x48_c2_bm_bist  MX     276.96 - 873.44
-u_align_1        RM_IHPSG13_1P_256x48_c2_bm_bist  MX     2,610.24 - 3,206.72
-u_gain_1         RM_IHPSG13_1P_256x16_c2_bm_bist  MX     3,226.56 - 3,463.36
+u_align_1        RM_IHPSG13_1P_256x48_c2_bm_bist  MX     2,695.20 - 3,291.68
+u_gain_1         RM_IHPSG13_1P_256x16_c2_bm_bist  MX     3,311.52 - 3,548.32
 ================ ================================ ====== ===================
 
-Between the tables, 1,737 um of rows reach down to the core edge. Above the
+Between the tables, 1,822 um of rows reach down to the core edge. Above the
 tables 164 um of rows run across the whole band. The input register,
 ingest lanes, configuration registers, collector, output queues and the
 reset tree are placed there, and so are the output register and road
@@ -169,7 +169,7 @@ global-route map of each run is read against the limit.
 ==============================
 
 Every signal pin lies on the south edge on Metal2, at a pitch of 4.80 um
-(10 tracks), from x = 1,372.32 to 2,097.12, which is below the spine. The
+(10 tracks), from x = 1,415.04 to 2,139.84, which is below the spine. The
 link block lies south of the top with its north edge against this edge,
 so its pins run in the same order from west to east and every net crosses
 the boundary straight. The order follows the top's data flow:
@@ -180,8 +180,9 @@ the boundary straight. The order follows the top's data flow:
   lies inside the two hit lanes, split at the clock
 - the handshakes sit between their buses and the centre, where ingest
   and output control are placed
-- clk enters at the spine's centre line (x = 1,741.92), so that the clock
-  tree starts under the spine, with rst_n, test_mode and scan_en beside it
+- clk enters at the core's centre on the site grid (x = 1,784.64), under
+  the spine's centre line, so that the clock tree starts under the spine,
+  with rst_n, test_mode and scan_en beside it
 - each end of the row holds four scan inputs and four scan outputs, next
   to the band corners where the chains start and end
 
@@ -190,16 +191,16 @@ The pins are listed in the following table from west to east.
 =========== =============================== ===================
 Position    Pins                            x of first pin
 =========== =============================== ===================
-0 - 7       scan_in[0:3], scan_out[0:3]     1,372.32
-8 - 39      hit_in_data[0:31]               1,410.72
-40 - 41     hit_in_valid, hit_in_ready      1,564.32
-42 - 73     trig_out_data[0:31]             1,573.92
-74 - 76     scan_en, test_mode, rst_n       1,727.52
-77          clk                             1,741.92
-78 - 79     trig_out_valid, trig_out_ready  1,746.72
-80 - 111    trig_out_data[32:63]            1,756.32
-112 - 143   hit_in_data[32:63]              1,909.92
-144 - 151   scan_in[4:7], scan_out[4:7]     2,063.52
+0 - 7       scan_in[0:3], scan_out[0:3]     1,415.04
+8 - 39      hit_in_data[0:31]               1,453.44
+40 - 41     hit_in_valid, hit_in_ready      1,607.04
+42 - 73     trig_out_data[0:31]             1,616.64
+74 - 76     scan_en, test_mode, rst_n       1,770.24
+77          clk                             1,784.64
+78 - 79     trig_out_valid, trig_out_ready  1,789.44
+80 - 111    trig_out_data[32:63]            1,799.04
+112 - 143   hit_in_data[32:63]              1,952.64
+144 - 151   scan_in[4:7], scan_out[4:7]     2,106.24
 =========== =============================== ===================
 
 6 Power grid
