@@ -153,6 +153,17 @@ class TopLevel(unittest.TestCase):
         self.assertIsNone(model.gain[0x12])
         self.assertEqual(model.gain[0x13], 0x1000)
 
+    def test_idle_cycles_count_toward_the_reset_window(self):
+        # 8 idle cycles after a write keep it, 7 leave it unknown
+        model = vm.VtxModel()
+        send_words(model, [vm.table_write_word(1, 0x20, 0x0800)])
+        model.idle(vm.RESET_TABLE_RISK)
+        send_words(model, [vm.table_write_word(1, 0x21, 0x0801)])
+        model.idle(vm.RESET_TABLE_RISK - 1)
+        model.reset()
+        self.assertEqual(model.gain[0x20], 0x0800)
+        self.assertIsNone(model.gain[0x21])
+
 
 if __name__ == "__main__":
     unittest.main()

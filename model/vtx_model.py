@@ -346,7 +346,7 @@ class VtxModel:
         self.alignment  = [None] * TABLE_ENTRIES
         self.gain       = [None] * TABLE_ENTRIES
         self.written_at = [[-1] * TABLE_ENTRIES, [-1] * TABLE_ENTRIES]
-        self.beats      = 0
+        self.cycles     = 0
         self.primitives = []
         self.readbacks  = []
         self.events     = []
@@ -364,12 +364,18 @@ class VtxModel:
         self.event       = None
 
         # A TABLE_WRITE in the last 8 cycles before reset may be lost. Every
-        # beat takes at least one cycle, so entries written in the last 8
-        # beats become unknown, and a later hit that reads one is refused.
+        # beat and every idle cycle counts as one cycle, a lower bound on the
+        # time at the ports, so entries written within the last 8 become
+        # unknown, and a later hit that reads one is refused. An older write
+        # must survive, however long it waits inside the block.
         for table, entries in ((0, self.alignment), (1, self.gain)):
             for address in range(TABLE_ENTRIES):
-                if self.written_at[table][address] > self.beats - RESET_TABLE_RISK:
+                if self.written_at[table][address] > self.cycles - RESET_TABLE_RISK:
                     entries[address] = None
+
+    def idle(self, cycles):
+        """Cycles without a beat, which count toward the reset window."""
+        self.cycles += cycles
 
     # ------------------------------------------------------------------------
     # Stream input
@@ -380,7 +386,7 @@ class VtxModel:
         if KIND_CONTROL in kinds and (KIND_HIT in kinds or KIND_LAST in kinds):
             raise VectorError("beat %016x mixes a control word and a hit word" % data)
 
-        self.beats += 1
+        self.cycles += 1
         primitive_mark, readback_mark = len(self.primitives), len(self.readbacks)
         for word in words:
             self.word(word)
@@ -485,7 +491,7 @@ class VtxModel:
                 self.alignment[address] = ((self.staging & 0xFFFFFFFF) << 16) | data
             else:
                 self.gain[address] = data
-            self.written_at[table][address] = self.beats
+            self.written_at[table][address] = self.cycles
 
         elif opcode == OP_TABLE_READ:
             table   = (operand >> 25) & 1

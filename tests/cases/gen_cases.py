@@ -100,6 +100,7 @@ class Run:
     # ------------------------------------------------------------------------
     def idle(self, cycles):
         self.stim.append((CMD_IDLE, cycles))
+        self.model.idle(cycles)
         self.cycles += cycles
 
     def reset(self, cycles):
@@ -163,7 +164,7 @@ class Run:
     def summary(self):
         beats = sum(1 for command, _ in self.stim if command == CMD_BEAT)
         flagged = sum(flag for flag, _ in self.expected["prim"]) + sum(flag for flag, _ in self.expected["rb"])
-        return ("%-12s %6d entries %6d beats %5d prim %4d rb %3d flag-1 %7d cycles"
+        return ("%-17s %6d entries %6d beats %5d prim %4d rb %3d flag-1 %7d cycles"
                 % (self.name, len(self.stim), beats, len(self.expected["prim"]),
                    len(self.expected["rb"]), flagged, int(self.cycles)))
 
@@ -1252,6 +1253,125 @@ def reset_case(setup):
 
 
 # ============================================================================
+# Table writes waiting at reset
+# ============================================================================
+
+# The spacing counts from the edge that takes the write's beat to the edge
+# that samples rst_n low, so the bench idles one cycle less than the spacing.
+# A spacing of 9 is the shortest for which the write must take effect.
+ACCESS_WAIT_SPACINGS = (9, 10, 12, 16, 24, 32, 48, 64, 80, 96, 112, 124, 140, 200)
+READ_WAIT_COUNTS     = range(3, 11)
+READ_WAIT_SPACINGS   = (9, 20, 60, 120, 200)
+REGION_WAIT_EVENTS   = range(2, 15)
+REGION_WAIT_SPACINGS = (9, 30, 90, 200)
+STALL_MARGIN         = 300
+
+
+def fresh_entry(run, rng, table, address):
+    """A value that differs from the entry, its TABLE_DATA words and its TABLE_WRITE."""
+    entries = run.model.alignment if table == vm.TABLE_ALIGNMENT else run.model.gain
+    while True:
+        if table == vm.TABLE_ALIGNMENT:
+            value = vm.alignment_entry(rng.randint(-64, 64), rng.randint(-160, 160), spare=rng.getrandbits(15))
+        else:
+            value = rng.randint(3300, 4900)
+        if value != entries[address]:
+            break
+    staging = vm.alignment_packet(address, value)[:2] if table == vm.TABLE_ALIGNMENT else []
+    return value, staging, vm.table_write_word(table, address, value)
+
+
+def send_stalled(run, beats, spacing):
+    """Beats behind an output stall that outlasts them and the reset spacing."""
+    run.ready(READY_STALL, low=len(beats) + spacing + STALL_MARGIN)
+    for word0, word1 in beats:
+        run.beat(word0, word1)
+
+
+def reset_after_write(run, setup, spacing, table, address, value):
+    run.idle(spacing - 1)
+    run.reset(1)
+    entries = run.model.alignment if table == vm.TABLE_ALIGNMENT else run.model.gain
+    if entries[address] != value:
+        raise GeneratorError("%s: write %d cycles before reset is not kept" % (run.name, spacing))
+
+    # The empty event's primitive keeps the flag-1 groups of two resets apart.
+    run.ready(READY_HIGH)
+    run.configure(setup, tables=False)
+    run.send([vm.event_end_word(), vm.table_read_word(table, address)])
+
+    # Restore the entry, so that a lost write shows in its own read-back only.
+    if table == vm.TABLE_ALIGNMENT:
+        run.send(vm.alignment_packet(address, setup.alignment[address]))
+    else:
+        run.send([vm.table_write_word(table, address, setup.gain[address])])
+    run.drain()
+
+
+def access_wait_case(setup):
+    run = Run("reset_access_wait", 110)
+    run.configure(setup)
+    rng = run.rng
+    physics = Physics(rng, run.model)
+    physics.quiet = True
+    four_roads = lambda record: all(len(record.candidates[arm]) == 4 for arm in (0, 1))
+
+    # write beside a REG_READ or REG_WRITE that waits for the event's primitive
+    read = vm.reg_read_word(vm.REG_CONV_X)
+    write = vm.reg_write_word(vm.REG_CONV_X, setup.registers[vm.REG_CONV_X])
+    trials = ([(read, vm.TABLE_GAIN, spacing) for spacing in ACCESS_WAIT_SPACINGS]
+              + [(write, vm.TABLE_GAIN, spacing) for spacing in (9, 64, 124)]
+              + [(read, vm.TABLE_ALIGNMENT, spacing) for spacing in (9, 64, 124)])
+    for access, table, spacing in trials:
+        address = rng.randint(0, 255)
+        value, staging, table_write = fresh_entry(run, rng, table, address)
+        run.send(chosen_event(run, physics, four_roads, pairs=4, total=64, cap=128) + staging)
+        run.beat(access, table_write)
+        reset_after_write(run, setup, spacing, table, address, value)
+    return run
+
+
+def read_wait_case(setup):
+    run = Run("reset_read_wait", 111)
+    run.configure(setup)
+    rng = run.rng
+
+    # write behind TABLE_READs that wait for read-back room
+    for reads in READ_WAIT_COUNTS:
+        for n, spacing in enumerate(READ_WAIT_SPACINGS):
+            table = vm.TABLE_ALIGNMENT if n % 2 else vm.TABLE_GAIN
+            address = rng.randint(0, 255)
+            value, staging, table_write = fresh_entry(run, rng, table, address)
+            beats = packed(staging)
+            beats += [(vm.table_read_word(rng.randint(0, 1), rng.randint(0, 255)), 0) for _ in range(reads)]
+            send_stalled(run, beats + [(table_write, 0)], spacing)
+            reset_after_write(run, setup, spacing, table, address, value)
+    return run
+
+
+def region_wait_case(setup):
+    run = Run("reset_region_wait", 112)
+    run.configure(setup)
+    rng = run.rng
+    physics = Physics(rng, run.model)
+
+    # write behind an empty event that waits for its region
+    for events in REGION_WAIT_EVENTS:
+        for n, spacing in enumerate(REGION_WAIT_SPACINGS):
+            table = vm.TABLE_ALIGNMENT if (events + n) % 3 == 0 else vm.TABLE_GAIN
+            address = rng.randint(0, 255)
+            value, staging, table_write = fresh_entry(run, rng, table, address)
+            beats = packed(staging)
+            for _ in range(events):
+                pairs = rng.randint(1, 8)
+                beats += packed(hit_words(physics.event(pairs=pairs, total=16 * pairs + rng.randint(0, 24),
+                                                        cap=128)))
+            send_stalled(run, beats + [(vm.event_end_word(), 0), (table_write, 0)], spacing)
+            reset_after_write(run, setup, spacing, table, address, value)
+    return run
+
+
+# ============================================================================
 # Random run
 # ============================================================================
 
@@ -1656,6 +1776,14 @@ root of the repository:
 The generator uses fixed seeds, so the files only change when the model or
 the generator changes. Top-level folders hold stim.hex, prim.hex and rb.hex,
 and tile folders hold cfg.hex, pairs.hex and result.hex.
+
+The three reset_*_wait runs give a one-cycle reset 9 to 200 cycles after the
+beat of a table write is taken behind a register access that waits for an
+event's primitive, behind TABLE_READs that wait for read-back room, or behind
+an empty event that waits for its region. The read-back after each reset must
+return the new entry, because the specification lets only a write taken in
+the last 8 cycles before reset go missing. The model counts each beat and
+each idle cycle as one cycle when it decides which writes a reset may lose.
 """
 
 
@@ -1708,7 +1836,8 @@ def main():
     setup = realistic_setup(random.Random(11))
     runs = [workload_case(setup), quarter_case(setup), idle_case(setup), sorted_case(setup),
             limits_case(limits_setup(random.Random(15))), config_case(setup),
-            backpressure_case(setup), reset_case(setup), random_case(realistic_setup(random.Random(19)))]
+            backpressure_case(setup), reset_case(setup), random_case(realistic_setup(random.Random(19))),
+            access_wait_case(setup), read_wait_case(setup), region_wait_case(setup)]
 
     CASES.mkdir(parents=True, exist_ok=True)
     (CASES / "README.txt").write_text(README)
