@@ -429,4 +429,5 @@ contents (section 3.2).
 
 In test mode (``test_mode`` high), every internal reset follows the
 ``rst_n`` pin directly, so that scan shifting never clears a register.
-Test mode changes nothing else.
+Test mode changes nothing else, except that a TABLE_WRITE that still waits
+inside the block when ``rst_n`` falls may be lost.

@@ -172,6 +172,18 @@ forced inactive synchronously one cycle before the reset's clear reaches
 any logic that feeds them, so that a reset during a table write or lookup
 cannot corrupt an entry.
 
+A TABLE_WRITE can wait in the input queue behind a blocked word for any
+length of time: a register access before its drain, a read without
+read-back room, or an event start without a free region. In the cycle
+between the early reset and the clear, the ingest marks the TABLE_DATA and
+TABLE_WRITE words still in the control slot and the queue, copies the
+staging register, and then writes them out in stream order, one of the
+five word positions a cycle, while ``hit_in_ready`` stays low. The queue
+entries and the slot word have no reset, so the clear leaves them intact.
+With a one-cycle reset, ``hit_in_ready`` then rises at most 7 cycles after
+the first edge that samples ``rst_n`` high. Test mode has no cycle between
+the two resets, so there a reset drops the queued table words.
+
 7 Clocking
 ==========
 
@@ -192,8 +204,13 @@ each tree node whose sinks all come early, once on the tree and once on
 the global routes; a tile counts there at its clock pin plus its insertion
 delay.
 
-A buffer beside each tile's clock pin drives the pin, so that the pin sees
-at most 0.10 ns of transition at every corner. The tile's timing views
+Each tile's clock passes a clock gate in the top, placed beside the
+tile's clock pin at the end of the tile's feed. The gate opens while the
+feeder offers the tile a pair, for 18 cycles after it (the tile's 16
+register stages and its port register, with one to spare) and throughout
+reset, so an idle tile draws no clock power. A buffer between the gate and
+the pin drives the pin, so that the pin sees at most 0.10 ns of transition
+at every corner. The tile's timing views
 used at the top are written with that transition at the clock pin and
 with the parasitics scaled as the sign-off tool scales each corner.
 
@@ -243,10 +260,11 @@ TopMetal1. Signals route on Metal1 to Metal4 in the tiles and on Metal1 to
 Metal5 at the top. The static drop limit of 3% (36 mV) is shared out as
 1.5% inside the tile and 1.5% in the top, because the two drops add.
 
-Power is measured on the final netlists, standard cells only, from three
-testbench runs: the sustained workload (full load), a quarter of the full
-event rate, and idle (configured, no hits). Idle must be at most 15% and
-quarter rate at most 40% of full load.
+Power is measured on the final netlists of the whole block, the top's
+standard cells and those of every tile instance together, from three runs
+of the top-level testbench: the sustained workload (full load), a quarter
+of the full event rate, and idle (configured, no hits). Idle must be at
+most 15% and quarter rate at most 40% of full load.
 
 12 Timing budgets
 =================
