@@ -12,8 +12,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=quarter", "+test=idle", "+test=sorted", "+test=limits",
                  "+test=config", "+test=backpressure", "+test=reset", "+test=random +seed=1",
-                 "+test=random +seed=2", "+test=reset_access_wait", "+test=reset_read_wait",
-                 "+test=reset_region_wait"]
+                 "+test=random +seed=2", "+test=reset_wait"]
   },
   "spec": "doc/interface.rst",
   "model": "model/vtx_model.py",

@@ -8,7 +8,7 @@
 # One entry per run, test name and seed separated by a colon.
 BENCH_TOP_RUNS  := workload:1 quarter:1 idle:1 sorted:1 limits:1 config:1 \
                    backpressure:1 reset:1 random:1 random:2 \
-                   reset_access_wait:1 reset_read_wait:1 reset_region_wait:1
+                   reset_wait:1
 BENCH_TILE_RUNS := random:1 gaps:1 reset:1
 
 BENCH_DIR       := build/bench

@@ -1308,9 +1308,7 @@ def reset_after_write(run, setup, spacing, table, address, value):
     run.drain()
 
 
-def access_wait_case(setup):
-    run = Run("reset_access_wait", 110)
-    run.configure(setup)
+def access_wait(run, setup):
     rng = run.rng
     physics = Physics(rng, run.model)
     physics.quiet = True
@@ -1328,12 +1326,9 @@ def access_wait_case(setup):
         run.send(chosen_event(run, physics, four_roads, pairs=4, total=64, cap=128) + staging)
         run.beat(access, table_write)
         reset_after_write(run, setup, spacing, table, address, value)
-    return run
 
 
-def read_wait_case(setup):
-    run = Run("reset_read_wait", 111)
-    run.configure(setup)
+def read_wait(run, setup):
     rng = run.rng
 
     # write behind TABLE_READs that wait for read-back room
@@ -1346,12 +1341,9 @@ def read_wait_case(setup):
             beats += [(vm.table_read_word(rng.randint(0, 1), rng.randint(0, 255)), 0) for _ in range(reads)]
             send_stalled(run, beats + [(table_write, 0)], spacing)
             reset_after_write(run, setup, spacing, table, address, value)
-    return run
 
 
-def region_wait_case(setup):
-    run = Run("reset_region_wait", 112)
-    run.configure(setup)
+def region_wait(run, setup):
     rng = run.rng
     physics = Physics(rng, run.model)
 
@@ -1368,6 +1360,14 @@ def region_wait_case(setup):
                                                         cap=128)))
             send_stalled(run, beats + [(vm.event_end_word(), 0), (table_write, 0)], spacing)
             reset_after_write(run, setup, spacing, table, address, value)
+
+
+def reset_wait_case(setup):
+    run = Run("reset_wait", 110)
+    run.configure(setup)
+    access_wait(run, setup)
+    read_wait(run, setup)
+    region_wait(run, setup)
     return run
 
 
@@ -1777,7 +1777,7 @@ The generator uses fixed seeds, so the files only change when the model or
 the generator changes. Top-level folders hold stim.hex, prim.hex and rb.hex,
 and tile folders hold cfg.hex, pairs.hex and result.hex.
 
-The three reset_*_wait runs give a one-cycle reset 9 to 200 cycles after the
+The reset_wait run gives a one-cycle reset 9 to 200 cycles after the
 beat of a table write is taken behind a register access that waits for an
 event's primitive, behind TABLE_READs that wait for read-back room, or behind
 an empty event that waits for its region. The read-back after each reset must
@@ -1837,7 +1837,7 @@ def main():
     runs = [workload_case(setup), quarter_case(setup), idle_case(setup), sorted_case(setup),
             limits_case(limits_setup(random.Random(15))), config_case(setup),
             backpressure_case(setup), reset_case(setup), random_case(realistic_setup(random.Random(19))),
-            access_wait_case(setup), read_wait_case(setup), region_wait_case(setup)]
+            reset_wait_case(setup)]
 
     CASES.mkdir(parents=True, exist_ok=True)
     (CASES / "README.txt").write_text(README)
