@@ -33,6 +33,8 @@ Name                         Function
                              primitives and read-back words it produced
 ``VtxModel.reset()``         ``rst_n`` pulse: registers, event number, counters
                              and staging cleared, open event discarded
+``VtxModel.idle(cycles)``    Cycles without a beat, counted toward the reset
+                             window of table writes
 ``VtxModel.primitives``      Every primitive so far, in event order
 ``VtxModel.readbacks``       Every read-back word so far, in request order
 ``VtxModel.events``          One record per event (seeds, candidates, pairs with
@@ -66,9 +68,9 @@ would depend on the contents of an unwritten SRAM. A beat that holds a
 control word next to a hit word raises the same error.
 
 A TABLE_WRITE accepted in the last 8 cycles before reset may or may not take
-effect. Every beat takes at least one cycle, so ``reset()`` returns every
-entry written in the last 8 beats to unknown, and the generator must write
-such an entry again before a hit uses it.
+effect. Every beat and every idle cycle takes at least one cycle, so
+``reset()`` returns every entry written in the last 8 of them to unknown,
+and the generator must write such an entry again before a hit uses it.
 
 2 Running
 =========
@@ -159,9 +161,14 @@ reset        1915    21     33   3100     three resets inside traffic, 11 primit
                                           read-backs with flag 1
 random       2993    79     63   5400     random gaps and ready, events of 1 to 170 hits,
                                           every control word, register and table changes
+reset_wait   20450   600    389  107800   112 one-cycle resets 9 to 200 cycles after a
+                                          TABLE_WRITE taken behind a waiting register
+                                          access, TABLE_READs without read-back room or an
+                                          empty event without a region; each entry is
+                                          read back after its reset
 ============ ======= ====== ==== ======== ===================================================
 
-The top-level runs add up to about 50,500 cycles. The third reset of the
+The top-level runs add up to about 158,000 cycles. The third reset of the
 reset run acts two empty beats after three full events and six TABLE_READs,
 with no register access or DRAIN between them, so primitives and read-back
 words are still inside the block when the reset discards them.
