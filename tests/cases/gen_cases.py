@@ -1331,14 +1331,18 @@ def access_wait(run, setup):
 def read_wait(run, setup):
     rng = run.rng
 
-    # write behind TABLE_READs that wait for read-back room
+    # write behind TABLE_READs that wait for read-back room, its TABLE_DATA
+    # words before the reads or, at the fourth spacing, between them and it
     for reads in READ_WAIT_COUNTS:
         for n, spacing in enumerate(READ_WAIT_SPACINGS):
             table = vm.TABLE_ALIGNMENT if n % 2 else vm.TABLE_GAIN
             address = rng.randint(0, 255)
             value, staging, table_write = fresh_entry(run, rng, table, address)
-            beats = packed(staging)
+            reads_first = n == 3
+            beats = [] if reads_first else packed(staging)
             beats += [(vm.table_read_word(rng.randint(0, 1), rng.randint(0, 255)), 0) for _ in range(reads)]
+            if reads_first:
+                beats += packed(staging)
             send_stalled(run, beats + [(table_write, 0)], spacing)
             reset_after_write(run, setup, spacing, table, address, value)
 
