@@ -31,6 +31,7 @@ cases-check:
 
 include tb/bench.mk
 include flow/flow.mk
+include flow/views.mk
 include scripts/scripts.mk
 include scripts/flat.mk
 

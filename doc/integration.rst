@@ -23,7 +23,7 @@ netlist               build/views/vtx_top.v                 final top netlist
 abstract              build/views/vtx_top.lef               top abstract
 timing, slow          build/views/vtx_top_slow.lib          one session at the slow corner
 timing, fast          build/views/vtx_top_fast.lib          one session at the fast corner
-parasitics            build/views/vtx_top_slow.spef         extraction of the final top
+parasitics            build/views/vtx_top.spef              extraction of the final top
 constraints           constraints/vtx_top_func.sdc,         mode func and mode shift
                       constraints/vtx_top_shift.sdc
 tile abstract         build/views/vtx_tile.lef              final tile database
