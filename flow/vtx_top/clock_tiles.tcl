@@ -68,33 +68,47 @@ proc clock_tiles::gate_above {pin} {
   return "NULL"
 }
 
-# Puts a tile's clock gate 20 um outside the tile's pin edge, level with
-# the pin, with the pin straight on the gate's output, and returns the
-# gate's clock input as the end of the feed. The tree step's buffers
-# between gate and tile are removed.
+# Puts a tile's clock gate beside the tile's pin edge, level with the pin,
+# behind a buf_16 that drives the pin, and returns the gate's clock input
+# as the end of the feed. The gate alone put 0.86 ns of slew and 0.78 ns of
+# delay on the pin's 69 fF (top_cts_s). The tree step's buffers between
+# gate and tile are removed.
 proc clock_tiles::next_to_tile {gate tile pin} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set output [$gate findITerm GCLK]
-  set gated_net [$output getNet]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set name [$tile getName]
+  set gated_net [[$gate findITerm GCLK] getNet]
   set old [$pin getNet]
-  set removed 0
-  if { $old ne $gated_net } {
-    $pin disconnect
-    $pin connect $gated_net
-    set removed [prune $old]
-  }
+  $pin disconnect
+  set removed [prune $old]
+
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set buffer [odb::dbInst_create $block $master clkbuf_tile_gate_$name]
+  set feed [odb::dbNet_create $block clkbuf_tile_gate_${name}_net]
+  $feed setSigType CLOCK
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm X] connect $feed
+  $pin connect $feed
+
   lassign [$pin getAvgXY] ok px py
   set box [$tile getBBox]
-  set offset [expr {int(20.0 * $dbu)}]
+  set near [expr {int(6.0 * $dbu)}]
+  set gap  [expr {int(4.0 * $dbu)}]
+  set buffer_width [$master getWidth]
+  set gate_width [[$gate getMaster] getWidth]
   if { $px - [$box xMin] > [$box xMax] - $px } {
-    set gx [expr {[$box xMax] + $offset}]
+    set bx [expr {[$box xMax] + $near}]
+    set gx [expr {$bx + $buffer_width + $gap}]
   } else {
-    set gx [expr {[$box xMin] - $offset - [[$gate getMaster] getWidth]}]
+    set bx [expr {[$box xMin] - $near - $buffer_width}]
+    set gx [expr {$bx - $gap - $gate_width}]
   }
+  $buffer setLocation $bx $py
+  $buffer setPlacementStatus PLACED
   $gate setLocation $gx $py
   $gate setPlacementStatus PLACED
-  puts [format "clock_tiles: %s gated by %s, %d buffers between them removed" \
-    [$tile getName] [$gate getName] $removed]
+  puts [format "clock_tiles: %s gated by %s through %s, %d buffers between them removed" \
+    $name [$gate getName] [$buffer getName] $removed]
   return [$gate findITerm CLK]
 }
 

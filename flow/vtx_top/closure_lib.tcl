@@ -62,6 +62,12 @@ proc closure_tile_clock_buffers {cell} {
     set pin [$inst findITerm clk]
     set net [$pin getNet]
     set name [$inst getName]
+    # A tile whose clock gate already drives the pin through a buffer
+    # beside it keeps that buffer.
+    set driver [$net getFirstOutput]
+    if { $driver ne "NULL" && [string match clkbuf_tile_gate_* [[$driver getInst] getName]] } {
+      continue
+    }
     set buffer [odb::dbInst_create $block $master tile_clock_$name]
     set feed   [odb::dbNet_create $block tile_clock_net_$name]
     if { $buffer eq "NULL" || $feed eq "NULL" } {
