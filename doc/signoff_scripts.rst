@@ -200,17 +200,26 @@ took 38 s and the top's about 255 s, of which the tile's run took about
 3.1 Runs and windows
 --------------------
 
+The top is measured as one block. Its standard-cell power is that of the
+top's own cells and of the cells of all four tile instances, from the
+final netlists of both levels with their extracted parasitics and from the
+activity of the top-level testbench. The tile's target measures the tile
+alone from its own testbench and gives per-level detail only, because a
+tile carries far less than one pair a cycle at the top's workload.
+
 The script ``power.tcl`` writes the block's netlist from the database and
 builds one Verilator simulation of the block's own testbench on that
 netlist, with the cell models of section 1. The top's build adds the
 kit's SRAM models and the tile's netlist, which is written from the tile
-database named by ``SCRIPTS_TILE_ODB`` and Verilated once for its four
-instances. The testbench is not changed. It runs as an instance inside a
-window module (``power_window_tile.sv`` or ``power_window_top.sv``), which
-starts the VCD dump at time 0 and prints the start and end of the window.
-Each run must end with ``BENCH PASS``, so the activity always comes from a
-correct run. The runs and their windows are listed in the following
-table.
+database named by ``SCRIPTS_TILE_ODB``. The top and its four tile
+instances are Verilated as one design, so the dump holds the nets of both
+levels. The top's tile clocks come from clock gates in the top, which the
+simulation runs like every other cell. The testbench is not changed. It
+runs as an instance inside a window module (``power_window_tile.sv`` or
+``power_window_top.sv``), which starts the VCD dump at time 0 and prints
+the start and end of the window. Each run must end with ``BENCH PASS``, so
+the activity always comes from a correct run. The runs and their windows
+are listed in the following table.
 
 ====== ========= ================== ==============================================
 Block  Run       Test               Window
@@ -225,11 +234,9 @@ tile   gaps      ``+test=gaps``     the middle half of the pairs
 tile   idle      ``+test=random``   48 cycles, from 24 cycles after the last pair
 ====== ========= ================== ==============================================
 
-The dump starts at time 0 because Verilator 5.046 writes the nets inside a
-hierarchically Verilated tile under the codes of other nets, or crashes,
-when a dump starts later. The script cuts the window out of the full dump
-and fails on a dump that names one code twice in its first time step,
-where the codes of two signals collide.
+The script cuts the window out of the full dump and fails on a dump that
+names one code twice in its first time step, where the codes of two
+signals collide.
 
 The load printed for each run is events per 64 cycles at the top and
 pairs per cycle in the tile. The tile's testbench has no quarter-rate test.
@@ -243,39 +250,68 @@ load, rather than extrapolate.
 3.2 Analysis
 ------------
 
-Every run is analysed by OpenSTA in a separate OpenROAD process at the
-typical corner (1.20 V, 25 C), from the kit's Liberty views, with the
-mission-mode constraints (``constraints/<block>_func.sdc``). The top also
-reads the SRAMs' typical views and the tile's typical view from
-``SCRIPTS_TILE_DIR``, so that the top's nets carry the pin loads of the
-tiles. A missing Liberty file fails the script. The database and the SPEF
-beside it are copied into the work folder first, so that a flow that
-writes the stage again during the runs changes nothing. The parasitics
-depend on the stage of the database as listed in the following table.
+Every run is analysed by OpenSTA in a separate process at the typical
+corner (1.20 V, 25 C), from the kit's Liberty views, with the mission-mode
+constraints (``constraints/<block>_func.sdc``). The process reads gate
+netlists, not the database. At the top the tile's netlist is read before
+the top's and the tile's Liberty view is not read, so every tile instance
+links to the tile's gate netlist. The SRAMs' typical views are read for
+the macros. A missing file fails the script, and so does any warning while
+the views, netlists, constraints and parasitics are read.
 
-====================================== ==========================================
-Database                               Parasitics
-====================================== ==========================================
-``6_final``                            the flow's extracted ``6_final.spef``, and
-                                       the script fails without it
-placed (``3_place`` to ``5_route``)    estimated from placement with the
-                                       platform's layer resistance and capacitance
-not placed                             none
-====================================== ==========================================
+The block's database and the SPEF beside it, and at the top the tile's
+SPEF, are copied into the work folder first, so that a flow that writes a
+stage again during the runs changes nothing. The parasitics of each level
+are listed in the following table. The block's parasitics are read first
+and then the tile's into each tile instance, because a net that crosses a
+tile edge is joined only in that order.
+
+=============== ====================================== ==========================================
+Level           Database                               Parasitics
+=============== ====================================== ==========================================
+block           ``6_final``                            the flow's extracted ``6_final.spef``, and
+                                                       the script fails without it
+block           placed (``3_place`` to ``5_route``)    estimated from placement with the
+                                                       platform's layer resistance and
+                                                       capacitance, written to a SPEF file
+block           not placed                             none
+tile instance   ``6_final`` only                       the tile's extracted ``6_final.spef``
+=============== ====================================== ==========================================
+
+The top's target takes only final databases and fails on any other, so its
+figures always rest on extracted parasitics. A dry run of the top
+(section 3.3) also takes a placed top database with estimates. The clock is
+propagated through the trees of every level once the block's tree is
+built, which is taken to be the case when no clock port drives register
+clock pins itself. Before that the clock is ideal.
+
+Before the simulations one OpenSTA process loads the design as the
+analyses do. It counts the cells and flip-flops of each level and the
+drivers with loads whose nets have no parasitics. On final databases a
+single such driver fails the script.
 
 The analysis cuts its window out of the run's dump, deletes the full dump,
 reads the window under the scope ``power_window/bench/dut`` and computes
 the design's power. The standard-cell power is the design total less
-macros and pads, so the SRAMs and the tile instances of the top are left
-out. Every run must annotate at least 95% of the pins from its dump,
-since a wrong scope would leave the default activities in place.
+macros and pads. At the top it covers the top's own cells and the cells of
+the four tile instances, and it leaves out the SRAMs. The power of each
+level, the top's own cells and each tile instance, is also summed cell by
+cell over its standard cells. A run fails when the sum of the levels
+differs from the block's figure by more than 0.1%. OpenSTA adds up the
+block's figure in single precision, which leaves it about 0.02% below the
+sum of the levels at the top's workload. Every run must
+annotate at least 95% of the pins from its dump, since a wrong scope would
+leave the default activities in place.
 
 A flip-flop is counted as gated when its clock pin is driven, through
-buffers and inverters of the clock tree, by the output of an
-``sg13g2_slgcp_1`` or ``sg13g2_lgcp_1``. Only the block's own flip-flops
-count, so the top's share leaves out the tiles.
+buffers, inverters and delay cells of the clock tree, by the output of an
+``sg13g2_slgcp_1`` or ``sg13g2_lgcp_1``. The trace crosses the tile's
+clock pin, so a tile flip-flop behind a gate in the top counts as gated.
+The share is taken over every flip-flop of the block, which at the top
+includes the flip-flops of all four tile instances.
 
-The script checks the limits listed in the following table.
+The script checks the limits listed in the following table. The ratios
+are those of the block's standard-cell power.
 
 ========================== ======= ====================================
 Figure                     Limit   Source
@@ -289,27 +325,40 @@ gated flip-flops           >= 90%  Design Specification, section 7
 -----------
 
 The targets are ``power-vtx_tile`` and ``power-vtx_top``. Each prints the
-database and the source of its parasitics, the gated share, the
-simulation time, window and load of every run, the analysis time and the
-annotated pins of every run, a table of total, internal, switching and
-leakage power per run, a table of sequential, logic and clock power per
-run, the two ratios and a final ``POWER PASS`` or ``POWER FAIL``. It fails
-on anything but a pass.
+database and the source of each level's parasitics, the cells, flip-flops
+and gated flip-flops of each level, whether the clock is propagated, the
+drivers without parasitics, the simulation time, window and load of every
+run, the analysis time and the annotated pins of every run, and three
+tables with a row per run. The first gives the block's total, internal,
+switching and leakage power, the second its sequential, logic and clock
+power, and the third the power of each level with their sum beside the
+block's figure.
+The target ends with the three verdict lines and a final ``POWER PASS``
+or ``POWER FAIL``, and it fails on anything but a pass.
+
+The top's target needs the ``6_final`` databases of both levels with
+their SPEF files. ``make power-vtx_top POWER_DRY=1`` makes a dry run,
+which takes the top's database of the latest stage, or of
+``SCRIPTS_STAGE``, with estimates in place of the extraction. It prints
+the same figures and ends with ``POWER DRY RUN``, so the target fails.
 
 The runs are simulated and analysed by up to ``SCRIPTS_THREADS``
 processes of one thread each, and an analysis is started before a new
 simulation. When a run fails, no new process is started, the others are
 left to end and the script fails. The build, each simulation and each
-analysis have a time-out of ``POWER_TIMEOUT`` (2,400 s). A run fails when its simulation does not end with
-``BENCH PASS`` and a window, or when its analysis does not end cleanly.
-The simulation is rebuilt only when the script, the netlist or a source
-has changed. Outputs, including the cut dumps, the annotation reports and
-each run's logs, are written to ``build/scripts_power/<block>/`` and the
-log to ``build/scripts_power/<block>.log``.
+analysis have a time-out of ``POWER_TIMEOUT`` (2,400 s). A run fails when
+its simulation does not end with ``BENCH PASS`` and a window, or when its
+analysis does not end cleanly. The simulation is rebuilt only when the
+script, a netlist or a source has changed. Outputs, including the cut
+dumps, the annotation reports and each run's logs, are written to
+``build/scripts_power/<block>/`` and the log to
+``build/scripts_power/<block>.log``.
 
 With three threads on a loaded machine and a new build, the tile's target
-took 288 s and the top's about 992 s, of which the top's build took
-773 s.
+took 237 s, of which the build took 156 s. A dry run of the top on its
+clock-tree database took about 1,330 s with a new build and 324 s
+without one. Its build took 1,035 s, the inputs check 45 s, each
+simulation 26 to 104 s and each analysis 88 to 166 s.
 
 4 Flat timing
 =============

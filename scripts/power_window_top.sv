@@ -30,9 +30,9 @@ module power_window;
   initial begin
     void'($value$plusargs("window=%s", window));
     void'($value$plusargs("vcd=%s", dump));
-    // The dump starts at time 0 and the power script keeps the window. A
-    // dump started later lets Verilator 5.046 write the insides of a
-    // hierarchically Verilated part under the codes of other nets, or crash.
+    // The dump starts at time 0 and the power script keeps the window.
+    // Every traced signal is dumped whatever the arguments of $dumpvars,
+    // so the nets inside the tile instances are included.
     $dumpfile(dump);
     $dumpvars(1, bench.dut);
 

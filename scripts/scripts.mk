@@ -101,14 +101,18 @@ POWER_ENV_vtx_tile = POWER_BENCH=tb/vtx_tile_tb.sv POWER_WINDOW=scripts/power_wi
                      POWER_RUNS="workload +test=random load gaps +test=gaps load idle +test=random tail" \
                      POWER_QUARTER=gaps
 
-# The tiles are simulated from the netlist of the tile's database in
-# SCRIPTS_TILE_DIR, and their input pins load the top's nets through the
-# tile's typical Liberty view there.
+# The top is measured as one block with its tiles. Every tile instance is
+# simulated and analysed from the netlist of the tile's database in
+# SCRIPTS_TILE_DIR, with the tile's extracted parasitics, so that database
+# must be final. So must the top's, unless POWER_DRY=1 asks for a dry run,
+# which takes placement estimates for the top and gives no pass.
+POWER_DRY          ?= 0
 POWER_TILE_vtx_top := $(SCRIPTS_BUILD)/scripts_power/vtx_top/vtx_tile.v
 POWER_ENV_vtx_top  = POWER_BENCH=tb/vtx_top_tb.sv POWER_WINDOW=scripts/power_window_top.sv \
                      POWER_RUNS="workload +test=workload mark quarter +test=quarter events idle +test=idle idle" \
-                     POWER_MODELS="$(SCRIPTS_SRAM_V)" POWER_PARTS="vtx_tile $(POWER_TILE_vtx_top)" \
-                     POWER_LIBERTY="$(SCRIPTS_SRAM_LIB) $(SCRIPTS_TILE_DIR)/vtx_tile_typ.lib"
+                     POWER_MODELS="$(SCRIPTS_SRAM_V)" POWER_LIBERTY="$(SCRIPTS_SRAM_LIB)" \
+                     POWER_PARTS="vtx_tile $(SCRIPTS_TILE_ODB) $(POWER_TILE_vtx_top)" \
+                     $(if $(filter 1,$(POWER_DRY)),POWER_DRY=1,POWER_FINAL=1)
 POWER_FIRST_vtx_top = NETLIST_ODB=$(SCRIPTS_TILE_ODB) NETLIST_FILE=$(POWER_TILE_vtx_top) \
                       openroad -exit -no_splash -threads 1 scripts/netlist.tcl \
                       > $(SCRIPTS_BUILD)/scripts_power/vtx_top/netlist.log 2>&1 \
