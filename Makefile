@@ -53,6 +53,7 @@ signoff:
 	$(SIGNOFF) run signoff/vtx_top.toml --out $(BUILD)/signoff/vtx_top
 	$(MAKE) flat-timing clock-report
 	$(MAKE) check-floorplan-vtx_top scan-sim-vtx_top power-vtx_top xcheck
+	$(MAKE) views
 
 # ============================================================================
 # Continuous integration

@@ -106,3 +106,70 @@ routes the sinks ran 4.886 to 7.279 ns (98% 6.277; 5.531 in top_route_r)
 and the stage's repair ended at -1.407 ns (TNS -34.0), worst at the hit
 buffer's control gate enable. The ECO stage read -3.137 ns as routed
 (-2.330 in top_eco_r) and -1.333 ns after its repair.
+The closure round took setup to -0.264 ns at sign-off's scale before its
+route (-0.857 ns on placement estimates for the rerouted nets after it),
+with the tile clock pins at 0.069 to 0.070 ns of slew behind the buf_16,
+and the touch-up ended at -0.944 / -0.022 ns.
+
+5 Sign-off of the new layout (top_signoff_t and the scripts)
+============================================================
+
+Every check but drc and mutants, ``-j 6``, 21 min::
+
+    fail setup/func/slow_1p08V_125C: -0.92548 ns (at least 0), u_road_builder.rd_req[0]$_DFFE_PN0P_/Q
+         to u_hit_buffer.u_gate_control.u_gate/GATE; 6 of 39058 endpoints miss, by 2.122 ns in all
+    fail hold/func/fast_1p32V_m40C: -0.031278 ns (at least 0), u_feeder.g_tile[1].pos_q[11]$_DFF_P_/Q
+         to u_road_builder.ev_p_pos[125]$_DFF_P_/SCD; 3 of 39058 endpoints miss, by 0.04556 ns in all
+    fail port_skew/func/slow_1p08V_125C/clk: 0.61036 ns (at most 0.5)
+    SIGNOFF PARTIAL vtx_top (not signed off): 24 passed; open: size, slack, clocks, electrical, record;
+         not applicable: frozen, rebuilt, faults; not run: mutants, drc
+
+=========================================  ======================  ======================
+figure                                     top_signoff_r           top_signoff_t
+=========================================  ======================  ======================
+setup, func slow                           -0.663 ns, 32 endpoints  -0.925 ns, 6 endpoints
+setup TNS                                  -6.32 ns                -2.122 ns
+hold, fast                                 +0.0033 ns              -0.031 ns, 3 endpoints
+port register skew, slow                   0.590 ns                0.610 ns
+slew / load pins over, slow                4 / 8                   5 / 17
+cells without buffers and ties             78,607                  79,374
+=========================================  ======================  ======================
+
+The worst setup path now ends at a clock gate's enable, whose gate sits
+high in a tree that runs about 0.5 ns later than before (section 3). drc
+was not run on this layout; it passed on the previous one (top_drc_r).
+Scan shift passes (top_scan_t). Flat timing (top_flat_t) reads -1.009 ns
+of setup and -0.066 ns of fast hold, and one tile output misses hold by
+0.034 ns. The clock report (top_clock_t) puts the tiles' mean register
+arrivals within -20 to +88 ps of the top's at both corners, where the
+previous layout had two tiles over 150 ps at fast, and three SRAM clock
+pins over 150 ps at slow.
+
+6 Power of the whole block (top_power_t)
+========================================
+
+The power script now analyses the top's cells and the cells of the four
+tile instances together, from both levels' final netlists and SPEF, on
+the top-level testbench's workload, quarter-rate and idle runs::
+
+    power: run, mW            top   u_tile_0   u_tile_1   u_tile_2   u_tile_3        sum      block
+    power: workload       75.2115     4.3637     4.1654     3.3847     1.8996    89.0249    89.0106
+    power: quarter        28.2603     0.9402     1.0171     0.7370     0.3019    31.2565    31.2536
+    power: idle           12.5207     0.0082     0.0082     0.0082     0.0082    12.5536    12.5536
+    power: idle / full          14.1%  <=  15.0%  pass
+    power: quarter / full       35.1%  <=  40.0%  pass
+    power: gated flip-flops     99.9%  >=  90.0%  pass
+
+With the tiles' clocks gated in the top, an idle tile draws 8 uW. The
+block's idle power is nearly all the top's own clock tree (12.32 mW of
+clock power). Without the tile gates, the tile's own idle figure
+(2.98 mW a tile, tile_rebuild_p) would have put about 12 mW more on the
+block at idle.
+
+7 Hand-off views (top_views_t)
+==============================
+
+``make views`` wrote the top's GDS, netlist, LEF, Liberty at slow and at
+fast (one corner a session) and SPEF, and the tile's LEF and Liberty,
+into ``build/views`` in about 2 minutes. The top's clock insertion in its
+views is 5.47 ns at slow and 2.74 ns at fast.
