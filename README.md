@@ -78,7 +78,7 @@ meets all three power targets**.
 `make views` writes the hand-off views that the Chip Integration Notes,
 section 1, list, from the final databases (top_views_t).
 
-CI passed 9 of 9 steps on commit `69588f7` in a fresh clone with an
+CI passed 9 of 9 steps on commit `5aeadf8` in a fresh clone with an
 empty HOME (about 9 min).
 
 Unless a row names another run, the figures come from these runs: bench
