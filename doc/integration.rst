@@ -38,9 +38,9 @@ README of the repository states what is open.
 
 The block's only neighbour is the link block to the south. Every signal
 pin, the clock pin included, lies on the south edge in the link block's pin
-order, which the Newberg-VTX Floorplan document derives. The block carries
-its supply on TopMetal2 straps, which are its supply pins, and leaves
-TopMetal2 above it to the chip grid.
+order, which the Newberg-VTX Floorplan document derives. The block's supply
+pins are its TopMetal2 straps, and its abstract obstructs TopMetal2 over the
+whole core.
 
 3 Clock and reset
 =================

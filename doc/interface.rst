@@ -411,8 +411,11 @@ finally lowers ``hit_in_ready``. No accepted hit, event or request is lost.
 The decision latency, from the transfer of the beat that ends an event to
 ``trig_out_valid`` for its primitive, with ``trig_out_ready`` high and no
 earlier event in the block, is at most 192 cycles (about 1.4 us) when no
-layer and projection stores more than 64 of the event's hits, and one cycle
-more for each further hit stored in the fullest one (at most 256 cycles).
+layer and projection stores more than 64 of the event's hits. Each further
+hit stored in the fullest one adds one cycle, and so does each beat of the
+next event whose two words are hits of one layer and projection, since the
+hit buffer then writes the second word through the port that the road
+builder reads (at most 320 cycles in all).
 
 7 Reset
 =======

@@ -95,7 +95,7 @@ has been measured.
 |------------------------------------------|---------------------|--------------------------------------|-------------------------------------|
 | Sustained event rate                     | 64 cycles per event | 64 cycles per event                  | bench run workload                  |
 | Tile latency, pair to result             | at most 16 cycles   | 16 cycles                            | tile bench, all runs                |
-| Decision latency, empty block            | at most 192 cycles while no layer and projection stores more than 64 of the event's hits, one more per further hit (at most 256) | 142 cycles | bench run workload |
+| Decision latency, empty block            | at most 192 cycles while no layer and projection stores more than 64 of the event's hits, one more per further hit in the fullest one and per beat of the next event with both words in one layer and projection (at most 320) | 142 cycles | bench run workload |
 | Tile setup at 7.30 ns, slow corner       | slack >= 0          | +0.457 ns, extracted, every mode     | tile_rebuild_q (as tile_rebuild_p)  |
 | Tile hold, fast corner                   | slack >= 0          | +0.0459 ns, extracted                | tile_rebuild_q (as tile_rebuild_p)  |
 | Top setup at 7.30 ns, slow corner        | slack >= 0          | **-0.925 ns** extracted (6 endpoints, TNS -2.122 ns) | top_signoff_t |
@@ -182,10 +182,7 @@ Open, each with a row in `signoff/pending`:
   clock on while reset is low, and the reset synchronizer keeps reset low
   over at least two clock edges, in which the register loads its reset
   value of 1 from `receiving_next`).
-- The hand-off timing views cover mission mode only, and the top's LEF
-  obstructs TopMetal2 over the whole core with only the supply straps as
-  pins, which the Chip Integration Notes, section 2, should be read
-  against.
+- The hand-off timing views cover mission mode only.
 - `flow/vtx_top/eco.tcl` still holds its own copies of the snapshot,
   parasitics and routing steps that `flow/vtx_top/eco_lib.tcl` now
   serves to the sizing rounds, and `closure.tcl`, `touchup.tcl` and
