@@ -53,10 +53,8 @@ clock_tiles::feed clkbuf_0_clk vtx_tile 600.0
 detailed_placement
 clock_state "tree with tile feeds"
 
-# Latency buffers above registers that the tiles no longer hold late, down
-# to the floor at which the balance target (98% of the sinks, below) stays
-# at the latest tile register
-clock_tiles::trim clk vtx_tile $::tile_insertion 0.05 0.98
+# Latency buffers above registers that the tiles no longer hold late
+clock_tiles::trim clk vtx_tile $::tile_insertion 0.05
 clock_state "latency buffers trimmed"
 
 # Buffers over the fanout limit are split. A split of every net whose
@@ -91,12 +89,6 @@ detailed_placement -max_displacement {2000 400}
 # lockup latch's input, top_cts_q).
 sta::network_changed
 clock_state "far loads relayed"
-
-# The splits and relays put the sinks' 98th percentile 0.2 ns above the
-# latest tile register again (4.056 ns against 3.847 ns, top_cts_v), so
-# the trim runs once more on the split tree.
-clock_tiles::trim clk vtx_tile $::tile_insertion 0.05 0.98
-clock_state "latency buffers trimmed again"
 
 # Branch arrivals are balanced on the timed tree before any repair. The
 # delay cells need the legalizer's grid.

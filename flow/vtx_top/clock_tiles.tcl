@@ -13,13 +13,12 @@
 # tile_feed gives each tile's clock pin a chain of its own, from a buffer
 # beside the tree's root buffer on the same input net, with one
 # sg13g2_buf_8 every feed_spacing microns along an L path. The tile's old
-# branch, left without loads, is removed. trim then takes out each
-# delaybuf below which every sink, a tile at its pin plus its insertion
-# delay, stays no earlier than a floor, the lowest at which the balance's
-# quantile of the sinks still reaches the latest tile register. On
-# placement estimates the feed and a trim to the latest tile register
-# took the mean register arrival from 4.56 to 3.41 ns with 400 um between
-# the tree's buffers (runs/top_clock_latency.rst).
+# branch, left without loads, is removed. trim_delay_cells then takes out
+# each delaybuf below which every sink, a tile at its pin plus its
+# insertion delay, stays no earlier than the latest tile register less a
+# tolerance. On placement estimates the two took the mean register
+# arrival from 4.56 to 3.41 ns with 400 um between the tree's buffers
+# (runs/top_clock_latency.rst).
 
 namespace eval clock_tiles {
   variable fanout_limit 8
@@ -226,88 +225,40 @@ proc clock_tiles::earliest_below {net tile_master insertion} {
   return $best
 }
 
-# Top-down walk for a trial floor: a delay cell is listed when every sink
-# below it stays at or above the floor without it. Fills `removals` and
-# `sink_times`, each sink's arrival less the delay taken out above it (a
-# tile at its pin plus its insertion delay; dummy loads are no sinks).
-proc clock_tiles::walk {net shift floor tile_master insertion} {
+# Top-down walk: a delay cell is listed when every sink below it stays at
+# or above the target without it
+proc clock_tiles::walk {net shift target tile_master insertion} {
   variable removals
-  variable sink_times
   foreach pin [loads_of $net] {
-    set cell [get_cells -of_objects $pin]
     set out [tree_output $pin]
-    if { $out eq "" } {
-      if { [string match clkload* [get_full_name $cell]] } { continue }
-      set t [arrival $pin]
-      if { $t eq "" } { continue }
-      if { [get_property $cell ref_name] eq $tile_master } { set t [expr {$t + $insertion}] }
-      lappend sink_times [expr {$t - $shift}]
-      continue
-    }
+    if { $out eq "" } { continue }
     set below [get_nets -of_objects $out]
+    set cell [get_cells -of_objects $pin]
     if { [string match delaybuf* [get_full_name $cell]] } {
       set delay [expr {[arrival $out] - [arrival $pin]}]
-      if { [earliest_below $below $tile_master $insertion] - $shift - $delay >= $floor } {
+      if { [earliest_below $below $tile_master $insertion] - $shift - $delay >= $target } {
         lappend removals [sta::sta_to_db_inst $cell]
-        walk $below [expr {$shift + $delay}] $floor $tile_master $insertion
+        walk $below [expr {$shift + $delay}] $target $tile_master $insertion
         continue
       }
     }
-    walk $below $shift $floor $tile_master $insertion
+    walk $below $shift $target $tile_master $insertion
   }
 }
 
-# The given quantile of the sink times that a trim to `floor` leaves
-proc clock_tiles::trial {port floor quantile tile_master insertion} {
-  variable removals
-  variable sink_times
-  set removals {}
-  set sink_times {}
-  walk [get_nets $port] 0.0 $floor $tile_master $insertion
-  set sorted [lsort -real $sink_times]
-  return [lindex $sorted [expr {int($quantile * ([llength $sorted] - 1))}]]
-}
-
-# The balance step (clock_balance.tcl) brings every sink up to a high
-# quantile of the sink times, so the tree's latency is that quantile, and
-# the tiles, whose feeds carry no latency buffers, are early unless the
-# quantile ends at their registers. A trim to the latest tile register
-# itself (top_cts_t) left the registers' 98th percentile 0.79 ns above it,
-# the tree step put the balance target there, and the balance then put
-# about 1 ns of delay cells before the tile feeds (layout of
-# top_touchup_t). The floor of the trim is therefore searched, by
-# bisection down to 2 ns below the latest tile register, as the lowest at
-# which the quantile stays at or above that register less the tolerance.
-# Sinks between the floor and the target are brought up by the balance.
-# Needs the clock propagated and parasitics estimated.
-proc clock_tiles::trim {port tile_master insertion tolerance quantile} {
+# Needs the clock propagated and parasitics estimated
+proc clock_tiles::trim {port tile_master insertion tolerance} {
   variable earliest
   variable removals
   variable fanout_limit
   array unset earliest
-  set latest -1e9
+  set removals {}
+  set target -1e9
   foreach pin [get_pins -of_objects [get_cells -filter "ref_name==$tile_master"] -filter "lib_pin_name==clk"] {
-    set latest [expr {max($latest, [arrival $pin] + $insertion)}]
+    set target [expr {max($target, [arrival $pin] + $insertion)}]
   }
-  set goal [expr {$latest - $tolerance}]
-  set high $goal
-  set low  [expr {$latest - 2.0}]
-  if { [trial $port $low $quantile $tile_master $insertion] >= $goal } {
-    set high $low
-  } else {
-    for {set step 0} {$step < 12} {incr step} {
-      set middle [expr {($low + $high) / 2.0}]
-      if { [trial $port $middle $quantile $tile_master $insertion] >= $goal } {
-        set high $middle
-      } else {
-        set low $middle
-      }
-    }
-  }
-  set floor $high
-  set reached [trial $port $floor $quantile $tile_master $insertion]
-  puts [format "clock_tiles: latest tile register %.3f ns; floor %.3f ns leaves the %.0f%% sink at %.3f ns" \
-    $latest $floor [expr {100.0 * $quantile}] $reached]
+  set target [expr {$target - $tolerance}]
+  walk [get_nets $port] 0.0 $target $tile_master $insertion
 
   # A delay cell's loads move to its input net, within the fanout limit
   set removed 0
@@ -331,6 +282,6 @@ proc clock_tiles::trim {port tile_master insertion tolerance quantile} {
     odb::dbNet_destroy $out_net
     incr removed
   }
-  puts [format "clock_tiles: trim to %.3f ns: %d delay cells removed, %d kept for fanout" $floor $removed $kept]
+  puts [format "clock_tiles: trim to %.3f ns: %d delay cells removed, %d kept for fanout" $target $removed $kept]
   return $removed
 }
