@@ -26,7 +26,7 @@ NUM_CORES_vtx_top_resize := 12
 NUM_CORES_vtx_top_resize2 := 10
 NUM_CORES_vtx_top_closure := 10
 NUM_CORES_vtx_top_touchup := 10
-NUM_CORES_vtx_top_wires   := 10
+NUM_CORES_vtx_top_wires   := 8
 NUM_CORES_vtx_top_wires2  := 10
 
 SCAN_CHAINS_vtx_tile := 4
@@ -86,6 +86,7 @@ INPUTS_touchup   = flow/$1/touchup.tcl flow/$1/closure_lib.tcl flow/$1/eco_lib.t
                    flow/$1/extract.tcl flow/common/fastroute.tcl constraints/$1_func.sdc constraints/$1_shift.sdc \
                    $(wildcard $(TILE_MARGIN_VIEWS))
 INPUTS_wires     = flow/$1/wires.tcl flow/$1/wires_lib.tcl flow/$1/hold_trim.tcl flow/$1/closure_lib.tcl flow/$1/eco_lib.tcl \
+                   flow/$1/buffer_chains.tcl \
                    flow/$1/hold_fix.tcl flow/$1/extract.tcl flow/common/fastroute.tcl \
                    constraints/$1_func.sdc constraints/$1_shift.sdc $(wildcard $(TILE_MARGIN_VIEWS))
 INPUTS_wires2    = $(INPUTS_wires)
@@ -115,9 +116,7 @@ PREVIOUS_final     := route
 # result took setup from -0.588 to -0.678 ns as routed and left 9 drivers
 # over the load limit (top_wires_b), so the first round's result is the
 # one finished.
-# The layout after top_eco_r and top_closure_r is finished from the
-# touch-up's result; the wire round was not run on it.
-TOP_LAST_STAGE ?= touchup
+TOP_LAST_STAGE ?= wires
 PREVIOUS_final_vtx_top := $(TOP_LAST_STAGE)
 SUM_EXTRA_final_vtx_top := finished from $(TOP_LAST_STAGE)
 

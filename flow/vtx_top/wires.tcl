@@ -2,14 +2,16 @@
 # wires.tcl   Wire round on the routed top after the touch-up
 # ============================================================================
 # Run by ORFS's run target on 5_eco.odb, the touch-up's routed database;
-# writes 5_route.odb, which the final stage reads. Sign-off of the
-# touch-up's layout (top_signoff_k) left setup -0.637 ns at func slow on 52
-# endpoints, whose worst paths pass weak cells that drive hundreds of um
-# of wire and counters clocked 0.67 ns before the register that launches
-# them, a hold miss at an SRAM input and 12 load and 2 slew pins over their
-# limits. This round mends them on the routed layout's own extraction, at
-# sign-off's capacitance scale for each corner (closure_lib.tcl), routes
-# what changed, and extracts and times the routed result once more.
+# writes 5_route.odb, which the final stage reads. On the routed layout's
+# own extraction, at sign-off's capacitance scale for each corner
+# (closure_lib.tcl), it mends drivers over their load or slew limit, weak
+# cells that drive long wires on paths near failing, runs of repair
+# buffers and cells that still fail; it delays clock gates whose registers
+# end failing paths where their own paths leave room, port registers that
+# come early against the port budgets' mean, and SRAM clock pins that lie
+# off the registers capturing their outputs; it repairs hold, with extra
+# margin behind the tiles' outputs; then it routes what changed, and
+# extracts and times the routed result once more.
 
 # ============================================================================
 # Tile views at the top's margins
@@ -30,6 +32,7 @@ source $::env(BLOCK_DIR)/eco_lib.tcl
 source $::env(BLOCK_DIR)/closure_lib.tcl
 source $::env(BLOCK_DIR)/wires_lib.tcl
 source $::env(BLOCK_DIR)/hold_trim.tcl
+source $::env(BLOCK_DIR)/buffer_chains.tcl
 # Nets that this round makes anew are missing from the extraction, and
 # the coupling entries that name the old ones are dropped (wires_lib.tcl)
 suppress_message STA 1650
@@ -68,6 +71,10 @@ eco_report "func after the limits"
 # go first (hold_trim.tcl); the hold repair below puts delay back where it
 # is still needed.
 puts "wires: [llength [hold_trim_cells 600 0.05]] hold delay cells removed from failing setup paths"
+# Runs of repair buffers go as well (eco_remove_chains): on the layout of
+# top_touchup_t a setup path ran through 25 sg13g2_buf_1 and 6 buf_2 in a
+# row, 2.9 ns, into the road builder's pair_d_centre (top_signoff_t).
+puts "wires: [eco_remove_chains 6] repair buffers in chains removed"
 closure_parasitics $spef
 for {set pass 0} {$pass < 2} {incr pass} {
   wires_buffer_long_stages 600 0.3 0.2 100 sg13g2_buf_8
@@ -90,6 +97,29 @@ for {set pass 0} {$pass < 2} {incr pass} {
 eco_report "func after setup repair"
 
 # ============================================================================
+# Clock pins of port registers and SRAMs
+# ============================================================================
+# Port registers more than 0.4 ns before their mean, and SRAM clock pins
+# more than 0.1 ns off the registers that capture their outputs, get delay
+# (wires_port_skew, wires_sram_clocks); hold repair below follows.
+set clock_cells {
+  sg13g2_buf_1         0.12
+  sg13g2_buf_2         0.22
+  sg13g2_dlygate4sd1_1 0.33
+  sg13g2_dlygate4sd2_1 0.43
+  sg13g2_dlygate4sd3_1 0.75
+}
+# A cell's delay at the pin can fall short of its nominal figure, so each
+# step runs twice, timed again in between.
+for {set pass 0} {$pass < 2} {incr pass} {
+  puts "wires: [llength [wires_port_skew 0.4 0.05 $clock_cells]] delay cells before port registers"
+  closure_parasitics $spef
+  puts "wires: [wires_sram_clocks 0.1 0.05 $clock_cells] delay cells at SRAM clocks"
+  closure_parasitics $spef
+}
+eco_report "func after the clock pins"
+
+# ============================================================================
 # Hold
 # ============================================================================
 repair_timing -hold -hold_margin 0.05 -max_iterations 300 -verbose
@@ -100,7 +130,25 @@ foreach net [eco_hold_tile_nets $block] {
 }
 eco_mode func
 puts "wires: [delay_tile_inputs 2 0.1] delay cells at drivers of tile inputs under func"
+set hold_cells {
+  sg13g2_buf_2         0.08 0.22
+  sg13g2_dlygate4sd1_1 0.13 0.33
+  sg13g2_dlygate4sd2_1 0.17 0.43
+}
+# Behind the tiles' outputs with 0.12 ns, for flat timing; then each pin
+# that repair_timing left (RSZ-0064), in each mode, up to three times
+wires_tile_output_hold 0.12 $hold_cells
+closure_parasitics $spef
+foreach mode {func shift} {
+  for {set pass 0} {$pass < 3} {incr pass} {
+    eco_mode $mode
+    set made [llength [wires_hold_left 0.02 $hold_cells [expr {$mode eq "shift"}]]]
+    closure_parasitics $spef
+    if { $made == 0 } { break }
+  }
+}
 wires_delay_sram_inputs 0.05
+closure_parasitics $spef
 eco_report "func after hold repair"
 eco_mode shift
 eco_report "shift after hold repair"

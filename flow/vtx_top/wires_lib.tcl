@@ -142,6 +142,53 @@ proc wires_output {inst} {
 }
 
 # ============================================================================
+# A delay cell before a load pin
+# ============================================================================
+# The pin moves to a new net behind the cell, and the net that it leaves,
+# with the cell's input, is made anew (wires_fresh_net). The cell stands at
+# the pin. Returns the cell.
+proc wires_delay_pin {iterm cell prefix} {
+  set block [ord::get_db_block]
+  set name  [wires_new_name $prefix]
+  set type  [[$iterm getNet] getSigType]
+  set net   [wires_fresh_net [$iterm getNet] ${name}_load]
+  set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set late  [odb::dbNet_create $block ${name}_net]
+  if { $inst eq "NULL" || $late eq "NULL" } {
+    utl::error FLW 959 "wires: $name could not be made"
+  }
+  $late setSigType $type
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $late
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $late
+  $net setDoNotTouch $held
+  lassign [$iterm getAvgXY] ok x y
+  if { !$ok } {
+    set box [[$iterm getInst] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# The largest of `cells` (name and delay) whose delay is within `allowed`,
+# stopping at the first that covers `need`; empty when none fits
+proc wires_pick_cell {cells need allowed} {
+  set chosen ""
+  foreach {cell delay} $cells {
+    if { $delay > $allowed } { break }
+    set chosen $cell
+    if { $delay >= $need } { break }
+  }
+  return $chosen
+}
+
+# ============================================================================
 # Long wires on failing paths
 # ============================================================================
 # On the touch-up's layout single cells of the worst setup paths took 0.8
@@ -402,8 +449,28 @@ proc wires_registers_below {net} {
   return $registers
 }
 
+# The room for a later clock at registers: the least setup slack at their
+# outputs and the least hold slack at their data pins
+proc wires_register_room {registers} {
+  set setup_room 1e9
+  set hold_room 1e9
+  foreach register $registers {
+    foreach iterm [$register getITerms] {
+      if { [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND} } { continue }
+      set name [[$iterm getMTerm] getName]
+      if { [$iterm isOutputSignal] } {
+        set room [get_property [closure_sta_pin $iterm] slack_max]
+        if { $room ne "" && $room < $setup_room } { set setup_room $room }
+      } elseif { $name eq "D" } {
+        set room [get_property [closure_sta_pin $iterm] slack_min]
+        if { $room ne "" && $room < $hold_room } { set hold_room $room }
+      }
+    }
+  }
+  return [list $setup_room $hold_room]
+}
+
 proc wires_useful_skew {margin cells} {
-  set block [ord::get_db_block]
   set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 2000 -endpoint_path_count 1]
   set gates {}
   foreach path $paths {
@@ -421,53 +488,263 @@ proc wires_useful_skew {margin cells} {
   set made {}
   dict for {gate slack} $gates {
     set registers [wires_registers_below [[$gate findITerm GCLK] getNet]]
-    set setup_room 1e9
-    set hold_room [get_property [closure_sta_pin [$gate findITerm GATE]] slack_min]
-    foreach register $registers {
-      foreach iterm [$register getITerms] {
-        if { [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND} } { continue }
-        set name [[$iterm getMTerm] getName]
-        if { [$iterm isOutputSignal] } {
-          set room [get_property [closure_sta_pin $iterm] slack_max]
-          if { $room ne "" && $room < $setup_room } { set setup_room $room }
-        } elseif { $name eq "D" } {
-          set room [get_property [closure_sta_pin $iterm] slack_min]
-          if { $room ne "" && $room < $hold_room } { set hold_room $room }
-        }
-      }
-    }
+    lassign [wires_register_room $registers] setup_room hold_room
+    set hold_room [expr {min($hold_room, [get_property [closure_sta_pin [$gate findITerm GATE]] slack_min])}]
     set need [expr {$margin - $slack}]
     set allowed [expr {min($setup_room, $hold_room * 2.0) - $margin}]
-    set chosen ""
-    foreach {cell delay} $cells {
-      if { $delay > $allowed } { break }
-      set chosen $cell
-      if { $delay >= $need } { break }
-    }
+    set chosen [wires_pick_cell $cells $need $allowed]
     set line [format "wires: %s, %d registers, slack %.3f ns, room %.3f ns setup, %.3f ns hold" \
                 [$gate getName] [llength $registers] $slack $setup_room $hold_room]
     if { $chosen eq "" } {
       puts "$line, left"
       continue
     }
-    set clock [$gate findITerm CLK]
-    set net [$clock getNet]
-    set name [wires_new_name clock_skew]
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $chosen] $name]
-    set late [odb::dbNet_create $block ${name}_net]
-    if { $cell eq "NULL" || $late eq "NULL" } {
-      utl::error FLW 963 "wires: $name could not be made"
-    }
-    $late setSigType CLOCK
-    $clock disconnect
-    $clock connect $late
-    [$cell findITerm A] connect $net
-    [$cell findITerm X] connect $late
-    lassign [$clock getAvgXY] ok x y
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    lappend made $cell
+    lappend made [wires_delay_pin [$gate findITerm CLK] $chosen clock_skew]
     puts "$line, $chosen before its clock pin"
   }
   return $made
+}
+
+# ============================================================================
+# Port registers
+# ============================================================================
+# The port budgets count from the mean clock arrival at the registers on
+# the stream and test ports, and sign-off holds each of them within 0.5 ns
+# of that mean: on the layout of top_touchup_t one ingest counter register
+# came 0.61 ns early (top_signoff_t). The registers are those whose data
+# pins the input ports reach and those that launch into the output ports,
+# the clock, scan enable and test mode aside. A register more than `limit`
+# ns before their mean at slow gets a delay cell before its clock pin, the
+# smallest of `cells` (name and delay at slow) that brings it within the
+# limit, or the largest that its room allows: the setup slack at its
+# outputs and the hold slack at its data pins, less `margin`. A register
+# more than `limit` ns after the mean is reported. Returns the cells.
+proc wires_port_registers {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if { [get_full_name $port] in {clk scan_en test_mode} } { continue }
+    lappend inputs $port
+  }
+  set registers {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                      [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if { [catch { sta::sta_to_db_pin $pin } iterm] || $iterm eq "NULL" } { continue }
+    if { [wires_is_flop [$iterm getInst]] } { dict set registers [$iterm getInst] 1 }
+  }
+  return [dict keys $registers]
+}
+
+# Flip-flops only: clock gates and lockup latches are no sinks of the tree
+proc wires_is_flop {inst} {
+  return [string match "sg13g2_*df*" [[$inst getMaster] getName]]
+}
+
+proc wires_port_skew {limit margin cells} {
+  set times {}
+  foreach register [wires_port_registers] {
+    set arrival [get_property [closure_sta_pin [$register findITerm CLK]] arrival_max_rise]
+    if { $arrival eq "" || ![string is double $arrival] } { continue }
+    dict set times $register $arrival
+  }
+  if { [dict size $times] == 0 } {
+    utl::error FLW 958 "wires: no port register with a clock arrival"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+  puts [format "wires: %d port registers, mean clock arrival %.3f ns at slow" [dict size $times] $mean]
+  set made {}
+  dict for {register arrival} $times {
+    set offset [expr {$arrival - $mean}]
+    if { abs($offset) <= $limit } { continue }
+    set line [format "wires: port register %s at %+.3f ns from the mean" [$register getName] $offset]
+    if { $offset > 0 } {
+      puts "$line, left"
+      continue
+    }
+    lassign [wires_register_room [list $register]] setup_room hold_room
+    set need [expr {-$offset - $limit + 0.05}]
+    set chosen [wires_pick_cell $cells $need [expr {min($setup_room, $hold_room) - $margin}]]
+    if { $chosen eq "" } {
+      puts [format "%s, left: room %.3f ns setup, %.3f ns hold" $line $setup_room $hold_room]
+      continue
+    }
+    lappend made [wires_delay_pin [$register findITerm CLK] $chosen port_skew]
+    puts "$line, $chosen before its clock pin"
+  }
+  return $made
+}
+
+# ============================================================================
+# SRAM clock pins
+# ============================================================================
+# The Top-Level Floorplan, section 4, clocks each SRAM within 150 ps of the
+# registers that capture its outputs. The tree stage balances both to one
+# target, but on the routed layout of top_touchup_t three pins lay 155 to
+# 240 ps off at slow (top_clock_t). For each clock pin whose outputs reach
+# registers, the registers' mean arrival at slow is compared with the
+# pin's. A pin more than `limit` ns before them gets a delay cell before
+# it, the smallest of `cells` that brings it within the limit or the
+# largest that its room allows: the setup slack of the paths from its
+# outputs and the hold slack at its inputs, less `margin`. Where a pin
+# comes more than `limit` ns after them, each of its capture registers
+# more than `limit` ns before it gets a delay cell before its clock pin,
+# likewise within the register's room. Returns the count of cells.
+proc wires_sram_ports {inst} {
+  set ports {}
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if { [$iterm getNet] eq "NULL" } { continue }
+    if { [regexp {^([AB])_CLK$} $name -> side] } {
+      dict set ports $side clock $iterm
+    } elseif { [regexp {^([AB])_DOUT} $name -> side] } {
+      dict lappend ports $side outputs $iterm
+    } elseif { [regexp {^([AB])_} $name -> side] && [$iterm isInputSignal]
+               && [[$iterm getNet] getSigType] eq "SIGNAL" } {
+      dict lappend ports $side inputs $iterm
+    }
+  }
+  return $ports
+}
+
+proc wires_sram_clocks {limit margin cells} {
+  set block [ord::get_db_block]
+  set edits 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isBlock] || [$master getName] eq "vtx_tile" } { continue }
+    dict for {side port} [wires_sram_ports $inst] {
+      if { ![dict exists $port clock] || ![dict exists $port outputs] } { continue }
+      set clock [dict get $port clock]
+      set outputs [lmap iterm [dict get $port outputs] { closure_sta_pin $iterm }]
+      set times {}
+      foreach path [find_timing_paths -path_delay max -through $outputs \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+        if { [catch { sta::sta_to_db_pin [get_property $path endpoint] } iterm] || $iterm eq "NULL" } { continue }
+        set register [$iterm getInst]
+        if { ![wires_is_flop $register] } { continue }
+        set arrival [get_property [closure_sta_pin [$register findITerm CLK]] arrival_max_rise]
+        if { $arrival ne "" && [string is double $arrival] } {
+          dict set times $register $arrival
+        }
+      }
+      if { [dict size $times] == 0 } { continue }
+      set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+      set pin_time [get_property [closure_sta_pin $clock] arrival_max_rise]
+      set offset [expr {$mean - $pin_time}]
+      if { abs($offset) <= $limit } { continue }
+      set line [format "wires: %s/%s_CLK at %.3f ns, its %d registers %+.3f ns from it" \
+                  [$inst getName] $side $pin_time [dict size $times] $offset]
+      set out_slack 1e9
+      foreach pin $outputs {
+        set slack [get_property $pin slack_max]
+        if { $slack ne "" && $slack < $out_slack } { set out_slack $slack }
+      }
+      if { $offset > 0 } {
+        set in_slack 1e9
+        if { [dict exists $port inputs] } {
+          foreach iterm [dict get $port inputs] {
+            set slack [get_property [closure_sta_pin $iterm] slack_min]
+            if { $slack ne "" && $slack < $in_slack } { set in_slack $slack }
+          }
+        }
+        set chosen [wires_pick_cell $cells [expr {$offset - $limit + 0.03}] \
+                      [expr {min($out_slack, $in_slack) - $margin}]]
+        if { $chosen eq "" } {
+          puts [format "%s, left: room %.3f ns setup, %.3f ns hold" $line $out_slack $in_slack]
+          continue
+        }
+        wires_delay_pin $clock $chosen sram_clock
+        incr edits
+        puts "$line, $chosen before it"
+        continue
+      }
+      # Late pin: the capture registers more than `limit` before it get
+      # delay before their own clock pins, within their room
+      set delayed 0
+      dict for {register arrival} $times {
+        set early [expr {$pin_time - $arrival}]
+        if { $early <= $limit } { continue }
+        lassign [wires_register_room [list $register]] setup_room hold_room
+        set chosen [wires_pick_cell $cells [expr {$early - $limit + 0.03}] \
+                      [expr {min($setup_room, $hold_room) - $margin}]]
+        if { $chosen eq "" } {
+          puts [format "%s: %s left, room %.3f ns setup, %.3f ns hold" $line [$register getName] $setup_room $hold_room]
+          continue
+        }
+        wires_delay_pin [$register findITerm CLK] $chosen sram_capture
+        incr delayed
+        incr edits
+      }
+      puts "$line, $delayed of its registers delayed"
+    }
+  }
+  return $edits
+}
+
+# ============================================================================
+# Hold at single pins
+# ============================================================================
+# repair_timing left the road builder's ev_p_pos[125] scan input 0.031 ns
+# short of hold at fast and stopped with RSZ-0064 (wire round on the
+# layout of top_touchup_t), and flat timing of that layout (top_flat_t)
+# read 0.034 ns less hold from u_tile_0's result_out_slope[20] into
+# g_chain[0]'s tile_slope_q[20] than the top's own timing, which reads the
+# tiles' views at its margins. The endpoint of each path given that is
+# under `margin` ns of hold gets a delay cell before it: the smallest of
+# `cells` (name, delay at fast, delay at slow) that covers the shortfall,
+# within its setup slack less 0.1 ns. Macro and tile pins are left to
+# their own steps. Returns the cells.
+proc wires_hold_pins {paths margin cells prefix {skip_flop_data 0}} {
+  set misses {}
+  foreach path $paths {
+    if { [catch { sta::sta_to_db_pin [get_property $path endpoint] } iterm] || $iterm eq "NULL" } { continue }
+    if { $skip_flop_data && [wires_is_flop [$iterm getInst]] && [[$iterm getMTerm] getName] eq "D" } { continue }
+    lappend misses [list $iterm [get_property $path slack]]
+  }
+  set made {}
+  foreach miss $misses {
+    lassign $miss iterm slack
+    if { [[[$iterm getInst] getMaster] isBlock] } { continue }
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set room [get_property [closure_sta_pin $iterm] slack_max]
+    if { $room eq "" } { set room 1e9 }
+    set need [expr {$margin - $slack}]
+    set chosen ""
+    foreach {cell fast slow} $cells {
+      if { $slow + 0.1 > $room } { break }
+      set chosen $cell
+      if { $fast >= $need } { break }
+    }
+    if { $chosen eq "" } {
+      puts [format "wires: %s at %.3f ns of hold left, setup slack %.3f ns" $name $slack $room]
+      continue
+    }
+    lappend made [wires_delay_pin $iterm $chosen $prefix]
+    puts [format "wires: %s at %.3f ns of hold: %s before it" $name $slack $chosen]
+  }
+  puts "wires: [llength $misses] data pins under $margin ns of hold, [llength $made] delay cells"
+  return $made
+}
+
+# Data pins that the tiles' outputs reach
+proc wires_tile_output_hold {margin cells} {
+  set block [ord::get_db_block]
+  set outputs {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ne "vtx_tile" } { continue }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+        lappend outputs [closure_sta_pin $iterm]
+      }
+    }
+  }
+  set paths [find_timing_paths -path_delay min -to [get_fanout -from $outputs -endpoints_only -flat] \
+               -slack_max $margin -group_path_count 2000 -endpoint_path_count 1]
+  return [wires_hold_pins $paths $margin $cells tile_out_hold]
+}
+
+# Every data pin still under the margin. Under shift, whose setup slack
+# says nothing of a flip-flop's functional data pin, those pins are left.
+proc wires_hold_left {margin cells {skip_flop_data 0}} {
+  set paths [find_timing_paths -path_delay min -slack_max $margin -group_path_count 2000 -endpoint_path_count 1]
+  return [wires_hold_pins $paths $margin $cells hold_left $skip_flop_data]
 }
