@@ -14,11 +14,11 @@ primitive per event.
 
 The picture shows vtx_top after routing and the repairs on its routed
 layout, with fill, of the finished top layout (RTL of commit `bcc4a94`,
-flow of commit `03105ae`; runs top_place_s, top_cts_t, top_route_t,
-top_eco_t, top_closure_t, top_touchup_t and top_final_t): the four tiles
-in two columns, the spine of eight hit SRAMs between them, and the south
-band with the four table SRAMs and the stream pins. The placed layout of
-run top_place_g is in `doc/img/vtx_top_placed.png`.
+flow of commit `64a2181`; runs top_place_s, top_cts_t, top_route_t,
+top_eco_t, top_closure_t, top_touchup_t, top_wires_t and top_final_u):
+the four tiles in two columns, the spine of eight hit SRAMs between them,
+and the south band with the four table SRAMs and the stream pins. The
+placed layout of run top_place_g is in `doc/img/vtx_top_placed.png`.
 
 ## Status
 
@@ -30,8 +30,10 @@ figures of tile_rebuild_p to the last digit: setup +0.457 ns, hold
 +0.0459 ns, with 0.10 ns of hold margin in its flow).
 
 The top's finished layout is built from the RTL of commit `bcc4a94` by
-the flow of commit `03105ae`, with the tile of tile_rebuild_q
-(`make final-vtx_top`; records in `runs/top_rebuild_s.rst`). In this RTL:
+the flow of commit `64a2181`, with the tile of tile_rebuild_q
+(`make final-vtx_top`; records in `runs/top_rebuild_s.rst` up to the
+touch-up and `runs/top_rebuild_w.rst` for the wire round and the figures
+below). In this RTL:
 
 - TABLE_DATA and TABLE_WRITE words that still wait in the ingest's
   control slot or input queue when a reset comes are written out, in
@@ -45,46 +47,66 @@ the flow of commit `03105ae`, with the tile of tile_rebuild_q
 - Each tile's clock pin is driven by a clock gate in the top, open while
   the feeder offers the tile a pair, for 18 cycles after it and during
   reset, so an idle tile draws 8 uW. The tree stage places the gate with
-  a buf_16 beside the tile's pin; the tiles' registers then set the
-  tree's latency trim about 0.5 ns later than before (top_cts_t).
+  a buf_16 beside the tile's pin.
 
-Sign-off of this layout, every check but drc and mutants in one run
-(top_signoff_t, `-j 6`, 21 min): `SIGNOFF PARTIAL vtx_top (not signed
-off): 24 passed; open: size, slack, clocks, electrical, record; not
-applicable: frozen, rebuilt, faults; not run: mutants, drc`. LVS (13 of
-13), rtl, equiv, gatesim, antenna, routing, placement, power, IR drop,
-parasitics, grid, macros, structure, crossings, corners, levels, goals
-and the constraint checks pass. Open, each under its pending row: setup
--0.925 ns at func slow on 6 of 39,058 endpoints (TNS -2.122 ns), worst
-into the enable of the hit buffer's control clock gate; hold -0.031 ns
-at fast on 3 endpoints, at scan data inputs; port register skew 0.610 ns
-at slow at one register; 5 pins over the slew limit and 17 drivers over
-the load limit at slow; and 79,374 cells against 42,000. **drc was not
-run on this layout**; it passed on the previous one (top_drc_r). Mutants
-pass on this RTL (top_function_t: 29 of 30, control 19 of 20).
+The layout's last repair is the wire round (`flow/vtx_top/wires.tcl`) on
+the touch-up's routed result: it buffers weak cells that drive long
+wires, takes out runs of repair buffers, delays port registers that come
+early against the port budgets' mean and SRAM clock pins that lie off
+their capture registers, gives the registers behind the tiles' outputs
+0.12 ns of hold and mends the hold pins that the tool's repair leaves
+(top_wires_t). The tree itself is the one of top_cts_t: its latency
+trim stops where the earliest top register meets the latest tile
+register, so the balance target, a high percentile of the registers,
+stands about 0.8 ns above the tiles and the whole tree that much later
+than it need be. A trim to the floor at which the target meets the tiles
+(commit `194dd1a`) put the target at 3.910 ns in place of 4.633 ns
+(top_cts_w), but its routing stage ended with congested global routes
+and was not finished (top_route_w); the flow went back (commit
+`5872bf3`).
 
-The scan shift simulation passes on the final netlist (top_scan_t). Flat
-timing across both levels (top_flat_t) gives setup -1.009 ns at func
-slow and hold -0.066 ns at fast, with one tile output missing hold by
-0.034 ns. The clock report (top_clock_t) puts the tiles' mean register
-arrivals within -20 to +88 ps of the top's at both corners, and three of
-the twelve SRAM clock pins more than 150 ps from their capture registers
-at slow. The power of the whole block, the top's cells and the four tile
-instances' together from the top-level testbench's runs (top_power_t),
-is 89.01 / 31.25 / 12.55 mW at full load, a quarter of the rate and idle:
+Sign-off of this layout, one run of every check, drc and mutants
+included (top_signoff_u, `-j 10`, 2 h 11 min, drc alone 7,875 s):
+`SIGNOFF FAIL vtx_top (not signed off): 26 passed; failed: clocks; open:
+size, slack, electrical, record; not applicable: frozen, rebuilt,
+faults`. LVS (13 of 13), drc (3 of 3),
+antenna, rtl, equiv, gatesim, routing, placement, power, IR drop,
+parasitics, grid, macros, structure, crossings, corners, levels, goals,
+mutants and the constraint checks pass. Open, each under its pending
+row: setup -0.616 ns at func slow on 101 of 39,058 endpoints (TNS
+-16.36 ns), worst from the road builder's `state[2]` into the enable of
+its read clock gate; 13 drivers over the 300 fF load limit at slow and 1
+at typ (worst 380.1 fF); and 79,374 cells against 42,000. Hold is met at
+every corner (+0.0063 ns at fast, a scan data input of the road
+builder fed from the feeder) and the port register skew is 0.399 ns at
+slow. The clocks check failed only on its pending row, which the port
+skew no longer needed; with the row removed, `signoff run --only clocks`
+(top_clocks_u) passes, 10 of 10 items.
+
+The scan shift simulation passes on the final netlist, eight chains of
+4,056 bits (top_scan_u). Flat timing across both levels (top_flat_u)
+gives setup -0.741 ns at func slow and hold -0.031 ns at fast at one top
+register fed by the feeder, which the top's own timing reads with hold
+met; the tiles' edges meet setup (+0.680 ns) and hold (+0.027 ns at
+fast). The clock report (top_clock_u) puts three tiles' mean register
+arrivals within -7 to +100 ps of the top's at slow and u_tile_1's at
++172 ps (all four within +50 to +116 ps at fast), and two of the twelve
+SRAM clock pins more than 150 ps from their capture registers at slow
+(-231 and -169 ps). The power of the whole block (top_power_u) is
+89.13 / 31.28 / 12.55 mW at full load, a quarter of the rate and idle:
 idle 14.1%, quarter 35.1% and 99.9% of flip-flops gated, so **the block
 meets all three power targets**.
 
 `make views` writes the hand-off views that the Chip Integration Notes,
-section 1, list, from the final databases (top_views_t).
+section 1, list, from the final databases (top_views_u).
 
-CI passed 9 of 9 steps on commit `5aeadf8` in a fresh clone with an
-empty HOME (about 9 min).
+CI passed 9 of 9 steps on commit `64a2181` in a fresh clone with an empty
+HOME (about 10 min).
 
 Unless a row names another run, the figures come from these runs: bench
-figures from `signoff run --only lock,design,bench,coverage,mutants`
-(top_function_t on the top's RTL), the tile from tile_rebuild_q, and the
-top from the runs named in the rows. Earlier layouts and runs are
+figures from the top's sign-off run top_signoff_u (its bench, coverage
+and mutants checks on the top's RTL), the tile from tile_rebuild_q, and
+the top from the runs named in the rows. Earlier layouts and runs are
 described in their records. Every run is in `runs/runs.csv`, with records
 of the runs that decided something.
 
@@ -98,23 +120,23 @@ has been measured.
 | Decision latency, empty block            | at most 192 cycles while no layer and projection stores more than 64 of the event's hits, one more per further hit in the fullest one and per beat of the next event with both words in one layer and projection (at most 320) | 142 cycles | bench run workload |
 | Tile setup at 7.30 ns, slow corner       | slack >= 0          | +0.457 ns, extracted, every mode     | tile_rebuild_q (as tile_rebuild_p)  |
 | Tile hold, fast corner                   | slack >= 0          | +0.0459 ns, extracted                | tile_rebuild_q (as tile_rebuild_p)  |
-| Top setup at 7.30 ns, slow corner        | slack >= 0          | **-0.925 ns** extracted (6 endpoints, TNS -2.122 ns) | top_signoff_t |
-| Top hold, fast corner                    | slack >= 0          | **-0.031 ns** at fast (3 endpoints, TNS -0.046 ns), extracted, tiles by their views at the top's margins | top_signoff_t |
-| Clock-pin slew, typical corner           | at most 150 ps      | 106.24 ps, 0 of 18,408 pins over     | top_signoff_t                       |
-| Port register skew                       | at most 0.5 ns      | **0.610 ns** at slow (1 of 248 registers over), 0.371 typ, 0.308 fast | top_signoff_t |
+| Top setup at 7.30 ns, slow corner        | slack >= 0          | **-0.616 ns** extracted (101 endpoints, TNS -16.36 ns) | top_signoff_u |
+| Top hold, fast corner                    | slack >= 0          | +0.0063 ns at fast (scan data input), met, extracted, every corner and mode, tiles by their views at the top's margins | top_signoff_u |
+| Clock-pin slew, typical corner           | at most 150 ps      | 109.81 ps, 0 of 18,408 pins over| top_signoff_u                       |
+| Port register skew                       | at most 0.5 ns      | 0.399 ns at slow (0 of 248 registers over), 0.333 typ, 0.309 fast | top_signoff_u |
 | Top placed setup, before repair          | about -0.37 ns      | -0.447 ns (TNS -2.303 ns)            | top_place_s                         |
 | Tile starting utilization                | 58%                 | 58.0% at floorplan, 59.9% placed     | tile_square, floorplan check        |
 | Top starting utilization                 | 52%                 | 53.4% at floorplan                   | top_place_c, floorplan check        |
 | Plain channels between tiles             | at most 40 um       | 30.24 um                             | floorplan check                     |
-| Scan chains, top                         | 8, within 10% of the mean | 8 chains through 16 tile chains; shift simulation passes on the final netlist | scan-sim on the layout of top_touchup_t (top_scan_t) |
-| Tile registers against top registers     | within 150 ps       | -20 to +78 ps at slow, +47 to +88 ps at fast (mean arrivals) | clock report on the layout of top_touchup_t (top_clock_t) |
-| Flat timing, func, slow / fast           | slack >= 0          | **setup -1.009 ns** slow (TNS -10.90 ns), **hold -0.033 / -0.066 ns** slow / fast; tile edges setup +0.827 ns, hold into the tiles +0.046 ns, out of them -0.034 ns | flat-timing on the layout of top_touchup_t (top_flat_t) |
-| SRAM clock pins against capture registers | within 150 ps      | **3 of 12 over at slow** (+155, -240 and -178 ps); all within at fast | clock report on the layout of top_touchup_t (top_clock_t) |
-| Flip-flops behind clock gates            | at least 90%        | block 99.9% (32,417 of 32,448); tile alone 94.6% | power script on final netlists (top_power_t; tile_rebuild_p) |
-| Idle power / full load                   | at most 15%         | block 14.1% (12.55 of 89.01 mW); top cells 12.52 mW, each tile 0.008 mW | power script, whole block, final netlists, extracted (top_power_t) |
-| Quarter rate power / full load           | at most 40%         | block 35.1% (31.25 of 89.01 mW)      | power script, whole block, final netlists, extracted (top_power_t) |
-| Static IR drop per rail                  | 1.5% per level      | tile within its 1.5%; top 0.751% VDD, 0.696% VSS | tile_rebuild_q; signoff ir, top_signoff_t |
-| Mutants caught, top (all / control)      | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 on the finished layout's RTL | signoff --only mutants (top_function_t) |
+| Scan chains, top                         | 8, within 10% of the mean | 8 chains of 4,056 bits through 16 tile chains; shift simulation passes on the final netlist | scan-sim on the layout of top_wires_t (top_scan_u) |
+| Tile registers against top registers     | within 150 ps       | **u_tile_1 +172 ps** at slow, the others -7 to +100 ps; +50 to +116 ps at fast (mean arrivals) | clock report on the layout of top_wires_t (top_clock_u) |
+| Flat timing, func, slow / fast           | slack >= 0          | **setup -0.741 ns** slow (TNS -45.56 ns), hold +0.008 / **-0.031 ns** slow / fast; tile edges setup +0.680 ns, hold +0.027 ns at fast | flat-timing on the layout of top_wires_t (top_flat_u) |
+| SRAM clock pins against capture registers | within 150 ps      | **2 of 12 over at slow** (-231 and -169 ps); all within at fast | clock report on the layout of top_wires_t (top_clock_u) |
+| Flip-flops behind clock gates            | at least 90%        | block 99.9% (32,417 of 32,448); tile alone 94.6% | power script on final netlists (top_power_u; tile_rebuild_p) |
+| Idle power / full load                   | at most 15%         | block 14.1% (12.55 of 89.13 mW); top cells 12.52 mW, each tile 0.008 mW | power script, whole block, final netlists, extracted (top_power_u) |
+| Quarter rate power / full load           | at most 40%         | block 35.1% (31.28 of 89.13 mW)      | power script, whole block, final netlists, extracted (top_power_u) |
+| Static IR drop per rail                  | 1.5% per level      | tile within its 1.5%; top 0.751% VDD, 0.696% VSS | tile_rebuild_q; signoff ir, top_signoff_u |
+| Mutants caught, top (all / control)      | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 on the finished layout's RTL | signoff mutants (top_signoff_u) |
 | Mutants caught, tile (all / control)     | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20                  | signoff --only mutants              |
 | Line and branch coverage                 | 90%                 | pass on both levels                  | signoff --only coverage             |
 
@@ -131,46 +153,58 @@ Closed:
   a whole sign-off run with every applicable check passing, rebuilt with
   the same figures (tile_rebuild_q).
 - The top through placement, clock tree, routing, the repairs on its
-  routed layout, finishing and GDS, the hand-off views (`make views`),
-  and the project's scan shift, power, flat timing and clock scripts. On
-  the current layout (top_touchup_t, sign-off run top_signoff_t) LVS, rtl,
-  clock-pin slew, levels, goals, equiv, gatesim, placement, routing,
-  antennas, power, IR drop, parasitics, grid, macros, structure,
+  routed layout with the wire round, finishing and GDS, the hand-off
+  views (`make views`), and the project's scan shift, power, flat timing
+  and clock scripts. On the current layout (top_wires_t, sign-off run
+  top_signoff_u) drc, LVS, rtl, clock-pin slew, port register skew, hold
+  at every corner, levels, goals, equiv, gatesim, mutants, placement,
+  routing, antennas, power, IR drop, parasitics, grid, macros, structure,
   crossings, corners and the constraint checks pass.
 - The block's three power targets, measured on the whole block
-  (top_power_t), and the clock balance of tiles against the top
-  (top_clock_t).
+  (top_power_u).
 
-Open, each with a row in `signoff/pending`:
+Open (the setup, load limit, size, flat timing and clock balance items
+under rows of `signoff/pending`):
 
-- The top's setup on the current layout (top_signoff_t): -0.925 ns at
-  func slow on 6 endpoints (TNS -2.122 ns), worst from the road builder's
-  `rd_req[0]` into the enable of the hit buffer's control clock gate. The
-  tree runs about 0.5 ns later than on the previous layout (-0.663 ns on
-  32 endpoints there), because the tiles' clock gates hold the tile
-  registers, where the tree's latency trim stops, later. The two sizing
-  rounds and the wire round were not run on this layout.
-- The top's hold at fast: -0.031 ns on 3 endpoints, at scan data inputs
-  of road builder registers fed from the feeder, in func and shift. No
-  ECO has been run on this layout.
-- Port register skew at slow: 0.610 ns against 0.5 ns at one register,
-  the ingest's `g_counters[0].g_lp[1].count[2]` (0.371 ns at typ and
-  0.308 ns at fast pass).
-- The top's electrical limits at slow: 5 pins over the slew limit (worst
-  2.63 ns against 2.507 ns at a hit buffer write-data register) and 17
-  drivers over the 300 fF load limit (worst 385.5 fF), 2 at typ and 1 at
-  fast.
+- The top's setup on the current layout (top_signoff_u): -0.616 ns at
+  func slow on 101 endpoints (TNS -16.36 ns). The worst path runs from
+  the road builder's `state[2]` through a buffer tree across the die into
+  the enable of the road builder's read clock gate, whose clock pin comes
+  2.7 ns before the launching register's, since the gate sits above a
+  deep gated tree; the others run from the ingest's `p5_lp` into its
+  event counters, from the road builder's `pair_c` into `pair_d_centre`
+  and from its `beat` into `ev_p_pos`. The previous layout (top_signoff_r)
+  missed by -0.663 ns on 32 endpoints (TNS -6.32 ns).
+- The tree's latency: the trim of the tree step's latency buffers stops
+  where the earliest top register meets the latest tile register, so the
+  whole tree runs about 0.8 ns later than its tiles need; the trim of
+  commit `194dd1a` mends that at the tree stage (top_cts_w) but its
+  routing stage ended with congested global routes (top_route_w).
+- The top's load limit at slow: 13 drivers over 300 fF (worst 380.1 fF)
+  and 1 at typ; the previous layout had 8 (and 4 pins over the slew
+  limit, where this one has none). The wire round's buffers are timed on
+  placement estimates until its route, and their nets came out longer.
 - The top's own cell count: 79,374 cells without buffers and ties against
   the planned 42,000 (sign-off check size), because the road builder
   compares every buffered hit with eight roads in every cycle to keep 64
   cycles an event.
-- Flat timing across both levels (top_flat_t): setup -1.009 ns at func
-  slow, hold -0.066 ns at fast at scan data inputs of top registers, and
-  -0.034 ns from one tile output into its result stage.
-- Clock balance of three SRAM clock pins against their capture registers
-  at slow (+155, -240 and -178 ps against 150 ps; all within at fast).
-- drc was not run on the current layout (it takes about two hours at the
-  top); it passed on the previous layout (top_drc_r).
+- Flat timing across both levels (top_flat_u): setup -0.741 ns at func
+  slow (TNS -45.56 ns) and hold -0.031 ns at fast at one road builder
+  register fed from the feeder, which the top's own timing reads with
+  hold met; why the two sessions differ there was not read.
+- Clock balance at slow (top_clock_u): u_tile_1's registers 172 ps after
+  the top's, against 150 ps, because the wire round's route rerouted the
+  net between the tile's clock gate and its buf_16 (0.55 ns of slew at
+  the buffer's input, 0.46 ns before); two SRAM clock pins, u_hit_buffer_2y's
+  B_CLK and u_align_0's A_CLK, 231 and 169 ps from their capture
+  registers. All are within 150 ps at fast.
+- The wire round's SRAM clock step (`wires_sram_clocks`) has a fault:
+  `wires_sram_ports` adds each output and input pin with `dict lappend`
+  on a nested key, so only the last output pin of a port, and the last
+  input pin, are read. The step therefore weighed one capture register
+  where the clock report counts 17 to 48, and delayed one register of
+  each late pin. It ran so on the current layout; it is mended with the
+  next layout, since the flow must rebuild this one.
 - In test mode a reset drops the table words that wait in the ingest, as
   the Interface Specification, section 7, states.
 - Two top mutants survive and are judged equivalent by reasoning, which
@@ -188,8 +222,8 @@ Open, each with a row in `signoff/pending`:
   serves to the sizing rounds, and `closure.tcl`, `touchup.tcl` and
   `wires.tcl` repeat the tile-view swap and the legalization and routing
   tail.
-- RTL freeze and the final outline are not declared: the top's timing,
-  port skew and electrical limits are still open on the current layout.
+- RTL freeze and the final outline are not declared: the top's setup
+  and load limits are still open on the current layout.
   The outline in use is the die of 3,568.80 x 2,379.26 um (core 20.16,
   22.68 to 3,548.64, 2,370.06) with tiles of 926.88 x 979.02 um.
 
