@@ -85,7 +85,7 @@ INPUTS_closure   = flow/$1/closure.tcl flow/$1/closure_lib.tcl flow/$1/eco_lib.t
 INPUTS_touchup   = flow/$1/touchup.tcl flow/$1/closure_lib.tcl flow/$1/eco_lib.tcl flow/$1/hold_fix.tcl \
                    flow/$1/extract.tcl flow/common/fastroute.tcl constraints/$1_func.sdc constraints/$1_shift.sdc \
                    $(wildcard $(TILE_MARGIN_VIEWS))
-INPUTS_wires     = flow/$1/wires.tcl flow/$1/wires_lib.tcl flow/$1/hold_trim.tcl flow/$1/closure_lib.tcl flow/$1/eco_lib.tcl \
+INPUTS_wires     = flow/$1/wires.tcl flow/$1/wires_lib.tcl flow/$1/spef_merge.py flow/$1/hold_trim.tcl flow/$1/closure_lib.tcl flow/$1/eco_lib.tcl \
                    flow/$1/buffer_chains.tcl \
                    flow/$1/hold_fix.tcl flow/$1/extract.tcl flow/common/fastroute.tcl \
                    constraints/$1_func.sdc constraints/$1_shift.sdc $(wildcard $(TILE_MARGIN_VIEWS))

@@ -4,14 +4,16 @@
 # Run by ORFS's run target on 5_eco.odb, the touch-up's routed database;
 # writes 5_route.odb, which the final stage reads. On the routed layout's
 # own extraction, at sign-off's capacitance scale for each corner
-# (closure_lib.tcl), it mends drivers over their load or slew limit, weak
+# (closure_lib.tcl), with the nets that it changes on their placement
+# estimates (wires_parasitics), it mends drivers over their load or slew limit, weak
 # cells that drive long wires on paths near failing, runs of repair
 # buffers and cells that still fail; it delays clock gates whose registers
 # end failing paths where their own paths leave room, port registers that
 # come early against the port budgets' mean, and SRAM clock pins that lie
 # off the registers capturing their outputs; it repairs hold, with extra
-# margin behind the tiles' outputs; then it routes what changed, and
-# extracts and times the routed result once more.
+# margin behind the tiles' outputs; it mends the limits once more on its
+# own nets; then it routes what changed, and extracts and times the routed
+# result once more.
 
 # ============================================================================
 # Tile views at the top's margins
@@ -46,16 +48,16 @@ eco_hold_tile_nets $block
 set instances_before [eco_instance_state $block]
 set nets_before      [eco_net_state $block]
 
-closure_parasitics $spef
+wires_parasitics $spef
 eco_report "func as routed"
 
 # ============================================================================
 # Load and slew limits
 # ============================================================================
 puts "wires: [eco_size_up_drivers 3] drivers sized up"
-closure_parasitics $spef
+wires_parasitics $spef
 wires_electrical sg13g2_buf_8 $::env(REPORTS_DIR)/wires_electrical.rpt
-closure_parasitics $spef
+wires_parasitics $spef
 eco_report "func after the limits"
 
 # ============================================================================
@@ -75,13 +77,13 @@ puts "wires: [llength [hold_trim_cells 600 0.05]] hold delay cells removed from 
 # top_touchup_t a setup path ran through 25 sg13g2_buf_1 and 6 buf_2 in a
 # row, 2.9 ns, into the road builder's pair_d_centre (top_signoff_t).
 puts "wires: [eco_remove_chains 6] repair buffers in chains removed"
-closure_parasitics $spef
+wires_parasitics $spef
 for {set pass 0} {$pass < 2} {incr pass} {
   wires_buffer_long_stages 600 0.3 0.2 100 sg13g2_buf_8
-  closure_parasitics $spef
+  wires_parasitics $spef
 }
 puts "wires: [closure_size_paths 300 2 0.15] cells sized on failing paths"
-closure_parasitics $spef
+wires_parasitics $spef
 # The two counter groups feed each other, so that the room of one grows as
 # the other is delayed (0.357 ns from group 0 into group 1 on the sign-off
 # database of top_signoff_k): the delay goes in twice, timed in between.
@@ -92,7 +94,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
     sg13g2_dlygate4sd2_1 0.43
     sg13g2_dlygate4sd3_1 0.75
   }
-  closure_parasitics $spef
+  wires_parasitics $spef
 }
 eco_report "func after setup repair"
 
@@ -113,9 +115,9 @@ set clock_cells {
 # step runs twice, timed again in between.
 for {set pass 0} {$pass < 2} {incr pass} {
   puts "wires: [llength [wires_port_skew 0.4 0.05 $clock_cells]] delay cells before port registers"
-  closure_parasitics $spef
+  wires_parasitics $spef
   puts "wires: [wires_sram_clocks 0.1 0.05 $clock_cells] delay cells at SRAM clocks"
-  closure_parasitics $spef
+  wires_parasitics $spef
 }
 eco_report "func after the clock pins"
 
@@ -138,17 +140,20 @@ set hold_cells {
 # Behind the tiles' outputs with 0.12 ns, for flat timing; then each pin
 # that repair_timing left (RSZ-0064), in each mode, up to three times
 wires_tile_output_hold 0.12 $hold_cells
-closure_parasitics $spef
+wires_parasitics $spef
 foreach mode {func shift} {
   for {set pass 0} {$pass < 3} {incr pass} {
     eco_mode $mode
     set made [llength [wires_hold_left 0.02 $hold_cells [expr {$mode eq "shift"}]]]
-    closure_parasitics $spef
+    wires_parasitics $spef
     if { $made == 0 } { break }
   }
 }
 wires_delay_sram_inputs 0.05
-closure_parasitics $spef
+wires_parasitics $spef
+# The round's own nets, on their estimates, against the load and slew limits
+wires_electrical sg13g2_buf_8 $::env(REPORTS_DIR)/wires_electrical_after.rpt
+wires_parasitics $spef
 eco_report "func after hold repair"
 eco_mode shift
 eco_report "shift after hold repair"

@@ -45,6 +45,40 @@ proc wires_net_length {net} {
 }
 
 # ============================================================================
+# Parasitics of a changing layout
+# ============================================================================
+# read_spef drops the parasitics that estimate_parasitics gave before it,
+# so that closure_parasitics (closure_lib.tcl), which estimates and then
+# reads the extraction, leaves every net missing from the extraction with
+# no wire at all. The closure round and the touch-up ran so. On the layout
+# of top_wires_t the wire round saw +0.117 ns of setup slack and no driver
+# over its load limit that way; with the estimates of its new nets the
+# same database read -0.478 ns, and routed it read -0.616 ns with 13
+# drivers over the limit (a probe on sign-off's database of top_signoff_u).
+# Here the round's database is estimated, the estimate is written out, and
+# spef_merge.py puts it in place of each net that the extraction does not
+# name or names with other pins; the timer reads that one file a corner.
+# Estimates over 0.06 pF count 1.35 times (spef_merge.py).
+proc wires_parasitics {stem} {
+  eco_mode func
+  foreach corner $::env(CORNERS) {
+    set scale [dict get $::closure_scales $corner]
+    set_wire_rc -corner $corner -signal -resistance 2.07259E-03 -capacitance [expr {$scale * 1.73072E-04}]
+    set_wire_rc -corner $corner -clock  -resistance 2.48603E-03 -capacitance [expr {$scale * 1.44812E-04}]
+  }
+  estimate_parasitics -placement -spef_file ${stem}_estimate.spef
+  foreach corner $::env(CORNERS) {
+    set estimate ${stem}_estimate_$corner.spef
+    if { ![file exists $estimate] } {
+      utl::error FLW 957 "wires: no estimate $estimate"
+    }
+    puts [exec python3 $::env(BLOCK_DIR)/spef_merge.py ${stem}_$corner.spef $estimate \
+            ${stem}_merged_$corner.spef 0.06 1.35]
+    read_spef -corner $corner ${stem}_merged_$corner.spef
+  }
+}
+
+# ============================================================================
 # Nets that change
 # ============================================================================
 # The extraction names a net's pins. Once a driver or some loads leave a
@@ -596,13 +630,21 @@ proc wires_sram_ports {inst} {
     if { [regexp {^([AB])_CLK$} $name -> side] } {
       dict set ports $side clock $iterm
     } elseif { [regexp {^([AB])_DOUT} $name -> side] } {
-      dict lappend ports $side outputs $iterm
+      dict set ports $side outputs [concat [wires_port_pins $ports $side outputs] [list $iterm]]
     } elseif { [regexp {^([AB])_} $name -> side] && [$iterm isInputSignal]
                && [[$iterm getNet] getSigType] eq "SIGNAL" } {
-      dict lappend ports $side inputs $iterm
+      dict set ports $side inputs [concat [wires_port_pins $ports $side inputs] [list $iterm]]
     }
   }
   return $ports
+}
+
+# The pins of one kind that wires_sram_ports has gathered for a side so far
+proc wires_port_pins {ports side kind} {
+  if { [dict exists $ports $side $kind] } {
+    return [dict get $ports $side $kind]
+  }
+  return {}
 }
 
 proc wires_sram_clocks {limit margin cells} {
