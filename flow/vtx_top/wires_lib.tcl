@@ -657,11 +657,17 @@ proc wires_sram_clocks {limit margin cells} {
       if { ![dict exists $port clock] || ![dict exists $port outputs] } { continue }
       set clock [dict get $port clock]
       set outputs [lmap iterm [dict get $port outputs] { closure_sta_pin $iterm }]
-      set times {}
+      # The paths' endpoints are read before any arrival: a query of an
+      # arrival after an edit can update the timer and leave the paths
+      # dangling (the timer stopped in Properties::getProperty so).
+      set registers {}
       foreach path [find_timing_paths -path_delay max -through $outputs \
                       -group_path_count 1000 -endpoint_path_count 1] {
         if { [catch { sta::sta_to_db_pin [get_property $path endpoint] } iterm] || $iterm eq "NULL" } { continue }
-        set register [$iterm getInst]
+        lappend registers [$iterm getInst]
+      }
+      set times {}
+      foreach register $registers {
         if { ![wires_is_flop $register] } { continue }
         set arrival [get_property [closure_sta_pin [$register findITerm CLK]] arrival_max_rise]
         if { $arrival ne "" && [string is double $arrival] } {
