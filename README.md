@@ -14,8 +14,9 @@ primitive per event.
 
 The picture shows vtx_top after routing and the repairs on its routed
 layout, with fill, of the finished top layout (RTL of commit `bcc4a94`,
-flow of commit `64a2181`; runs top_place_s, top_cts_t, top_route_t,
-top_eco_t, top_closure_t, top_touchup_t, top_wires_t and top_final_u):
+flow of commit `4c2ac67`; runs top_place_s, top_cts_t, top_route_t,
+top_eco_t, top_closure_t, top_touchup_t, top_wires_v, top_limits_v and
+top_final_v):
 the four tiles in two columns, the spine of eight hit SRAMs between them,
 and the south band with the four table SRAMs and the stream pins. The
 placed layout of run top_place_g is in `doc/img/vtx_top_placed.png`.
@@ -30,10 +31,10 @@ figures of tile_rebuild_p to the last digit: setup +0.457 ns, hold
 +0.0459 ns, with 0.10 ns of hold margin in its flow).
 
 The top's finished layout is built from the RTL of commit `bcc4a94` by
-the flow of commit `64a2181`, with the tile of tile_rebuild_q
+the flow of commit `4c2ac67`, with the tile of tile_rebuild_q
 (`make final-vtx_top`; records in `runs/top_rebuild_s.rst` up to the
-touch-up and `runs/top_rebuild_w.rst` for the wire round and the figures
-below). In this RTL:
+touch-up, `runs/top_rebuild_w.rst` for the tree and `runs/top_wires_v.rst`
+for the wire round, the limits stage and the figures below). In this RTL:
 
 - TABLE_DATA and TABLE_WRITE words that still wait in the ingest's
   control slot or input queue when a reset comes are written out, in
@@ -49,13 +50,20 @@ below). In this RTL:
   reset, so an idle tile draws 8 uW. The tree stage places the gate with
   a buf_16 beside the tile's pin.
 
-The layout's last repair is the wire round (`flow/vtx_top/wires.tcl`) on
-the touch-up's routed result: it buffers weak cells that drive long
-wires, takes out runs of repair buffers, delays port registers that come
-early against the port budgets' mean and SRAM clock pins that lie off
-their capture registers, gives the registers behind the tiles' outputs
-0.12 ns of hold and mends the hold pins that the tool's repair leaves
-(top_wires_t). The tree itself is the one of top_cts_t: its latency
+The layout's last repairs are the wire round (`flow/vtx_top/wires.tcl`) on
+the touch-up's routed result and the limits stage
+(`flow/vtx_top/limits.tcl`) on the wire round's. The wire round buffers
+weak cells that drive long wires, takes out runs of repair buffers,
+delays port registers that come early against the port budgets' mean and
+SRAM clock pins that lie off their capture registers, gives the
+registers behind the tiles' outputs 0.12 ns of hold and mends the hold
+pins that the tool's repair leaves (top_wires_v). It times the nets that
+it makes on their placement estimates (`flow/vtx_top/spef_merge.py`):
+the timer's `read_spef` drops the estimates that came before it, so the
+earlier rounds had timed those nets with no wire, and saw +0.117 ns where
+their route gave -0.616 ns; this round saw -0.466 ns and its route gave
+-0.567 ns. The limits stage then sizes or buffers the drivers that the
+route left over the load and slew limits (top_limits_v). The tree itself is the one of top_cts_t: its latency
 trim stops where the earliest top register meets the latest tile
 register, so the balance target, a high percentile of the registers,
 stands about 0.8 ns above the tiles and the whole tree that much later
@@ -66,45 +74,37 @@ and was not finished (top_route_w); the flow went back (commit
 `5872bf3`).
 
 Sign-off of this layout, one run of every check, drc and mutants
-included (top_signoff_u, `-j 10`, 2 h 11 min, drc alone 7,875 s):
-`SIGNOFF FAIL vtx_top (not signed off): 26 passed; failed: clocks; open:
-size, slack, electrical, record; not applicable: frozen, rebuilt,
-faults`. LVS (13 of 13), drc (3 of 3),
-antenna, rtl, equiv, gatesim, routing, placement, power, IR drop,
-parasitics, grid, macros, structure, crossings, corners, levels, goals,
-mutants and the constraint checks pass. Open, each under its pending
-row: setup -0.616 ns at func slow on 101 of 39,058 endpoints (TNS
--16.36 ns), worst from the road builder's `state[2]` into the enable of
-its read clock gate; 13 drivers over the 300 fF load limit at slow and 1
-at typ (worst 380.1 fF); and 79,374 cells against 42,000. Hold is met at
-every corner (+0.0063 ns at fast, a scan data input of the road
-builder fed from the feeder) and the port register skew is 0.399 ns at
-slow. The clocks check failed only on its pending row, which the port
-skew no longer needed; with the row removed, `signoff run --only clocks`
-(top_clocks_u) passes, 10 of 10 items.
+included (top_signoff_v, `-j 8`, 1 h 51 min, drc alone 6,635 s): `SIGNOFF OPEN vtx_top (not signed off): 27 passed; open: size, slack, electrical, record; not applicable: frozen, rebuilt, faults`.
+LVS (13 of 13), drc (3 of 3), clocks (clock-pin slew, port register skew), antenna, rtl, equiv, gatesim, routing, placement, power, IR drop, parasitics, grid, macros, structure, crossings, corners, levels, goals, mutants and the constraint checks pass. Open, each under its pending row: setup -0.558 ns at
+func slow on 35 of 39,058 endpoints (TNS -7.43 ns), worst from the road
+builder's `state[2]` into the enable of its read clock gate; 9 drivers
+over the 300 fF load limit at slow (worst 320 fF), none at typ or fast,
+and no pin over the slew limit; and 79,374 cells against 42,000. Hold is
+met at every corner (+0.0242 ns at fast, a scan data input of the feeder fed from the ingest) and the port register skew is
+0.417 ns at slow.
 
 The scan shift simulation passes on the final netlist, eight chains of
-4,056 bits (top_scan_u). Flat timing across both levels (top_flat_u)
-gives setup -0.741 ns at func slow and hold -0.031 ns at fast at one top
-register fed by the feeder, which the top's own timing reads with hold
-met; the tiles' edges meet setup (+0.680 ns) and hold (+0.027 ns at
-fast). The clock report (top_clock_u) puts three tiles' mean register
-arrivals within -7 to +100 ps of the top's at slow and u_tile_1's at
-+172 ps (all four within +50 to +116 ps at fast), and two of the twelve
-SRAM clock pins more than 150 ps from their capture registers at slow
-(-231 and -169 ps). The power of the whole block (top_power_u) is
-89.13 / 31.28 / 12.55 mW at full load, a quarter of the rate and idle:
+4,056 bits (top_scan_v). Flat timing across both levels (top_flat_v)
+gives setup -0.683 ns at func slow (TNS -20.73 ns) and hold -0.017 ns at
+fast (TNS -0.050 ns) at four top registers, which the top's own timing
+reads with hold met; the tiles' edges meet setup (+0.849 ns) and hold
+(+0.028 ns at fast). The clock report (top_clock_v) puts the four tiles'
+mean register arrivals within -51 to +113 ps of the top's at slow and
++36 to +101 ps at fast, all within 150 ps, and two of the twelve SRAM
+clock pins more than 150 ps from their capture registers at slow
+(u_hit_buffer_1x's B_CLK +162 ps, u_align_0's A_CLK -190 ps at its
+earliest register). The power of the whole block (top_power_v) is
+89.19 / 31.29 / 12.55 mW at full load, a quarter of the rate and idle:
 idle 14.1%, quarter 35.1% and 99.9% of flip-flops gated, so **the block
 meets all three power targets**.
 
 `make views` writes the hand-off views that the Chip Integration Notes,
-section 1, list, from the final databases (top_views_u).
+section 1, list, from the final databases (top_views_v).
 
-CI passed 9 of 9 steps on commits `64a2181` and `74b448e` in fresh clones
-with an empty HOME (about 10 min each).
+CI passed 9 of 9 steps on commit `4c2ac67` in a fresh clone with an empty HOME (about 10 min).
 
 Unless a row names another run, the figures come from these runs: bench
-figures from the top's sign-off run top_signoff_u (its bench, coverage
+figures from the top's sign-off run top_signoff_v (its bench, coverage
 and mutants checks on the top's RTL), the tile from tile_rebuild_q, and
 the top from the runs named in the rows. Earlier layouts and runs are
 described in their records. Every run is in `runs/runs.csv`, with records
@@ -120,23 +120,23 @@ has been measured.
 | Decision latency, empty block            | at most 192 cycles while no layer and projection stores more than 64 of the event's hits, one more per further hit in the fullest one and per beat of the next event with both words in one layer and projection (at most 320) | 142 cycles | bench run workload |
 | Tile setup at 7.30 ns, slow corner       | slack >= 0          | +0.457 ns, extracted, every mode     | tile_rebuild_q (as tile_rebuild_p)  |
 | Tile hold, fast corner                   | slack >= 0          | +0.0459 ns, extracted                | tile_rebuild_q (as tile_rebuild_p)  |
-| Top setup at 7.30 ns, slow corner        | slack >= 0          | **-0.616 ns** extracted (101 endpoints, TNS -16.36 ns) | top_signoff_u |
-| Top hold, fast corner                    | slack >= 0          | +0.0063 ns at fast (scan data input), met, extracted, every corner and mode, tiles by their views at the top's margins | top_signoff_u |
-| Clock-pin slew, typical corner           | at most 150 ps      | 109.81 ps, 0 of 18,408 pins over| top_signoff_u                       |
-| Port register skew                       | at most 0.5 ns      | 0.399 ns at slow (0 of 248 registers over), 0.333 typ, 0.309 fast | top_signoff_u |
+| Top setup at 7.30 ns, slow corner        | slack >= 0          | **-0.558 ns** extracted (35 endpoints, TNS -7.43 ns) | top_signoff_v |
+| Top hold, fast corner                    | slack >= 0          | +0.0242 ns at fast (scan data input), met, extracted, every corner and mode, tiles by their views at the top's margins | top_signoff_v |
+| Clock-pin slew, typical corner           | at most 150 ps      | 106.89 ps, 0 of 18,408 pins over     | top_signoff_v                       |
+| Port register skew                       | at most 0.5 ns      | 0.417 ns at slow (0 of 248 registers over), 0.328 typ, 0.303 fast | top_signoff_v |
 | Top placed setup, before repair          | about -0.37 ns      | -0.447 ns (TNS -2.303 ns)            | top_place_s                         |
 | Tile starting utilization                | 58%                 | 58.0% at floorplan, 59.9% placed     | tile_square, floorplan check        |
 | Top starting utilization                 | 52%                 | 53.4% at floorplan                   | top_place_c, floorplan check        |
 | Plain channels between tiles             | at most 40 um       | 30.24 um                             | floorplan check                     |
-| Scan chains, top                         | 8, within 10% of the mean | 8 chains of 4,056 bits through 16 tile chains; shift simulation passes on the final netlist | scan-sim on the layout of top_wires_t (top_scan_u) |
-| Tile registers against top registers     | within 150 ps       | **u_tile_1 +172 ps** at slow, the others -7 to +100 ps; +50 to +116 ps at fast (mean arrivals) | clock report on the layout of top_wires_t (top_clock_u) |
-| Flat timing, func, slow / fast           | slack >= 0          | **setup -0.741 ns** slow (TNS -45.56 ns), hold +0.008 / **-0.031 ns** slow / fast; tile edges setup +0.680 ns, hold +0.027 ns at fast | flat-timing on the layout of top_wires_t (top_flat_u) |
-| SRAM clock pins against capture registers | within 150 ps      | **2 of 12 over at slow** (-231 and -169 ps); all within at fast | clock report on the layout of top_wires_t (top_clock_u) |
-| Flip-flops behind clock gates            | at least 90%        | block 99.9% (32,417 of 32,448); tile alone 94.6% | power script on final netlists (top_power_u; tile_rebuild_p) |
-| Idle power / full load                   | at most 15%         | block 14.1% (12.55 of 89.13 mW); top cells 12.52 mW, each tile 0.008 mW | power script, whole block, final netlists, extracted (top_power_u) |
-| Quarter rate power / full load           | at most 40%         | block 35.1% (31.28 of 89.13 mW)      | power script, whole block, final netlists, extracted (top_power_u) |
-| Static IR drop per rail                  | 1.5% per level      | tile within its 1.5%; top 0.751% VDD, 0.696% VSS | tile_rebuild_q; signoff ir, top_signoff_u |
-| Mutants caught, top (all / control)      | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 on the finished layout's RTL | signoff mutants (top_signoff_u) |
+| Scan chains, top                         | 8, within 10% of the mean | 8 chains of 4,056 bits through 16 tile chains; shift simulation passes on the final netlist | scan-sim on the layout of top_limits_v (top_scan_v) |
+| Tile registers against top registers     | within 150 ps       | -51 to +113 ps at slow, +36 to +101 ps at fast (mean arrivals) | clock report on the layout of top_limits_v (top_clock_v) |
+| Flat timing, func, slow / fast           | slack >= 0          | **setup -0.683 ns** slow (TNS -20.73 ns), hold +0.013 / **-0.017 ns** slow / fast; tile edges setup +0.849 ns, hold +0.028 ns at fast | flat-timing on the layout of top_limits_v (top_flat_v) |
+| SRAM clock pins against capture registers | within 150 ps      | **2 of 12 over at slow** (+162 and -190 ps); all within at fast | clock report on the layout of top_limits_v (top_clock_v) |
+| Flip-flops behind clock gates            | at least 90%        | block 99.9% (32,417 of 32,448); tile alone 94.6% | power script on final netlists (top_power_v; tile_rebuild_p) |
+| Idle power / full load                   | at most 15%         | block 14.1% (12.55 of 89.19 mW); top cells 12.51 mW, each tile 0.008 mW | power script, whole block, final netlists, extracted (top_power_v) |
+| Quarter rate power / full load           | at most 40%         | block 35.1% (31.29 of 89.19 mW)      | power script, whole block, final netlists, extracted (top_power_v) |
+| Static IR drop per rail                  | 1.5% per level      | tile within its 1.5%; top 0.751% VDD, 0.696% VSS | tile_rebuild_q; signoff ir, top_signoff_v |
+| Mutants caught, top (all / control)      | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 on the finished layout's RTL | signoff mutants (top_signoff_v) |
 | Mutants caught, tile (all / control)     | 26 of 30 / 14 of 20 | 30 of 30 / 20 of 20                  | signoff --only mutants              |
 | Line and branch coverage                 | 90%                 | pass on both levels                  | signoff --only coverage             |
 
@@ -153,58 +153,60 @@ Closed:
   a whole sign-off run with every applicable check passing, rebuilt with
   the same figures (tile_rebuild_q).
 - The top through placement, clock tree, routing, the repairs on its
-  routed layout with the wire round, finishing and GDS, the hand-off
-  views (`make views`), and the project's scan shift, power, flat timing
-  and clock scripts. On the current layout (top_wires_t, sign-off run
-  top_signoff_u) drc, LVS, rtl, clock-pin slew, port register skew, hold
-  at every corner, levels, goals, equiv, gatesim, mutants, placement,
-  routing, antennas, power, IR drop, parasitics, grid, macros, structure,
-  crossings, corners and the constraint checks pass.
+  routed layout with the wire round and the limits stage, finishing and
+  GDS, the hand-off views (`make views`), and the project's scan shift,
+  power, flat timing and clock scripts. On the current layout
+  (top_limits_v, sign-off run top_signoff_v) drc, LVS, rtl, clock-pin slew, port register skew, hold at every corner, levels, goals, equiv, gatesim, mutants, placement, routing, antennas, power, IR drop, parasitics, grid, macros, structure, crossings, corners and the constraint checks pass, and the
+  four tiles' clocks lie within 150 ps of the top's registers.
 - The block's three power targets, measured on the whole block
-  (top_power_u).
+  (top_power_v).
 
-Open (the setup, load limit, size, flat timing and clock balance items
+Open (the setup, load limit, size, flat timing and SRAM clock items
 under rows of `signoff/pending`):
 
-- The top's setup on the current layout (top_signoff_u): -0.616 ns at
-  func slow on 101 endpoints (TNS -16.36 ns). The worst path runs from
+- The top's setup on the current layout (top_signoff_v): -0.558 ns at
+  func slow on 35 endpoints (TNS -7.43 ns). The worst path runs from
   the road builder's `state[2]` through a buffer tree across the die into
   the enable of the road builder's read clock gate, whose clock pin comes
   2.7 ns before the launching register's, since the gate sits above a
   deep gated tree; the others run from the ingest's `p5_lp` into its
-  event counters, from the road builder's `pair_c` into `pair_d_centre`
-  and from its `beat` into `ev_p_pos`. The previous layout (top_signoff_r)
-  missed by -0.663 ns on 32 endpoints (TNS -6.32 ns).
+  event counters and through the road builder's `pair_c` into
+  `pair_d_centre`, whose clock gate the wire round could not delay for
+  want of hold room (0.073 ns). The previous layouts missed by -0.616 ns
+  on 101 endpoints (top_signoff_u) and -0.663 ns on 32 (top_signoff_r).
 - The tree's latency: the trim of the tree step's latency buffers stops
   where the earliest top register meets the latest tile register, so the
   whole tree runs about 0.8 ns later than its tiles need; the trim of
   commit `194dd1a` mends that at the tree stage (top_cts_w) but its
   routing stage ended with congested global routes (top_route_w).
-- The top's load limit at slow: 13 drivers over 300 fF (worst 380.1 fF)
-  and 1 at typ; the previous layout had 8 (and 4 pins over the slew
-  limit, where this one has none). The wire round's buffers are timed on
-  placement estimates until its route, and their nets came out longer.
+- The top's load limit at slow: 9 drivers over 300 fF (worst 320 fF),
+  none at typ; the previous layouts had 13 (top_signoff_u) and 8 with 4
+  pins over the slew limit (top_signoff_r). Each ECO route lays again the
+  nets of every cell that its legalization moves (5,131 nets in the
+  limits stage for 14 new or resized cells), and some of them come out
+  longer than before.
+- The closure round and the touch-up timed the nets that they made with
+  no wire, since `closure_parasitics` estimates and then reads the
+  extraction, and `read_spef` drops the estimates; only the wire round
+  and the limits stage read the merged parasitics. Their results are
+  used as they were built.
 - The top's own cell count: 79,374 cells without buffers and ties against
   the planned 42,000 (sign-off check size), because the road builder
   compares every buffered hit with eight roads in every cycle to keep 64
   cycles an event.
-- Flat timing across both levels (top_flat_u): setup -0.741 ns at func
-  slow (TNS -45.56 ns) and hold -0.031 ns at fast at one road builder
-  register fed from the feeder, which the top's own timing reads with
-  hold met; why the two sessions differ there was not read.
-- Clock balance at slow (top_clock_u): u_tile_1's registers 172 ps after
-  the top's, against 150 ps, because the wire round's route rerouted the
-  net between the tile's clock gate and its buf_16 (0.55 ns of slew at
-  the buffer's input, 0.46 ns before); two SRAM clock pins, u_hit_buffer_2y's
-  B_CLK and u_align_0's A_CLK, 231 and 169 ps from their capture
-  registers. All are within 150 ps at fast.
-- The wire round's SRAM clock step (`wires_sram_clocks`) has a fault:
-  `wires_sram_ports` adds each output and input pin with `dict lappend`
-  on a nested key, so only the last output pin of a port, and the last
-  input pin, are read. The step therefore weighed one capture register
-  where the clock report counts 17 to 48, and delayed one register of
-  each late pin. It ran so on the current layout; it is mended with the
-  next layout, since the flow must rebuild this one.
+- Flat timing across both levels (top_flat_v): setup -0.683 ns at func
+  slow (TNS -20.73 ns) and hold -0.017 ns at fast at four top registers,
+  which the top's own timing reads with hold met. On the previous layout
+  the same kind of path had its launch clock 25 ps earlier and its
+  capture clock 22 ps later in flat timing than in the top's own, through
+  the same cells (top_flat_u against top_signoff_u); the cause was not
+  found.
+- SRAM clock balance at slow (top_clock_v): u_hit_buffer_1x's B_CLK lies
+  162 ps before its capture registers (the wire round left it, with
+  0.091 ns of room against the 0.12 ns of its smallest cell), and
+  u_align_0's earliest capture register 190 ps before its A_CLK, where
+  the wire round judges the registers' mean (-94 ps). All are within
+  150 ps at fast.
 - In test mode a reset drops the table words that wait in the ingest, as
   the Interface Specification, section 7, states.
 - Two top mutants survive and are judged equivalent by reasoning, which
@@ -219,9 +221,11 @@ under rows of `signoff/pending`):
 - The hand-off timing views cover mission mode only.
 - `flow/vtx_top/eco.tcl` still holds its own copies of the snapshot,
   parasitics and routing steps that `flow/vtx_top/eco_lib.tcl` now
-  serves to the sizing rounds, and `closure.tcl`, `touchup.tcl` and
-  `wires.tcl` repeat the tile-view swap and the legalization and routing
-  tail.
+  serves to the sizing rounds, and `closure.tcl`, `touchup.tcl`,
+  `wires.tcl` and `limits.tcl` repeat the tile-view swap and the
+  legalization and routing tail; `wires_parasitics` repeats the wire
+  settings of `closure_parasitics`, which stays as the closure round and
+  the touch-up ran it.
 - RTL freeze and the final outline are not declared: the top's setup
   and load limits are still open on the current layout.
   The outline in use is the die of 3,568.80 x 2,379.26 um (core 20.16,
@@ -265,7 +269,8 @@ Other targets:
 | `make resize-vtx_top`    | first sizing round on the ECO stage's layout (`resize2-vtx_top` the second); left out of the chain unless `CLOSURE_FROM` names it |
 | `make closure-vtx_top`   | closure round on the ECO stage's layout (`CLOSURE_FROM=resize` or `resize2` for a sizing round's), tile views at the top's margins |
 | `make touchup-vtx_top`   | repairs after the closure round                            |
-| `make wires-vtx_top`     | wire round, last before finishing; `TOP_LAST_STAGE` names another stage to finish |
+| `make wires-vtx_top`     | wire round on the touch-up's result                        |
+| `make limits-vtx_top`    | load and slew limits after the wire round, last before finishing; `TOP_LAST_STAGE` names another stage to finish |
 | `make cells-check`       | the scripts' cell models against the kit's own             |
 | `make scan-sim-B`        | scan shift simulation through every chain                  |
 | `make power-B`           | power from the three activity runs; at the top, the whole block with the tiles' cells |
