@@ -30,6 +30,7 @@ NUM_CORES_vtx_top_wires   := 8
 NUM_CORES_vtx_top_wires2  := 10
 NUM_CORES_vtx_top_limits  := 8
 NUM_CORES_vtx_top_mend    := 8
+NUM_CORES_vtx_top_settle  := 8
 
 SCAN_CHAINS_vtx_tile := 4
 SCAN_CHAINS_vtx_top  := 8
@@ -57,6 +58,7 @@ CONFIG_END_wires     :=
 CONFIG_END_wires2    :=
 CONFIG_END_limits    :=
 CONFIG_END_mend      :=
+CONFIG_END_settle    :=
 CONFIG_END_final     :=
 
 # The top's synthesis stores the tile's LEF, and its GDS merge takes the
@@ -100,6 +102,9 @@ INPUTS_limits    = flow/$1/limits.tcl flow/$1/wires_lib.tcl flow/$1/spef_merge.p
 INPUTS_mend      = flow/$1/mend.tcl flow/$1/mend_lib.tcl flow/$1/wires_lib.tcl flow/$1/spef_merge.py flow/$1/hold_trim.tcl \
                    flow/$1/closure_lib.tcl flow/$1/eco_lib.tcl flow/$1/hold_fix.tcl flow/$1/extract.tcl flow/common/fastroute.tcl \
                    constraints/$1_func.sdc constraints/$1_shift.sdc $(wildcard $(TILE_MARGIN_VIEWS))
+INPUTS_settle    = flow/$1/settle.tcl flow/$1/mend_lib.tcl flow/$1/wires_lib.tcl flow/$1/spef_merge.py \
+                   flow/$1/closure_lib.tcl flow/$1/eco_lib.tcl flow/$1/hold_fix.tcl flow/$1/extract.tcl flow/common/fastroute.tcl \
+                   constraints/$1_func.sdc constraints/$1_shift.sdc $(wildcard $(TILE_MARGIN_VIEWS))
 INPUTS_final     = $(if $(filter vtx_top,$1),$(wildcard $(TILE_GDS)))
 
 PREVIOUS_floorplan := synth
@@ -115,13 +120,15 @@ PREVIOUS_wires     := touchup
 PREVIOUS_wires2    := wires
 PREVIOUS_limits    := wires
 PREVIOUS_mend      := limits
+PREVIOUS_settle    := mend
 PREVIOUS_final     := route
 # The top's routed database passes the ECO stage, the closure round (after
 # two sizing rounds where CLOSURE_FROM says so) and the touch-up, and
-# where TOP_LAST_STAGE says so the wire round, the limits stage and the
-# mend stage, before it is finished.
+# where TOP_LAST_STAGE says so the wire round, the limits stage, the mend
+# stage and the settle stage, before it is finished.
 # TOP_LAST_STAGE names the stage whose result is finished (route, eco,
-# resize, resize2, closure, touchup, wires, wires2, limits or mend). The second
+# resize, resize2, closure, touchup, wires, wires2, limits, mend or
+# settle). The second
 # sizing round alone took setup from -1.331 to -0.695 ns at sign-off but
 # fast hold from -0.025 ns on 17 endpoints to -0.083 ns on 332 and left a
 # net over the antenna ratio (runs top_resize_c, top_signoff_i), which the
@@ -130,9 +137,10 @@ PREVIOUS_final     := route
 # over the load limit (top_wires_b), when the round timed its new nets with
 # no wire; the limits stage takes up the load and slew limits that the
 # wire round's route leaves. The mend stage takes up what the limits
-# stage's result still missed (mend.tcl), and its result is the one
-# finished.
-TOP_LAST_STAGE ?= mend
+# stage's result still missed (mend.tcl), the settle stage the hold and
+# limits that the mend stage's route leaves (settle.tcl), and its result
+# is the one finished.
+TOP_LAST_STAGE ?= settle
 PREVIOUS_final_vtx_top := $(TOP_LAST_STAGE)
 SUM_EXTRA_final_vtx_top := finished from $(TOP_LAST_STAGE)
 
@@ -224,10 +232,18 @@ PRE_mend       = mkdir -p $(call mend_results,$1) && \
 ORFS_mend      := FLOW_VARIANT=mend ECO_SDC_DIR=constraints \
                   RUN_SCRIPT=flow/vtx_top/mend.tcl RUN_LOG_NAME_STEM=5_mend run
 POST_mend      = cp $(call mend_results,$1)/5_route.odb $(call flow_results,$1)/5_route.odb
+# Hold, limits and SRAM clocks on the mend stage's routed result
+settle_results = $(FLOW_BUILD)/$1/results/ihp-sg13g2/$1/settle
+PRE_settle     = mkdir -p $(call settle_results,$1) && \
+                 cp $(call mend_results,$1)/5_route.odb $(call settle_results,$1)/5_eco.odb && \
+                 cp $(call flow_results,$1)/5_1_grt.sdc $(call settle_results,$1)/5_1_grt.sdc
+ORFS_settle    := FLOW_VARIANT=settle ECO_SDC_DIR=constraints \
+                  RUN_SCRIPT=flow/vtx_top/settle.tcl RUN_LOG_NAME_STEM=5_settle run
+POST_settle    = cp $(call settle_results,$1)/5_route.odb $(call flow_results,$1)/5_route.odb
 ORFS_final     := do-finish do-gds
 
 FLOW_STAGES_vtx_tile := synth floorplan place cts route final
-FLOW_STAGES_vtx_top  := synth floorplan place cts route eco resize resize2 closure touchup wires wires2 limits mend final
+FLOW_STAGES_vtx_top  := synth floorplan place cts route eco resize resize2 closure touchup wires wires2 limits mend settle final
 comma       := ,
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
