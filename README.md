@@ -117,8 +117,8 @@ so **the block meets all three power targets**.
 `make views` writes the hand-off views that the Chip Integration Notes,
 section 1, list, from the final databases (top_views_x).
 
-CI passed 9 of 9 steps on commit `78b7668` in a fresh clone with an
-empty HOME (about 10 min).
+CI passed 9 of 9 steps on commits `78b7668` and `684840d` in fresh
+clones with an empty HOME (about 10 min each).
 
 Unless a row names another run, the figures come from these runs: bench
 figures from the top's sign-off run top_signoff_x (its bench, coverage
